@@ -1,0 +1,246 @@
+Specification
+=============
+
+``sld_decoder`` is the structured-light phase decoder of the vision SoC's
+inline 3D inspection path. It sits between the frame-fetch engine and the
+triangulation unit. For each 1,024-pixel camera row it receives a stack of a
+reference-plane phase row and twelve fringe-pattern rows, computes three
+wrapped phases per pixel, unwraps them by the heterodyne method into a 20-bit
+absolute phase, checks the fringe order, and searches a window of the
+reference row for the column whose phase the pixel's phase crosses. The result
+leaves as a subpixel disparity with four flags, one pixel per cycle.
+
+The block is hardened flat in IHP SG13G2 with 15 single-port SRAM macros. The
+ports, registers and transfer rules are in the interface document; this
+document defines the decoding, the architecture, the clocking and the
+floorplan.
+
+Decoding
+--------
+
+Each rule below is bit-exact. The reference model and the RTL implement the
+same integer arithmetic. ``mod`` gives a result in ``[0, m)``, and ``s16(v)``
+is the 16-bit two's complement value of ``v mod 65536``.
+
+Wrapped phase
+~~~~~~~~~~~~~
+
+For pixel x and frequency f, let ``I0`` to ``I3`` be the pixel's values in
+pattern rows 4f to 4f + 3 (10-bit unsigned).
+
+::
+
+    a = I0 - I2                  signed, -1023 .. 1023
+    b = I3 - I1
+
+    if a < 0:  x = -4a, y = -4b, z = 32768
+    else:      x =  4a, y =  4b, z = 0
+
+    for i in 0 .. 15:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), (z + T[i]) mod 65536
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), (z - T[i]) mod 65536
+
+    phase      = z                       16 bits, 65536 is one fringe period
+    modulation = min(x >>> 2, 4095)      12 bits
+
+``>>>`` is an arithmetic shift right (rounding towards minus infinity), and the
+three updates of one iteration use the values from before it. ``x`` and ``y``
+stay within 16-bit two's complement. The angle table is
+``T[i] = round(65536 atan(2^-i) / 2 pi)``::
+
+    T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
+
+The phase is the angle of ``(a, b)``, and the modulation is about 1.647 times
+``sqrt(a^2 + b^2)``.
+
+Absolute phase
+~~~~~~~~~~~~~~
+
+The three phases ``p0``, ``p1`` and ``p2`` have 64, 56 and 49 fringes across
+the row. Their differences have 8, 7 and 1 periods.
+
+::
+
+    d01 = (p0 - p1) mod 65536            8 periods across the row
+    d12 = (p1 - p2) mod 65536            7 periods
+    c   = (d01 - d12) mod 65536          1 period, needs no unwrapping
+
+    r1  = s16(8c - d01)                  rounding residual, first step
+    u1  = (8c - r1) mod 2^19             d01 unwrapped, 3 bits of order
+    r0  = s16(8 u1 - p0)                 rounding residual, second step
+    u0  = (8 u1 - r0) mod 2^22           p0 unwrapped, 6 bits of order
+
+    phase_abs = u0 >> 2                  20 bits: 6 bits of fringe order, 14 of fraction
+
+Checks
+~~~~~~
+
+All thresholds are the values copied at the row's decode start.
+
+::
+
+    modulated   = every modulation of the pixel >= MODULATION_THRESHOLD
+    residual_ok = |r1| <= RESIDUAL_THRESHOLD and |r0| <= RESIDUAL_THRESHOLD
+    above_ok    = not check_above
+                  or not valid_above
+                  or |phase_abs - phase_above| <= ROW_THRESHOLD
+    consistent  = residual_ok and above_ok
+    valid       = modulated and residual_ok
+
+``check_above`` is set for a row unless its stack had ``stack_frame`` high or
+follows a break (interface document, Framing). ``phase_above`` and
+``valid_above`` are the ``phase_abs`` and ``valid`` of the same column in the
+previous decoded row. A row's ``valid`` does not depend on its row-above check,
+so an edge in the scene does not spread down the image.
+
+Correspondence
+~~~~~~~~~~~~~~
+
+The reference row gives ``R[c]`` for columns 0 to 1023 (16 bits each). It is
+the absolute phase of the reference plane without its 4 lowest bits, so the
+pixel side uses ``q = phase_abs >> 4``. With ``W`` the window width and ``D0``
+the disparity offset, pixel x sees the ``W + 1`` window columns
+``c(j) = x + D0 + j`` for j = 0 to W.
+
+::
+
+    inside(j)   = 0 <= c(j) <= 1023
+    below(j)    = inside(j) and R[c(j)] <= q
+    crossing(j) = below(j) and inside(j+1) and R[c(j+1)] > q      for j = 0 .. W-1
+
+    j1 = lowest j with crossing(j),  jH = highest
+
+    if no crossing:
+        disparity = 0
+    else:
+        n = q - R[c(j1)]
+        d = R[c(j1+1)] - R[c(j1)]        at least 1
+        fraction  = floor(256 n / d)     0 .. 255
+        disparity = (256 (D0 + j1) + fraction) mod 65536
+
+    depth_flags[0] = not modulated
+    depth_flags[1] = not consistent
+    depth_flags[2] = no crossing
+    depth_flags[3] = crossing and jH != j1
+
+Parameters
+~~~~~~~~~~
+
+============== ======== ===================================================
+Parameter      Value    Meaning
+============== ======== ===================================================
+WINDOW_COLUMNS 16 to 64 window width W, set from the trial synthesis
+============== ======== ===================================================
+
+Architecture
+------------
+
+Units
+~~~~~
+
+======================= ======================================================
+Module                  Function
+======================= ======================================================
+``sld_decoder``         top level: reset registers, clock gates, units
+``stack_writer``        link handshake, beat count, framing check, half
+                        select, write commands to the stack store and the
+                        reference buffer, break tag
+``stack_store``         12 SRAM wrappers, read sequencing per half, hold
+                        registers, half select, six-to-one pixel select
+``phase_front``         one per frequency: step differences and a pipelined
+                        CORDIC giving phase and modulation
+``phase_unwrap``        heterodyne unwrapping, residual and row-above checks,
+                        previous-row buffer
+``correspondence``      reference buffer, reference window, crossing search,
+                        operand select, subpixel interpolation
+``depth_output``        flags, row markers, output registers
+``decode_sequencer``    half ownership, decode start, pixel count, row and
+                        frame tags, copy of thresholds and D0
+``ctrl_regs``           AXI4-Lite slave and the control-domain registers
+``status_counters``     core-domain sticky status and event counters
+``sram_512x64``         wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``sram_256x64``         wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+``clock_gate``          wrapper of the integrated clock gate ``sg13g2_slgcp_1``
+======================= ======================================================
+
+Memories
+~~~~~~~~
+
+=================== ==================================== ===== =====================================
+Memory              Macro                                Count Use
+=================== ==================================== ===== =====================================
+stack store         ``RM_IHPSG13_1P_512x64_c2_bm_bist``  12    SRAM (h, i) holds pattern rows 2i and
+                                                               2i + 1 of half h, at addresses 0 to
+                                                               170 and 256 to 426
+reference buffer    ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2     SRAM h holds the reference row of
+                                                               half h, beat k at address k
+previous-row buffer ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1     word k holds columns 3k to 3k + 2,
+                                                               21 bits each, 342 words
+=================== ==================================== ===== =====================================
+
+The macros are single-port. The writer writes only the macros of the half it
+fills, and the decoder reads only those of the half it drains, so no macro is
+read and written in one cycle. An assertion in each wrapper checks this. The
+wrappers tie the BIST inputs off, the bit mask to all ones and ``A_DLY`` to 1.
+``A_DOUT`` holds its value until the next read.
+
+The decoder reads each of its six stack-store macros twice every six pixels,
+once for each pattern row that the macro holds. Each pattern row has a 64-bit
+hold register, fed through a two-to-one half select from the two macros that
+can hold the row. The previous-row buffer reads word k of the row above before
+it writes word k of the current row, two accesses every three pixels.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=========== =================== ========= ===================================================
+Clock       Source              Period    Registers
+=========== =================== ========= ===================================================
+``core_clk`` port               8.62 ns   everything but the control registers
+``ctrl_clk`` clock gate on      17.24 ns  ``ctrl_regs``
+            ``core_clk``,
+            ``ctrl_clk_phase``
+=========== =================== ========= ===================================================
+
+The two clocks share one tree and are timed together, so no crossing between
+them needs a synchronizer. Scan shift runs every flip-flop from ``core_clk`` at
+25 MHz, with every clock gate forced open by its test enable (``scan_en``).
+
+Functional clock gates sit on the stack writer, on each phase-front band and on
+the correspondence unit. Each gate's enable is the unit's activity ORed with
+the registered reset of the core domain, so that a synchronous reset reaches
+every flip-flop behind a closed gate.
+
+A control register strobe into the core domain (the clear of a ``STATUS`` bit)
+is one control cycle long, which is two core cycles. The core domain acts on it
+only in the core cycle in which ``ctrl_clk_phase`` is low, so it takes effect
+exactly once, and an event in that same cycle wins.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The decoder sustains one pixel per cycle. A stack is decoded once its last beat
+is written and the previous row has left the pipeline. The latency is fixed at
+the figure printed by the testbench, and the budget is as follows.
+
+============================================================== ======
+Step                                                           Cycles
+============================================================== ======
+input register, writer, write-bus slice, SRAM write            3
+half swap and decode start                                     1
+two reads per macro and capture                                3
+pixel select and step differences                              2
+CORDIC, 16 iterations                                          7
+register slice from a band to the unwrapper                    1
+unwrapping, residual and row-above checks                      4
+window compare                                                 1
+crossing encode                                                2
+operand select                                                 1
+interpolation                                                  3
+flags and output register                                      2
+pixels 1 to 1023                                               1,023
+total                                                          1,053
+============================================================== ======
+
+The 7 spare cycles up to the limit of 1,060 are the whole margin for wire. A
+stage added later is paid for by removing one elsewhere.
