@@ -244,3 +244,44 @@ total                                                          1,053
 
 The 7 spare cycles up to the limit of 1,060 are the whole margin for wire. A
 stage added later is paid for by removing one elsewhere.
+
+Engineering changes
+-------------------
+
+Two functional changes are planned after netlist freeze. Each is a scripted
+patch of the routed database, and the frozen design's RTL, scripts and database
+stay as they are. Each adds at most 200 cells, moves at most 1% of the placed
+cells, clocks its new flip-flops from existing clock leaves and puts them into
+existing scan chains. Revision A is the base design with ECO A, and revision B
+is revision A with ECO B.
+
+ECO A, nearest crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the window holds two or more crossings, the pixel takes the one nearest
+the previous pixel's selection instead of the lowest. A register keeps the
+window index ``k`` that the previous pixel selected, with a valid bit. The
+window moves with the pixel, so ``k`` stands for the same disparity at the
+current pixel.
+
+::
+
+    k_valid = previous pixel in this row, and it was modulated, consistent
+              and had a crossing
+    j = jH  if k_valid and 2k > j1 + jH
+    j = j1  otherwise
+
+``j`` replaces ``j1`` in the operand select and in the integer part of the
+disparity, and ``k`` takes ``j`` for the next pixel. At pixel 0, or after a
+pixel that was not modulated, not consistent or had no crossing, the pixel
+takes ``j1``. The ambiguous flag is unchanged. A pixel saturated by a
+reflection therefore never steers its neighbour to a far crossing.
+
+ECO B, inconsistency status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 1 (``INCONSISTENT``) is set when a pixel is sent that is
+modulated but inconsistent (``depth_flags[0]`` low and ``depth_flags[1]``
+high), and cleared by writing 1 to it, with the rules of ``STATUS`` bit 0. Its
+flip-flop sits on an ungated ``core_clk`` leaf, because a gated clock would
+miss a clear that arrives while the gate is closed.
