@@ -1,0 +1,90 @@
+# synthesis, equivalence and simulation for the root Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+PNR ?= laypnr
+PYTHON ?= python3
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# synthesis
+# An empty WINDOW_COLUMNS keeps the RTL default. The width is kept in a file, so that a new one synthesizes again.
+SYNTH_DIR := build/synth
+SYNTH_THREADS ?= 4
+WINDOW_COLUMNS ?=
+SWEEP_COLUMNS ?= 16 32 48 64
+
+.PHONY: synth synth-sweep eqcheck constraints-check sim sim-gates FORCE
+
+SYNTH_NETLIST := $(SYNTH_DIR)/sld_decoder.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/window_columns: FORCE
+	@mkdir -p $(@D)
+	@echo '$(WINDOW_COLUMNS)' | cmp -s - $@ || echo '$(WINDOW_COLUMNS)' > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/sld_decoder.sdc design.json $(DESIGN_FILES) $(SYNTH_DIR)/window_columns
+	rm -rf $(SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS='$(WINDOW_COLUMNS)' SYNTH_FILES='$(DESIGN_FILES)' \
+		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	$(PYTHON) tools/synth_summary.py $(SYNTH_DIR)
+
+synth-sweep:
+	for columns in $(SWEEP_COLUMNS); do \
+		mkdir -p $(SYNTH_DIR)/sweep/w$$columns; rm -rf $(SYNTH_DIR)/sweep/w$$columns/stages; \
+		SYNTH_OUT=$(SYNTH_DIR)/sweep/w$$columns SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS=$$columns SYNTH_FILES='$(DESIGN_FILES)' \
+			$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/sweep/w$$columns/synth.log 2>&1 || exit 1; \
+		echo "WINDOW_COLUMNS=$$columns"; $(PYTHON) tools/synth_summary.py $(SYNTH_DIR)/sweep/w$$columns; \
+	done
+
+# timing constraints read against a netlist, both modes
+NETLIST ?= $(SYNTH_NETLIST)
+
+constraints-check:
+	for mode in sld_decoder sld_decoder_shift; do \
+		NETLIST=$(NETLIST) SDC=constraints/$$mode.sdc $(PNR) -exit tools/read_constraints.tcl > $(SYNTH_DIR)/$$mode.constraints.log 2>&1 \
+			|| { tail -20 $(SYNTH_DIR)/$$mode.constraints.log; exit 1; }; \
+		echo "$$mode:"; grep -E '^(clocks:|Warning|\[WARNING|tns|wns)' $(SYNTH_DIR)/$$mode.constraints.log; \
+		! grep -qE '^(Warning|\[WARNING)' $(SYNTH_DIR)/$$mode.constraints.log || exit 1; \
+	done
+
+# equivalence of a netlist with the RTL
+# A netlist with scan flip-flops is compared with scan_en held low and scan_out removed on both sides.
+EQCHECK_DIR := build/eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_BUDGET ?= 3600
+
+eqcheck:
+	mkdir -p $(EQCHECK_DIR)
+	$(PYTHON) tools/eqcheck/prepare.py --work $(EQCHECK_DIR) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+		--liberty $(SLOW_LIBERTY) --sources $(DESIGN_FILES) --window-columns "$$(cat $(SYNTH_DIR)/window_columns)" \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
+	cd "$$(realpath $(EQCHECK_DIR))" && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+		echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' eqcheck.log | tail -1; exit $$status
+
+# simulation
+# The macros and the clock gate run on the kit's models.
+SIM := $(POPPY) sim
+SIM_THREADS ?= 4
+SIM_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach macro,$(MACROS),-v $(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+	-v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
+		--top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
+
+sim-gates:
+	$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify $(SIM_MODELS) $(NETLIST) $(BENCH_FILES) \
+		--top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
