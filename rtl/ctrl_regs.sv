@@ -1,0 +1,186 @@
+module ctrl_regs #(
+  parameter int WINDOW_COLUMNS = 32
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  input  logic        status_framing_error,
+  input  logic [31:0] row_count,
+  input  logic [15:0] framing_error_count,
+  input  logic [31:0] ambiguous_count,
+  input  logic [31:0] inconsistent_count,
+  output logic [11:0] modulation_threshold,
+  output logic [14:0] residual_threshold,
+  output logic [19:0] row_threshold,
+  output logic [7:0]  disparity_offset,
+  output logic        status_clear
+);
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
+  localparam logic [11:0] MODULATION_ADDRESS = 12'h010;
+  localparam logic [11:0] RESIDUAL_ADDRESS = 12'h014;
+  localparam logic [11:0] ROW_ADDRESS = 12'h018;
+  localparam logic [11:0] OFFSET_ADDRESS = 12'h01C;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h020;
+  localparam logic [11:0] ROW_COUNT_ADDRESS = 12'h030;
+  localparam logic [11:0] FRAMING_COUNT_ADDRESS = 12'h034;
+  localparam logic [11:0] AMBIGUOUS_COUNT_ADDRESS = 12'h038;
+  localparam logic [11:0] INCONSISTENT_COUNT_ADDRESS = 12'h03C;
+
+  localparam logic [31:0] BLOCK_ID = 32'h534C_4401;
+  localparam logic [11:0] MODULATION_RESET = 12'd32;
+  localparam logic [14:0] RESIDUAL_RESET = 15'd4096;
+  localparam logic [19:0] ROW_RESET = 20'd2048;
+  localparam logic [7:0]  OFFSET_RESET = 8'(-(WINDOW_COLUMNS / 2));
+  localparam logic [6:0]  WINDOW_WIDTH = 7'(WINDOW_COLUMNS);
+
+  logic        write_start;
+  logic        read_start;
+  logic [11:0] write_address;
+  logic [19:0] write_data;
+  logic [2:0]  write_strobe;
+  logic [11:0] read_address;
+  logic [31:0] read_value;
+
+  assign s_axil_bresp = 2'b00;
+  assign s_axil_rresp = 2'b00;
+
+  // write channel
+  assign write_start = s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+    end else begin
+      s_axil_awready <= write_start;
+      s_axil_wready <= write_start;
+      if (s_axil_awready) begin
+        s_axil_bvalid <= 1'b1;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_start) begin
+      write_address <= s_axil_awaddr;
+      write_data <= s_axil_wdata[19:0];
+      write_strobe <= s_axil_wstrb[2:0];
+    end
+  end
+
+  // read channel
+  assign read_start = s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      s_axil_rdata <= 32'd0;
+    end else begin
+      s_axil_arready <= read_start;
+      if (s_axil_arready) begin
+        s_axil_rvalid <= 1'b1;
+        s_axil_rdata <= read_value;
+      end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      read_address <= s_axil_araddr;
+    end
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    case (read_address)
+      ID_ADDRESS: read_value = BLOCK_ID;
+      CONFIG_ADDRESS: read_value[6:0] = WINDOW_WIDTH;
+      MODULATION_ADDRESS: read_value[11:0] = modulation_threshold;
+      RESIDUAL_ADDRESS: read_value[14:0] = residual_threshold;
+      ROW_ADDRESS: read_value[19:0] = row_threshold;
+      OFFSET_ADDRESS: read_value[7:0] = disparity_offset;
+      STATUS_ADDRESS: read_value[0] = status_framing_error;
+      ROW_COUNT_ADDRESS: read_value = row_count;
+      FRAMING_COUNT_ADDRESS: read_value[15:0] = framing_error_count;
+      AMBIGUOUS_COUNT_ADDRESS: read_value = ambiguous_count;
+      INCONSISTENT_COUNT_ADDRESS: read_value = inconsistent_count;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // registers, written at the edge that completes the handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      modulation_threshold <= MODULATION_RESET;
+      residual_threshold <= RESIDUAL_RESET;
+      row_threshold <= ROW_RESET;
+      disparity_offset <= OFFSET_RESET;
+      status_clear <= 1'b0;
+    end else begin
+      status_clear <= s_axil_awready & (write_address == STATUS_ADDRESS) & write_strobe[0] & write_data[0];
+      if (s_axil_awready) begin
+        case (write_address)
+          MODULATION_ADDRESS: begin
+            if (write_strobe[0]) begin
+              modulation_threshold[7:0] <= write_data[7:0];
+            end
+            if (write_strobe[1]) begin
+              modulation_threshold[11:8] <= write_data[11:8];
+            end
+          end
+          RESIDUAL_ADDRESS: begin
+            if (write_strobe[0]) begin
+              residual_threshold[7:0] <= write_data[7:0];
+            end
+            if (write_strobe[1]) begin
+              residual_threshold[14:8] <= write_data[14:8];
+            end
+          end
+          ROW_ADDRESS: begin
+            if (write_strobe[0]) begin
+              row_threshold[7:0] <= write_data[7:0];
+            end
+            if (write_strobe[1]) begin
+              row_threshold[15:8] <= write_data[15:8];
+            end
+            if (write_strobe[2]) begin
+              row_threshold[19:16] <= write_data[19:16];
+            end
+          end
+          OFFSET_ADDRESS: begin
+            if (write_strobe[0]) begin
+              disparity_offset <= write_data[7:0];
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
