@@ -7,6 +7,8 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // a read and a write cannot meet at these ports, and the units that join
+  // the two requests check that they never do
   RM_IHPSG13_1P_256x64_c2_bm_bist sram_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
