@@ -1,0 +1,89 @@
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+DESIGN ?= sld_decoder
+FLOW_DIR := build/flow
+FLOW_THREADS ?= 8
+FLOW_SDC ?= constraints/$(DESIGN).sdc
+OPENROAD ?= openroad
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+
+export FLOW_DESIGN := $(DESIGN)
+export FLOW_BUILD := $(FLOW_DIR)
+export FLOW_NETLIST := $(LAYOUT_NETLIST)
+export FLOW_SDC
+
+.PHONY: floorplan place place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
+
+# layout stages
+# A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
+# so a build folder brought back from another session restarts where the inputs really changed, whatever the
+# dates of its files.
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/scan.tcl flow/$(DESIGN)/setup.tcl
+
+script_1_floorplan := flow/floorplan.tcl
+script_2_pdn := flow/pdn.tcl
+script_3_gplace := flow/global_place.tcl
+script_4_repair := flow/repair.tcl
+script_5_dplace := flow/detail_place.tcl
+
+inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/$(DESIGN)/floorplan.tcl
+inputs_2_pdn := $(FLOW_DIR)/1_floorplan.sum $(FLOW_COMMON) $(script_2_pdn) flow/$(DESIGN)/pdn.tcl
+inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/$(DESIGN)/place.tcl
+inputs_4_repair := $(FLOW_DIR)/3_gplace.sum $(FLOW_COMMON) $(script_4_repair) flow/$(DESIGN)/place.tcl
+inputs_5_dplace := $(FLOW_DIR)/4_repair.sum $(FLOW_COMMON) $(script_5_dplace)
+
+$(FLOW_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
+$(FLOW_DIR)/2_pdn.sum: $(FLOW_DIR)/1_floorplan.sum
+$(FLOW_DIR)/3_gplace.sum: $(FLOW_DIR)/2_pdn.sum
+$(FLOW_DIR)/4_repair.sum: $(FLOW_DIR)/3_gplace.sum
+$(FLOW_DIR)/5_dplace.sum: $(FLOW_DIR)/4_repair.sum
+
+$(FLOW_DIR)/%.sum: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@sum=$$(cat $(inputs_$*) | sha256sum | cut -c1-32); \
+	if [ -f $(FLOW_DIR)/$*.odb ] && [ -f $(FLOW_DIR)/$*.def ] && [ "$$(cat $@ 2>/dev/null)" = "$$sum" ]; then \
+		echo "$*: inputs unchanged"; \
+	else \
+		rm -f $@; \
+		start=$$(date +%s); \
+		$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/$*.log $(script_$*) > /dev/null \
+			|| { tail -20 $(FLOW_DIR)/$*.log; echo "$*: failed, see $(FLOW_DIR)/$*.log"; exit 1; }; \
+		echo "$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/times.txt; \
+		echo $$sum > $@; \
+	fi
+
+floorplan: $(FLOW_DIR)/2_pdn.sum
+
+place: $(FLOW_DIR)/5_dplace.sum
+
+place-report: place
+	@cat $(FLOW_DIR)/1_floorplan.size.rpt
+	@sed -n '1,3p' $(FLOW_DIR)/5_dplace.timing.rpt
+
+# global route for a congestion estimate; nothing is kept but the report
+congestion: place
+	$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null
+	@cat $(FLOW_DIR)/congestion.rpt
+
+# floorplan and scan check, and the same check on a layout broken on purpose
+CHECK_DEFS = FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/placed.def
+
+check-floorplan: place
+	$(CHECK_DEFS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad: place
+	tests/cases/floorplan_bad.sh $(FLOW_DIR) "$(OPENROAD)"
+
+# picture of the placed design
+layout-png: place
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/placed.def IMAGE_PNG=doc/layout.png \
+		$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_png.log
+
+# synthesis to a checked placement, for CI
+ci-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth && \
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-bad && \
+	echo "ci-place: $$(( $$(date +%s) - start )) s"

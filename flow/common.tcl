@@ -1,0 +1,97 @@
+proc load_kit {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# Every name in the constraints must match something: the object queries are wrapped while the files are
+# read, so an empty match stops the stage instead of leaving a warning in the log.
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    set ::unmatched {}
+    foreach query $queries {
+        rename ::$query ::flow_$query
+        proc ::$query args [string map [list QUERY $query] {
+            set objects [::flow_QUERY {*}$args]
+            if {[llength $objects] == 0 && "-quiet" ni $args} {
+                lappend ::unmatched [concat QUERY $args]
+            }
+            return $objects
+        }]
+    }
+    set failed [catch {
+        foreach file $::env(FLOW_SDC) {
+            read_sdc $file
+        }
+    } message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+    if {[llength $::unmatched] > 0} {
+        error "constraints that match nothing: [join $::unmatched {; }]"
+    }
+}
+
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    if {[file size $report] > 0} {
+        puts [read [open $report]]
+        error "timing setup is incomplete, see $report"
+    }
+}
+
+proc load_stage {stage} {
+    load_kit
+    read_db $::build/$stage.odb
+    read_constraints
+    source $::rc_script
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+}
+
+proc define_supplies {} {
+    foreach {net patterns} $::supply_pins {
+        set type [expr {$net eq $::power_net ? "-power" : "-ground"}]
+        foreach pattern $patterns {
+            add_global_connection -net $net -pin_pattern $pattern $type
+        }
+    }
+    set_voltage_domain -name Core -power $::power_net -ground $::ground_net
+}
+
+proc connect_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+}
+
+proc report_stage_timing {file} {
+    report_tns > $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_checks -path_delay max -group_path_count 20 -format end >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $file
+}

@@ -1,0 +1,39 @@
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set site CoreSite
+set row_height 3.78
+set power_net VDD
+set ground_net VSS
+
+# tracks and layers
+# Tracks follow the cells' own grid (0.48 um across, 0.42 um up) on every thin metal, not the platform's
+# table, which puts Metal1 and Metal2 out of step with the cell pins.
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set signal_min_layer Metal2
+set signal_max_layer Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# cells kept out of repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# scan twins of the plain flip-flops
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/$design/setup.tcl

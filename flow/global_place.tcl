@@ -1,0 +1,23 @@
+source flow/config.tcl
+
+load_stage 2_pdn
+source flow/$design/place.tcl
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+
+# room for the later ECOs beside the cells that they touch
+set padded 0
+foreach pattern $eco_cells {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] > 0} {
+        set_placement_padding -instances $cells -left $eco_padding_sites -right $eco_padding_sites
+        incr padded [llength $cells]
+    }
+}
+puts "placement: $padded cells padded for ECO room"
+
+global_placement -timing_driven -density $place_density
+
+stitch_scan_chains $scan_chain_count $scan_strip_height $scan_enable_port $scan_in_pattern $scan_out_pattern \
+    $scan_out_buffer
+connect_supplies
+save_stage 3_gplace

@@ -1,0 +1,13 @@
+source flow/config.tcl
+
+load_stage 1_floorplan
+set block [ord::get_db_block]
+
+source flow/$design/pdn.tcl
+pdngen
+
+connect_supplies
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net
+}
+save_stage 2_pdn

@@ -1,0 +1,18 @@
+source flow/config.tcl
+
+load_stage 3_gplace
+source flow/$design/place.tcl
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+estimate_parasitics -placement
+
+# The scan enable is left free here, so that repair builds its buffer tree and times the shift paths too.
+unset_case_analysis [get_ports $scan_enable_port]
+check_constraints $build/4_repair.setup.rpt
+
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+repair_timing -setup
+connect_supplies
+save_stage 4_repair

@@ -1,0 +1,16 @@
+set place_density 0.60
+
+# ECO room
+set eco_padding_sites 4
+set eco_cells {
+    match.*j1* match.*jh* match.*select*
+    status.*status*
+}
+
+# scan
+set scan_chain_count 8
+set scan_strip_height 40.0
+set scan_enable_port scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_out_buffer sg13g2_buf_1

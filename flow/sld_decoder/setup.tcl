@@ -1,0 +1,25 @@
+# SRAMs
+# Their timing comes from the kit's own folder: the platform's copy gives A_DOUT a load limit of 6.4e-14 pF, a
+# unit slip that makes repair buffer every read bit right at the pin.
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_lefs $platform/lef/$macro.lef
+    lappend macro_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# die and core
+set utilization 0.46
+set die_aspect 1.6
+set core_margin_x 19.2
+set core_margin_y 18.9
+
+# supplies, the SRAMs' array and periphery on the one rail
+set supply_pins {
+    VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^VSS!$}
+}
+
+# keep-out around every macro, for placement and the power grid
+set macro_halo 10.0

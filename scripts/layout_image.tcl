@@ -1,0 +1,23 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# supply straps and cells, no signal wires or names
+set options {}
+foreach {control value} {
+    Layers/* false
+    Layers/Metal5 true
+    Layers/TopMetal1 true
+    Nets/Signal false
+    Nets/Clock false
+    Misc/Instances/names false
+    Misc/Instances/Pins false
+    Misc/Instances/Blockages true
+} {
+    lappend options -display_option [list $control $value]
+}
+save_image {*}$options -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
