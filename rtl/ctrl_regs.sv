@@ -3,6 +3,7 @@ module ctrl_regs #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -51,72 +52,47 @@ module ctrl_regs #(
   localparam logic [7:0]  OFFSET_RESET = 8'(-(WINDOW_COLUMNS / 2));
   localparam logic [6:0]  WINDOW_WIDTH = 7'(WINDOW_COLUMNS);
 
-  logic        write_start;
-  logic        read_start;
-  logic [11:0] write_address;
-  logic [19:0] write_data;
-  logic [2:0]  write_strobe;
-  logic [11:0] read_address;
+  logic        write_now;
+  logic        read_now;
+  logic        response_waits;
+  logic        data_waits;
   logic [31:0] read_value;
 
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
-  // write channel
-  assign write_start = s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
+  // handshakes
+  // the readies are registers that stay high while nothing waits, because a
+  // ready made from the valids would be a path through the block from port to port
+  assign write_now = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+  assign read_now = s_axil_arvalid & s_axil_arready;
+  assign response_waits = ~rst & (write_now | (s_axil_bvalid & ~s_axil_bready));
+  assign data_waits = ~rst & (read_now | (s_axil_rvalid & ~s_axil_rready));
+
+  // the port reset moves the readies at the same edges as the registered reset
+  always_ff @(posedge clk) begin
+    s_axil_awready <= ~rst_next & ~response_waits;
+    s_axil_wready <= ~rst_next & ~response_waits;
+    s_axil_arready <= ~rst_next & ~data_waits;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
-    end else begin
-      s_axil_awready <= write_start;
-      s_axil_wready <= write_start;
-      if (s_axil_awready) begin
-        s_axil_bvalid <= 1'b1;
-      end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_start) begin
-      write_address <= s_axil_awaddr;
-      write_data <= s_axil_wdata[19:0];
-      write_strobe <= s_axil_wstrb[2:0];
-    end
-  end
-
-  // read channel
-  assign read_start = s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rdata <= 32'd0;
     end else begin
-      s_axil_arready <= read_start;
-      if (s_axil_arready) begin
-        s_axil_rvalid <= 1'b1;
+      s_axil_bvalid <= response_waits;
+      s_axil_rvalid <= data_waits;
+      if (read_now) begin
         s_axil_rdata <= read_value;
-      end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      read_address <= s_axil_araddr;
     end
   end
 
   always_comb begin
     read_value = 32'd0;
-    case (read_address)
+    case (s_axil_araddr)
       ID_ADDRESS: read_value = BLOCK_ID;
       CONFIG_ADDRESS: read_value[6:0] = WINDOW_WIDTH;
       MODULATION_ADDRESS: read_value[11:0] = modulation_threshold;
@@ -141,39 +117,39 @@ module ctrl_regs #(
       disparity_offset <= OFFSET_RESET;
       status_clear <= 1'b0;
     end else begin
-      status_clear <= s_axil_awready & (write_address == STATUS_ADDRESS) & write_strobe[0] & write_data[0];
-      if (s_axil_awready) begin
-        case (write_address)
+      status_clear <= write_now & (s_axil_awaddr == STATUS_ADDRESS) & s_axil_wstrb[0] & s_axil_wdata[0];
+      if (write_now) begin
+        case (s_axil_awaddr)
           MODULATION_ADDRESS: begin
-            if (write_strobe[0]) begin
-              modulation_threshold[7:0] <= write_data[7:0];
+            if (s_axil_wstrb[0]) begin
+              modulation_threshold[7:0] <= s_axil_wdata[7:0];
             end
-            if (write_strobe[1]) begin
-              modulation_threshold[11:8] <= write_data[11:8];
+            if (s_axil_wstrb[1]) begin
+              modulation_threshold[11:8] <= s_axil_wdata[11:8];
             end
           end
           RESIDUAL_ADDRESS: begin
-            if (write_strobe[0]) begin
-              residual_threshold[7:0] <= write_data[7:0];
+            if (s_axil_wstrb[0]) begin
+              residual_threshold[7:0] <= s_axil_wdata[7:0];
             end
-            if (write_strobe[1]) begin
-              residual_threshold[14:8] <= write_data[14:8];
+            if (s_axil_wstrb[1]) begin
+              residual_threshold[14:8] <= s_axil_wdata[14:8];
             end
           end
           ROW_ADDRESS: begin
-            if (write_strobe[0]) begin
-              row_threshold[7:0] <= write_data[7:0];
+            if (s_axil_wstrb[0]) begin
+              row_threshold[7:0] <= s_axil_wdata[7:0];
             end
-            if (write_strobe[1]) begin
-              row_threshold[15:8] <= write_data[15:8];
+            if (s_axil_wstrb[1]) begin
+              row_threshold[15:8] <= s_axil_wdata[15:8];
             end
-            if (write_strobe[2]) begin
-              row_threshold[19:16] <= write_data[19:16];
+            if (s_axil_wstrb[2]) begin
+              row_threshold[19:16] <= s_axil_wdata[19:16];
             end
           end
           OFFSET_ADDRESS: begin
-            if (write_strobe[0]) begin
-              disparity_offset <= write_data[7:0];
+            if (s_axil_wstrb[0]) begin
+              disparity_offset <= s_axil_wdata[7:0];
             end
           end
           default: begin

@@ -46,6 +46,7 @@ module sld_decoder #(
 
   logic core_reset_next;
   logic core_reset;
+  logic ctrl_reset_next;
   logic ctrl_reset;
 
   // stack writer
@@ -141,8 +142,10 @@ module sld_decoder #(
     core_reset <= core_reset_next;
   end
 
+  assign ctrl_reset_next = ~ctrl_rst_n;
+
   always_ff @(posedge ctrl_clk) begin
-    ctrl_reset <= ~ctrl_rst_n;
+    ctrl_reset <= ctrl_reset_next;
   end
 
   // stack writer
@@ -371,6 +374,7 @@ module sld_decoder #(
   ) registers (
     .clk                  (ctrl_clk),
     .rst                  (ctrl_reset),
+    .rst_next             (ctrl_reset_next),
     .s_axil_awaddr        (s_axil_awaddr),
     .s_axil_awvalid       (s_axil_awvalid),
     .s_axil_awready       (s_axil_awready),
