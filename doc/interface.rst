@@ -200,7 +200,7 @@ Latency
 
 The latency of a row is counted from the rising edge that accepts its beat
 2307 to the rising edge at which the receiver takes its pixel 1023. It is the
-same for every row, and at most 1,060 cycles. A complete stack is decoded at
+same for every row, 1,054 cycles, within the limit of 1,060. A complete stack is decoded at
 once, because the previous row always leaves the block within the 2,308
 cycles that the next stack takes to arrive.
 
@@ -243,14 +243,18 @@ set of values.
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
-A write is accepted when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high
-and no write response is waiting: ``s_axil_awready`` and ``s_axil_wready`` are
-then high together for one control cycle, and ``s_axil_bvalid`` rises in the
-next and stays high until ``s_axil_bready``. The address and data must be
-offered together. A read is accepted when ``s_axil_arvalid`` is high and no
-read data is waiting: ``s_axil_arready`` is high for one control cycle, and
-``s_axil_rvalid`` rises in the next with the data, and stays high until
-``s_axil_rready``.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high while
+the slave has room, so a request is accepted in the cycle it is offered. The
+write address and the write data may come together or in either order: the
+first to arrive is held, and the write is done at the edge that completes the
+second. ``s_axil_awready`` and ``s_axil_wready`` are low from the edge after a
+channel's transfer until its write response has been taken, and
+``s_axil_bvalid`` rises in the cycle after the write and stays high until
+``s_axil_bready``. ``s_axil_arready`` is low from the edge after a read is
+accepted until its data has been taken. ``s_axil_rvalid`` rises in the cycle
+after the read is accepted, with the data, and stays high until
+``s_axil_rready``. A request is never accepted while the control reset is
+held, and a response that was waiting is dropped.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

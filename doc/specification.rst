@@ -180,7 +180,8 @@ previous-row buffer ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1     word k holds colu
 
 The macros are single-port. The writer writes only the macros of the half it
 fills, and the decoder reads only those of the half it drains, so no macro is
-read and written in one cycle. An assertion in each wrapper checks this. The
+read and written in one cycle. An assertion in the stack store and one in the
+top level check this for every macro. The
 wrappers tie the BIST inputs off, the bit mask to all ones and ``A_DLY`` to 1.
 ``A_DOUT`` holds its value until the next read.
 
@@ -220,8 +221,9 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The decoder sustains one pixel per cycle. A stack is decoded once its last beat
-is written and the previous row has left the pipeline. The latency is fixed at
-the figure printed by the testbench, and the budget is as follows.
+is written and the previous row has left the pipeline. The budget below counts
+to the output register, one edge before the receiver takes the pixel, so the
+latency at the ports is 1,054 cycles.
 
 ============================================================== ======
 Step                                                           Cycles

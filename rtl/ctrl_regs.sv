@@ -54,6 +54,18 @@ module ctrl_regs #(
 
   logic        write_now;
   logic        read_now;
+  logic        address_taken;
+  logic        data_taken;
+  logic        address_held;
+  logic        data_held;
+  logic [11:0] held_address;
+  logic [19:0] held_data;
+  logic [2:0]  held_strobe;
+  logic        address_ready_next;
+  logic        data_ready_next;
+  logic [11:0] write_address;
+  logic [19:0] write_data;
+  logic [2:0]  write_strobe;
   logic        response_waits;
   logic        data_waits;
   logic [31:0] read_value;
@@ -61,18 +73,48 @@ module ctrl_regs #(
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
-  // handshakes
+  // write channels
   // the readies are registers that stay high while nothing waits, because a
-  // ready made from the valids would be a path through the block from port to port
-  assign write_now = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
-  assign read_now = s_axil_arvalid & s_axil_arready;
+  // ready made from the valids would be a path through the block from port to
+  // port. An address or data beat that comes alone is held until its partner.
+  assign address_taken = s_axil_awvalid & s_axil_awready;
+  assign data_taken = s_axil_wvalid & s_axil_wready;
+  assign write_now = (address_taken | address_held) & (data_taken | data_held);
+  assign write_address = address_held ? held_address : s_axil_awaddr;
+  assign write_data = data_held ? held_data : s_axil_wdata[19:0];
+  assign write_strobe = data_held ? held_strobe : s_axil_wstrb[2:0];
   assign response_waits = ~rst & (write_now | (s_axil_bvalid & ~s_axil_bready));
+  assign address_ready_next = ~response_waits & ~(address_taken & ~write_now) & ~(address_held & ~write_now);
+  assign data_ready_next = ~response_waits & ~(data_taken & ~write_now) & ~(data_held & ~write_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      address_held <= (address_taken | address_held) & ~write_now;
+      data_held <= (data_taken | data_held) & ~write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_taken) begin
+      held_address <= s_axil_awaddr;
+    end
+    if (data_taken) begin
+      held_data <= s_axil_wdata[19:0];
+      held_strobe <= s_axil_wstrb[2:0];
+    end
+  end
+
+  // read channel
+  assign read_now = s_axil_arvalid & s_axil_arready;
   assign data_waits = ~rst & (read_now | (s_axil_rvalid & ~s_axil_rready));
 
   // the port reset moves the readies at the same edges as the registered reset
   always_ff @(posedge clk) begin
-    s_axil_awready <= ~rst_next & ~response_waits;
-    s_axil_wready <= ~rst_next & ~response_waits;
+    s_axil_awready <= ~rst_next & address_ready_next;
+    s_axil_wready <= ~rst_next & data_ready_next;
     s_axil_arready <= ~rst_next & ~data_waits;
   end
 
@@ -117,39 +159,39 @@ module ctrl_regs #(
       disparity_offset <= OFFSET_RESET;
       status_clear <= 1'b0;
     end else begin
-      status_clear <= write_now & (s_axil_awaddr == STATUS_ADDRESS) & s_axil_wstrb[0] & s_axil_wdata[0];
+      status_clear <= write_now & (write_address == STATUS_ADDRESS) & write_strobe[0] & write_data[0];
       if (write_now) begin
-        case (s_axil_awaddr)
+        case (write_address)
           MODULATION_ADDRESS: begin
-            if (s_axil_wstrb[0]) begin
-              modulation_threshold[7:0] <= s_axil_wdata[7:0];
+            if (write_strobe[0]) begin
+              modulation_threshold[7:0] <= write_data[7:0];
             end
-            if (s_axil_wstrb[1]) begin
-              modulation_threshold[11:8] <= s_axil_wdata[11:8];
+            if (write_strobe[1]) begin
+              modulation_threshold[11:8] <= write_data[11:8];
             end
           end
           RESIDUAL_ADDRESS: begin
-            if (s_axil_wstrb[0]) begin
-              residual_threshold[7:0] <= s_axil_wdata[7:0];
+            if (write_strobe[0]) begin
+              residual_threshold[7:0] <= write_data[7:0];
             end
-            if (s_axil_wstrb[1]) begin
-              residual_threshold[14:8] <= s_axil_wdata[14:8];
+            if (write_strobe[1]) begin
+              residual_threshold[14:8] <= write_data[14:8];
             end
           end
           ROW_ADDRESS: begin
-            if (s_axil_wstrb[0]) begin
-              row_threshold[7:0] <= s_axil_wdata[7:0];
+            if (write_strobe[0]) begin
+              row_threshold[7:0] <= write_data[7:0];
             end
-            if (s_axil_wstrb[1]) begin
-              row_threshold[15:8] <= s_axil_wdata[15:8];
+            if (write_strobe[1]) begin
+              row_threshold[15:8] <= write_data[15:8];
             end
-            if (s_axil_wstrb[2]) begin
-              row_threshold[19:16] <= s_axil_wdata[19:16];
+            if (write_strobe[2]) begin
+              row_threshold[19:16] <= write_data[19:16];
             end
           end
           OFFSET_ADDRESS: begin
-            if (s_axil_wstrb[0]) begin
-              disparity_offset <= s_axil_wdata[7:0];
+            if (write_strobe[0]) begin
+              disparity_offset <= write_data[7:0];
             end
           end
           default: begin
