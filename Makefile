@@ -65,7 +65,7 @@ place-report: place
 # global route for a congestion estimate; nothing is kept but the report
 congestion: place
 	$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null
-	@cat $(FLOW_DIR)/congestion.rpt
+	@tail -12 $(FLOW_DIR)/congestion.log
 
 # floorplan and scan check, and the same check on a layout broken on purpose
 CHECK_DEFS = FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/placed.def
@@ -78,7 +78,7 @@ check-floorplan-bad: place
 
 # picture of the placed design
 layout-png: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/placed.def IMAGE_PNG=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/placed.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=3.5 \
 		$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_png.log
 
 # synthesis to a checked placement, for CI

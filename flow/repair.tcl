@@ -9,6 +9,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 check_constraints $build/4_repair.setup.rpt
 
+# a buffer at every port
+buffer_ports -inputs -outputs
+
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

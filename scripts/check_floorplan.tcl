@@ -215,6 +215,70 @@ foreach upper $macros {
 }
 verdict [expr {$gaps == 4 && $covered == $gaps}] "$covered of $gaps back-to-back gaps under a hard blockage (4 wanted)"
 
+# ECO room: free sites within 30 um of the crossing select and of the status register, for 200 average cells each
+proc eco_room {block patterns} {
+    set step 10.0
+    set reach 30.0
+    set area 0.0
+    set count 0
+    set marked {}
+    set used {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        set cell [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set area [expr {$area + $cell}]
+        incr count
+        set bin [list [expr {int(($x0 + $x1) / 2 / $step)}] [expr {int(($y0 + $y1) / 2 / $step)}]]
+        dict set used $bin [expr {[dict exists $used $bin] ? [dict get $used $bin] + $cell : $cell}]
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lassign $bin column row
+                set span [expr {int($reach / $step)}]
+                for {set i -$span} {$i <= $span} {incr i} {
+                    for {set j -$span} {$j <= $span} {incr j} {
+                        dict set marked [list [expr {$column + $i}] [expr {$row + $j}]] 1
+                    }
+                }
+                break
+            }
+        }
+    }
+    if {[dict size $marked] == 0} {
+        return [list 0 0]
+    }
+    set free 0.0
+    foreach row [$block getRows] {
+        lassign [box_of [$row getBBox]] x0 y0 x1 y1
+        set bin_row [expr {int(($y0 + $y1) / 2 / $step)}]
+        for {set column [expr {int($x0 / $step)}]} {$column * $step < $x1} {incr column} {
+            if {[dict exists $marked [list $column $bin_row]]} {
+                set left [expr {max($x0, $column * $step)}]
+                set right [expr {min($x1, ($column + 1) * $step)}]
+                set free [expr {$free + ($right - $left) * ($y1 - $y0)}]
+            }
+        }
+    }
+    dict for {bin cells} $used {
+        if {[dict exists $marked $bin]} {
+            set free [expr {$free - $cells}]
+        }
+    }
+    list $free [expr {200 * $area / $count}]
+}
+
+foreach {eco patterns} {
+    A {match.index_* match.operand_*}
+    B {status.*}
+} {
+    lassign [eco_room $block $patterns] free needed
+    verdict [expr {$free >= $needed && $needed > 0}] \
+        [format "ECO %s room %.0f um2 within 30 um of %s (%.0f um2 wanted)" $eco $free [join $patterns { }] $needed]
+}
+
 # pins: edge, layer and order
 proc edge_of {bterm} {
     foreach bpin [$bterm getBPins] {
@@ -273,10 +337,11 @@ dict for {bus bits} $buses {
 verdict [expr {[llength $scrambled] == 0}] "bus bits in order along their edges $scrambled"
 
 # scan chains: scan_in[i] to scan_out[i] through SCD pins, repeaters allowed between
-# Repair may buffer with inverter pairs, so repeaters are followed with their polarity.
+# Repair buffers with inverter pairs and pads hold with delay cells, so all of these are followed, with their
+# polarity.
 proc repeater_output {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         return [list [$inst findITerm X] 0]
     }
     if {[string match sg13g2_inv_* $master]} {

@@ -6,14 +6,11 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 read_def $::env(IMAGE_DEF)
 
-# supply straps and cells, no signal wires or names
+# cells, macros and keep-outs, no wires or names
 set options {}
 foreach {control value} {
     Layers/* false
-    Layers/Metal5 true
-    Layers/TopMetal1 true
-    Nets/Signal false
-    Nets/Clock false
+    Nets/* false
     Misc/Instances/names false
     Misc/Instances/Pins false
     Misc/Instances/Blockages true

@@ -1,11 +1,8 @@
 set place_density 0.60
 
 # ECO room
-set eco_padding_sites 4
-set eco_cells {
-    match.*j1* match.*jh* match.*select*
-    status.*status*
-}
+set eco_padding_sites 6
+set eco_cells {match.index_* match.operand_* status.framing_error*}
 
 # scan
 set scan_chain_count 8
