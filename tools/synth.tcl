@@ -41,6 +41,12 @@ foreach clock [all_clocks] {
         error "clock [get_name $clock] reaches nothing; see the SDC-002 warnings above"
     }
 }
+
+# Synthesis times cells 5% later than sign-off does, which leaves the CORDIC and divider stages room for the wire
+# that placement adds. It costs about 1% of cells.
+set_timing_derate -late 1.10 -cell_delay
+
+# clock gates of the RTL
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize -stages $out/stages

@@ -68,7 +68,7 @@ eqcheck:
 		--liberty $(SLOW_LIBERTY) --sources $(DESIGN_FILES) --window-columns "$$(cat $(SYNTH_DIR)/window_columns)" \
 		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
 	cd "$$(realpath $(EQCHECK_DIR))" && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
-		echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' eqcheck.log | tail -1; exit $$status
+		echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' run.log | tail -1; exit $$status
 
 # simulation
 # The macros and the clock gate run on the kit's models.

@@ -50,6 +50,13 @@ if arguments.window_columns:
 if scan:
     reference += ["--remove-port", "scan_out"]
 subprocess.run(reference + arguments.sources, check=True)
+
+# An x of the RTL (a read past the end of an array, say) may take any value in the netlist, as in the RTL check.
+# The checker allows that only with registers matched by behaviour, so such a job loses the pairing by name.
+findings = open(os.path.join(inputs, "reference.findings")).read().splitlines()
+open_values = [line for line in findings if line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case")]
+for line in open_values:
+    print(f"prepare: the reference holds {line}")
 shutil.copytree(arguments.stages, os.path.join(inputs, "stages"))
 
 # job
@@ -58,6 +65,9 @@ values = {
     "LIBERTY": ", ".join(f"'{os.path.realpath(library)}'" for library in arguments.liberty),
     "CLOCKS": "'core_clk'",
     "CONSTANTS": "scan_en: 0" if scan else "",
+    "MODE": "replace" if open_values else "strict",
+    "REGISTERS": "free" if open_values else "paired",
+    "GOLDEN_X": "dont_care" if open_values else "free",
     "THREADS": arguments.threads,
     "BUDGET": arguments.budget,
 }
