@@ -82,7 +82,7 @@ TEST ?= workload
 SEED ?= 1
 
 sim:
-	$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
+	$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
 		--top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
 
 sim-gates:
