@@ -2,7 +2,7 @@
 # Metal5 is left to signals outside the macros, so the rails reach TopMetal1 by via stacks.
 set rail_width 0.44
 set top_width 4.0
-set top_pitch 75.6
+set top_pitch 37.8
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 2}]
