@@ -20,7 +20,7 @@ SYNTH_THREADS ?= 4
 WINDOW_COLUMNS ?=
 SWEEP_COLUMNS ?= 16 32 48 64
 
-.PHONY: synth synth-sweep eqcheck constraints-check sim sim-gates FORCE
+.PHONY: synth synth-sweep eqcheck eqcheck-layout constraints-check sim sim-gates FORCE
 
 SYNTH_NETLIST := $(SYNTH_DIR)/sld_decoder.v
 
@@ -69,6 +69,16 @@ eqcheck:
 		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
 	cd "$$(realpath $(EQCHECK_DIR))" && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
 		echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' run.log | tail -1; exit $$status
+
+# the same for a layout database, through a netlist written from it
+LAYOUT_DB ?= build/flow/5_dplace.odb
+LAYOUT_NETLIST_OUT := $(EQCHECK_DIR)/layout/sld_decoder.v
+
+eqcheck-layout:
+	mkdir -p $(dir $(LAYOUT_NETLIST_OUT))
+	LAYOUT_DB=$(LAYOUT_DB) NETLIST_OUT=$(LAYOUT_NETLIST_OUT) $(PNR) -exit tools/write_netlist.tcl > $(dir $(LAYOUT_NETLIST_OUT))write.log 2>&1 \
+		|| { tail -5 $(dir $(LAYOUT_NETLIST_OUT))write.log; exit 1; }
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_NETLIST_OUT)
 
 # simulation
 # The macros and the clock gate run on the kit's models.
