@@ -89,7 +89,7 @@ module correspondence #(
   logic signed [11:0] top_column;
   logic [15:0]        current_word [1:3];
   logic [15:0]        next_word [4];
-  logic [15:0]        stream [1:7];
+  logic [15:0]        stream [8];
   logic [63:0]        fetched;
 
   // span is the number of words that hold columns D0 to D0 + W, and the funnel
@@ -157,6 +157,8 @@ module correspondence #(
 
   assign fetched = read_half ? reference_data[1] : reference_data[0];
 
+  // the pointers never reach 0; entry 0 repeats entry 1 so that every index is in range
+  assign stream[0] = current_word[1];
   assign stream[1] = current_word[1];
   assign stream[2] = current_word[2];
   assign stream[3] = current_word[3];
