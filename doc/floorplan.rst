@@ -203,5 +203,6 @@ The floorplan check (``make check-floorplan``) holds the placed DEF to this
 document: utilization, aspect, macro orientation, grid and pin-facing, band
 order and channels, keep-outs, pin edges and bus order, the 8 chains and
 their balance, the scan enable, the ECO room, the routing layers and the
-supply layers and pins. ``make check-floorplan-bad`` shows it failing on a
-copy with one SRAM turned and on one with a depth pin on the west edge.
+supply layers and pins. ``make check-floorplan-bad`` shows it failing on
+copies with one SRAM turned, with a depth pin on the west edge, and with an
+SRAM pushed off the grid onto its twin.

@@ -1,6 +1,7 @@
 #!/bin/sh
-# The floorplan check must fail on the placed layout with one stack SRAM turned to R180, and again with the
-# depth_valid pin moved to the west edge, each time on the line that names the fault.
+# The floorplan check must fail on copies of the placed layout with one stack SRAM turned to R180, with the
+# depth_valid pin moved to the west edge, and with an SRAM pushed off the grid onto its twin, each time on the
+# line that names the fault.
 flow=$1
 openroad=${2:-openroad}
 work=$flow/bad
@@ -10,9 +11,11 @@ awk '/g_half\\\[0\\\]\.g_macro\\\[0\\\]\.memory\.sram_macro RM_/ { sub(/\) N ;$/
     "$flow/placed.def" > "$work/turned_macro.def"
 awk '/^    - depth_valid \+ NET/ { pin = 1 } pin && /FIXED/ { sub(/FIXED \( [0-9]+ /, "FIXED ( 360 "); pin = 0 } { print }' \
     "$flow/placed.def" > "$work/moved_pin.def"
+awk '/g_half\\\[1\\\]\.g_macro\\\[0\\\]\.memory\.sram_macro RM_/ { $(NF - 3) += 150001 } { print }' \
+    "$flow/placed.def" > "$work/stacked_macro.def"
 
 status=0
-for case in turned_macro:"macros in R0 or MX" moved_pin:"pins on their edges"; do
+for case in turned_macro:"macros in R0 or MX" moved_pin:"pins on their edges" stacked_macro:"macros apart"; do
     name=${case%%:*}
     line=${case#*:}
     cmp -s "$flow/placed.def" "$work/$name.def" && { echo "$name: the copy is unchanged"; status=1; continue; }
