@@ -207,6 +207,8 @@ module sld_decoder_tb;
   phase_row_t row_phase;
   flag_row_t row_valid;
   depth_row_t row_depth;
+  depth_row_t other_depth;
+  int rows_undecided = 0;
 
   depth_pixel_t expected_pixels [RING][COLUMNS];
   bit expected_frame [RING];
@@ -375,6 +377,7 @@ module sld_decoder_tb;
     window_result_t window;
     pixel_phase_t pixel;
     int unsigned values [PATTERN_ROWS];
+    int decisive;
     if (width == 0) begin
       fail("bench: a stack completed before CONFIG was read");
       return;
@@ -385,6 +388,14 @@ module sld_decoder_tb;
     settings = settings_from(regs, check_above, width);
     unpack_stack(stack_buffer, model_reference, model_pattern);
     decode_row(model_reference, model_pattern, settings, above_phase, above_valid, row_depth, row_phase, row_valid);
+    settings.check_above = !check_above;
+    decode_row(model_reference, model_pattern, settings, above_phase, above_valid, other_depth, row_phase, row_valid);
+    decisive = 0;
+    for (int x = 0; x < COLUMNS; x++)
+      if (other_depth[x].flags != row_depth[x].flags)
+        decisive++;
+    if (decisive == 0)
+      rows_undecided++;
     above_phase = row_phase;
     above_valid = row_valid;
     if (check_above)
@@ -409,8 +420,8 @@ module sld_decoder_tb;
       if (row_depth[x].flags[1]) inconsistent_pixels++;
     end
     if (verbose)
-      $display("stack at edge %0d: check %0d, offset %0d, totals %0d ambiguous %0d no crossing %0d low %0d inconsistent",
-               complete_edge, check_above, settings.disparity_offset, ambiguous_pixels, no_crossing_pixels,
+      $display("stack at edge %0d: %0d pixels hang on the row-above check %0d, offset %0d, totals %0d ambiguous %0d no crossing %0d low %0d inconsistent",
+               complete_edge, decisive, check_above, settings.disparity_offset, ambiguous_pixels, no_crossing_pixels,
                low_modulation_pixels, inconsistent_pixels);
     if (ring_tail - ring_head >= RING) begin
       fail("rows pile up: the block sends no depth rows");
@@ -580,22 +591,16 @@ module sld_decoder_tb;
       end
 
       // ready outputs
+      // A request must be taken in the cycle it is offered, and a ready may only change at a fabric
+      // edge, so each ready is high exactly while the slave is out of reset and no response waits.
       if (in_reset) begin
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
           fail("an AXI4-Lite ready is high in control reset");
       end else begin
-        if (s_axil_awready === 1'b1 && s_axil_bvalid === 1'b1)
-          fail("a write is accepted while its response waits");
-        if (s_axil_arready === 1'b1 && s_axil_rvalid === 1'b1)
-          fail("a read is accepted while its data waits");
-        if (s_axil_awvalid && s_axil_wvalid && s_axil_bvalid !== 1'b1 && s_axil_awready !== 1'b1)
-          fail("an offered write is not accepted");
-        if (s_axil_arvalid && s_axil_rvalid !== 1'b1 && s_axil_arready !== 1'b1)
-          fail("an offered read is not accepted");
-        if (s_axil_awready !== 1'b0 && s_axil_awready !== 1'b1)
-          fail("awready is unknown");
-        if (s_axil_arready !== 1'b0 && s_axil_arready !== 1'b1)
-          fail("arready is unknown");
+        if (s_axil_awready !== !want_bvalid)
+          fail($sformatf("awready is %b with bvalid %b", s_axil_awready, want_bvalid));
+        if (s_axil_arready !== !want_rvalid)
+          fail($sformatf("arready is %b with rvalid %b", s_axil_arready, want_rvalid));
       end
 
       // read data
@@ -709,29 +714,55 @@ module sld_decoder_tb;
     stack_frame = first ? frame : random_next() % 2 == 1;
   endtask
 
-  // send beats from..to-1 of source_beats, beat 0 with stack_first
-  task automatic send_range(input int from, input int to, input bit frame);
+  // one source process serves every request, so that each call stays small
+  int link_from = 0;
+  int link_to = 0;
+  bit link_frame = 0;
+  bit link_raw = 0;
+  bit link_raw_first = 0;
+  int link_requests = 0;
+  int link_served = 0;
+
+  initial forever begin
     int guard;
-    source_beat = from;
-    while (source_beat < to) begin
-      if (gap_percent > 0 && random_below(100) < gap_percent) begin
-        drive_idle();
-        repeat (1 + random_below(gap_longest))
+    wait (link_requests != link_served);
+    if (link_raw) begin
+      drive_beat(random_next(), link_raw_first, link_frame);
+      do next_cycle(); while (!beat_taken);
+    end else begin
+      source_beat = link_from;
+      while (source_beat < link_to) begin
+        if (gap_percent > 0 && random_below(100) < gap_percent) begin
+          drive_idle();
+          repeat (1 + random_below(gap_longest))
+            next_cycle();
+        end
+        drive_beat(source_beats[source_beat], source_beat == 0, link_frame);
+        guard = 0;
+        do begin
           next_cycle();
+          guard++;
+        end while (!beat_taken && guard < 5000);
+        if (guard >= 5000) begin
+          fail("a stack beat is never taken");
+          break;
+        end
+        source_beat++;
       end
-      drive_beat(source_beats[source_beat], source_beat == 0, frame);
-      guard = 0;
-      do begin
-        next_cycle();
-        guard++;
-      end while (!beat_taken && guard < 5000);
-      if (guard >= 5000) begin
-        fail("a stack beat is never taken");
-        break;
-      end
-      source_beat++;
     end
     drive_idle();
+    link_served++;
+  end
+
+  // send beats from..to-1 of source_beats, beat 0 with stack_first
+  task automatic send_range(input int from, input int to, input bit frame);
+    source_beat = from;
+    link_from = from;
+    link_to = to;
+    link_frame = frame;
+    link_raw = 0;
+    link_requests++;
+    wait (link_served == link_requests);
   endtask
 
   task automatic send_stack(input bit frame);
@@ -739,9 +770,11 @@ module sld_decoder_tb;
   endtask
 
   task automatic send_raw(input bit first, input bit frame);
-    drive_beat(random_next(), first, frame);
-    do next_cycle(); while (!beat_taken);
-    drive_idle();
+    link_raw_first = first;
+    link_frame = frame;
+    link_raw = 1;
+    link_requests++;
+    wait (link_served == link_requests);
   endtask
 
   task automatic wait_beat(input int beat);
@@ -772,12 +805,23 @@ module sld_decoder_tb;
       next_cycle();
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+  // one process per channel serves the requests
+  logic [11:0] write_address = 0;
+  logic [31:0] write_data = 0;
+  logic [3:0] write_strobe = 0;
+  int write_requests = 0;
+  int writes_served = 0;
+  logic [11:0] read_request = 0;
+  logic [31:0] read_result = 0;
+  int read_requests = 0;
+  int reads_served = 0;
+
+  initial forever begin
     int guard;
-    align_fabric();
-    s_axil_awaddr = address;
-    s_axil_wdata = data;
-    s_axil_wstrb = strobe;
+    wait (write_requests != writes_served);
+    s_axil_awaddr = write_address;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = write_strobe;
     s_axil_awvalid = 1;
     s_axil_wvalid = 1;
     guard = 0;
@@ -786,25 +830,26 @@ module sld_decoder_tb;
       guard++;
     end while (!write_accepted && guard < 2000);
     axi_idle_write();
-    if (guard >= 2000) begin
-      fail($sformatf("write to %h never accepted", address));
-      return;
-    end
-    guard = 0;
-    do begin
-      s_axil_bready = random_below(100) < ready_percent;
-      next_fabric();
-      guard++;
-    end while (!response_taken && guard < 2000);
-    s_axil_bready = random_next() % 4 == 0;
     if (guard >= 2000)
-      fail($sformatf("write response to %h never sent", address));
-  endtask
+      fail($sformatf("write to %h never accepted", write_address));
+    else begin
+      guard = 0;
+      do begin
+        s_axil_bready = random_below(100) < ready_percent;
+        next_fabric();
+        guard++;
+      end while (!response_taken && guard < 2000);
+      s_axil_bready = random_next() % 4 == 0;
+      if (guard >= 2000)
+        fail($sformatf("write response to %h never sent", write_address));
+    end
+    writes_served++;
+  end
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+  initial forever begin
     int guard;
-    align_fabric();
-    s_axil_araddr = address;
+    wait (read_requests != reads_served);
+    s_axil_araddr = read_request;
     s_axil_arvalid = 1;
     guard = 0;
     do begin
@@ -812,21 +857,39 @@ module sld_decoder_tb;
       guard++;
     end while (!read_accepted && guard < 2000);
     axi_idle_read();
-    data = 0;
-    if (guard >= 2000) begin
-      fail($sformatf("read of %h never accepted", address));
-      return;
-    end
-    guard = 0;
-    do begin
-      s_axil_rready = random_below(100) < ready_percent;
-      next_fabric();
-      guard++;
-    end while (!data_taken && guard < 2000);
-    s_axil_rready = random_next() % 4 == 0;
-    data = data_seen;
+    read_result = 0;
     if (guard >= 2000)
-      fail($sformatf("read data of %h never sent", address));
+      fail($sformatf("read of %h never accepted", read_request));
+    else begin
+      guard = 0;
+      do begin
+        s_axil_rready = random_below(100) < ready_percent;
+        next_fabric();
+        guard++;
+      end while (!data_taken && guard < 2000);
+      s_axil_rready = random_next() % 4 == 0;
+      read_result = data_seen;
+      if (guard >= 2000)
+        fail($sformatf("read data of %h never sent", read_request));
+    end
+    reads_served++;
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    align_fabric();
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_requests++;
+    wait (writes_served == write_requests);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    align_fabric();
+    read_request = address;
+    read_requests++;
+    wait (reads_served == read_requests);
+    data = read_result;
   endtask
 
   task automatic axi_check(input logic [11:0] address);
@@ -911,7 +974,7 @@ module sld_decoder_tb;
     end
   endfunction
 
-  // a scene: tilted background, a box that moves down the frame, a deep hole, dark and bright patches
+  // a scene: tilted background, a box and a bolt that move along the rows, a deep hole, dark and bright patches
   function automatic void build_scene(input int width, input int row, input real noise, inout longint unsigned state,
                                       output stack_beats_t beats);
     /* verilator no_inline_task */
@@ -922,21 +985,23 @@ module sld_decoder_tb;
     real bias;
     real amplitude;
     int box_left;
+    int bolt_left;
     w = real'(width);
     fill_reference(reference);
     box_left = 300 + 3 * row;
+    bolt_left = 690 + 9 * (row % 6);
     for (int x = 0; x < COLUMNS; x++) begin
       disparity = -0.20 * w + 0.15 * w * x / 1024.0 + 0.01 * row;
       bias = 420.0 + 90.0 * $sin(x / 53.0 + row);
       amplitude = 220.0 + 70.0 * $cos(x / 91.0);
       if (x >= box_left && x < box_left + 220)
-        disparity = 0.30 * w - 0.00004 * w * (x - box_left - 110) * (x - box_left - 110);
+        disparity = 0.28 * w - 0.000002 * w * (x - box_left - 110) * (x - box_left - 110);
       if (x >= box_left + 220 && x < box_left + 246) begin
         bias = 40.0;
         amplitude = 3.0;
       end
-      if (x >= 840 && x < 872)
-        disparity = -0.75 * w;
+      if (x >= bolt_left && x < bolt_left + 40)
+        disparity = disparity + 0.22 * w;
       if (x >= 100 && x < 124) begin
         bias = 30.0;
         amplitude = 5.0 + (x - 100) * 0.6;
@@ -945,8 +1010,10 @@ module sld_decoder_tb;
         bias = 900.0;
         amplitude = 330.0;
       end
-      if (x >= 760 && x < 766 + row % 5)
+      if (x >= 780 && x < 786 + row % 5)
         disparity = disparity + 3.5;
+      if (x >= 840 && x < 872)
+        disparity = -0.75 * w;
       fill_pixel(pattern, state, x, reference_fraction(x + disparity), bias, amplitude, noise, 0.0);
     end
     pack_stack(reference, pattern, step_random(state), beats);
@@ -1038,6 +1105,12 @@ module sld_decoder_tb;
 
   function automatic void window_stack(input int offset, input int variant, output stack_beats_t beats);
     build_window(width, offset, variant, random_state, beats);
+  endfunction
+
+  // a break tag is only seen where the row-above check decides some pixel
+  function automatic void expect_decisive_rows();
+    if (rows_undecided > 1)
+      fail($sformatf("bench: %0d rows give the same pixels with and without the row-above check", rows_undecided));
   endfunction
 
   // end of a run: let the stream drain, then check every register
@@ -1182,6 +1255,7 @@ module sld_decoder_tb;
     send_stack(0);
     wait_cycles(30);
     axi_check(ADDR_STATUS);
+    expect_decisive_rows();
   endtask
 
   task automatic run_core_reset();
@@ -1241,6 +1315,7 @@ module sld_decoder_tb;
     axi_read(ADDR_MODULATION_THRESHOLD, data);
     if (data != 45)
       fail("a core reset changed a threshold");
+    expect_decisive_rows();
   endtask
 
   task automatic run_ctrl_reset();
@@ -1319,6 +1394,7 @@ module sld_decoder_tb;
     join
     scene_stack(0, 1.5, source_beats);
     send_stack(0);
+    expect_decisive_rows();
   endtask
 
   task automatic run_registers();
@@ -1523,16 +1599,14 @@ module sld_decoder_tb;
       $display("a framing error shows in STATUS %0d core edges after its beat", delay);
 
     // sixteen-bit wrap of FRAMING_ERROR_COUNT
-    if (seed > 1) begin
-      drive_beat(random_next(), 1, 0);
-      repeat (65536) begin
-        next_cycle();
-        stack_data = random_next();
-      end
-      drive_idle();
-      wait_cycles(20);
-      axi_check(ADDR_FRAMING_ERROR_COUNT);
+    drive_beat(random_next(), 1, 0);
+    repeat (65536) begin
+      next_cycle();
+      stack_data = random_next();
     end
+    drive_idle();
+    wait_cycles(20);
+    axi_check(ADDR_FRAMING_ERROR_COUNT);
 
     // a whole stack after all that, decoded without the row-above check
     scene_stack(0, 1.5, source_beats);
@@ -1567,6 +1641,7 @@ module sld_decoder_tb;
     send_stack(1);
     scene_stack(1, 1.5, source_beats);
     send_stack(0);
+    expect_decisive_rows();
   endtask
 
   task automatic run_random();
@@ -1639,21 +1714,96 @@ module sld_decoder_tb;
       above_valid[x] = 0;
     end
     regs = ctrl_reset_values(32);
+  end
+
+  // one process per run keeps each one small
+  initial begin
     next_cycle();
     case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "framing": run_framing();
-      "core_reset": run_core_reset();
-      "ctrl_reset": run_ctrl_reset();
-      "registers": run_registers();
-      "window": run_window();
-      "status": run_status();
-      "poweron_midframe": run_poweron_midframe();
-      "random": run_random();
+      "workload", "stalls", "framing", "core_reset", "ctrl_reset", "registers", "window", "status",
+      "poweron_midframe", "random": ;
       default: fail($sformatf("bench: no test %s", test_name));
     endcase
-    finish_run();
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "stalls") begin
+      run_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "framing") begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "ctrl_reset") begin
+      run_ctrl_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "window") begin
+      run_window();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "status") begin
+      run_status();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "poweron_midframe") begin
+      run_poweron_midframe();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
   end
 
 endmodule
