@@ -2,7 +2,9 @@
 set west_strip 250.0
 set band_channel 140.0
 set band_gap 30.0
+set column_gap 40.0
 set reference_channel 200.0
+set previous_row_offset 150.0
 set north_share 0.55
 set stack_sram_pattern {g_half\[(\d+)\].*g_macro\[(\d+)\]}
 
@@ -69,7 +71,7 @@ set reference_height [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_1P_256x64_
 set band_height [expr {2 * $stack_height + $band_channel}]
 set field_height [expr {3 * $band_height + 2 * $band_gap}]
 set field_x0 [expr {$core_x0 + $west_strip}]
-set field_x1 [expr {$field_x0 + 2 * $sram_width + 4 * $macro_halo}]
+set field_x1 [expr {$field_x0 + 2 * $sram_width + 2 * $macro_halo + $column_gap}]
 set spare [expr {$core_y1 - $core_y0 - $field_height}]
 set field_y1 [expr {$core_y1 - $north_share * $spare}]
 
@@ -79,7 +81,7 @@ foreach name $stack_srams {
         error "can't read half and index from $name"
     }
     set band [expr {$index / 2}]
-    set x [expr {$field_x0 + $macro_halo + ($index % 2) * ($sram_width + 2 * $macro_halo)}]
+    set x [expr {$field_x0 + $macro_halo + ($index % 2) * ($sram_width + $column_gap)}]
     set band_top [expr {$field_y1 - $band * ($band_height + $band_gap)}]
     set inst [$block findInst $name]
     if {$half == 0} {
@@ -97,8 +99,18 @@ for {set band 0} {$band < 2} {incr band} {
     add_keepout $field_x0 [ord::dbu_to_microns [$lower yMax]] $field_x1 [ord::dbu_to_microns [$upper yMin]]
 }
 
+# column gaps
+# The gap between the two macros of a row is the only way north and south across the field, for the clock,
+# reset and scan enable trees from the south pins, so it is kept free of cells and twice the two halos wide.
+set column_x [expr {$field_x0 + $macro_halo + $sram_width}]
+dict for {row box} $band_rows {
+    add_keepout $column_x [ord::dbu_to_microns [$box yMin]] [expr {$column_x + $column_gap}] \
+        [ord::dbu_to_microns [$box yMax]]
+}
+
 # east region: the correspondence channel between the reference SRAMs faces the middle band's channel
-# and opens on the depth pins; the previous-row SRAM lies under them, pins up to the unwrapper.
+# and opens on the depth pins; the previous-row SRAM lies under them, pins up to the unwrapper, and clear of
+# the field by a corridor that keeps the south band's channel open to the east.
 set middle_channel [expr {$field_y1 - $band_height - $band_gap - $stack_height - $band_channel / 2}]
 set reference_x [expr {$core_x1 - $macro_halo - $sram_width}]
 place_macro_at [$block findInst [lindex $reference_srams 0]] $reference_x \
@@ -106,7 +118,7 @@ place_macro_at [$block findInst [lindex $reference_srams 0]] $reference_x \
 place_macro_at [$block findInst [lindex $reference_srams 1]] $reference_x \
     [expr {$middle_channel - $reference_channel / 2 - $reference_height}] MX
 set previous_row_top [expr {$middle_channel - $reference_channel / 2 - $reference_height - $band_channel}]
-place_macro_at [$block findInst [lindex $previous_row_srams 0]] [expr {$field_x1 + $macro_halo}] \
+place_macro_at [$block findInst [lindex $previous_row_srams 0]] [expr {$field_x1 + $previous_row_offset}] \
     [expr {$previous_row_top - $stack_height}] MX
 
 # halos
