@@ -11,7 +11,7 @@ scan ports are on the south edge.
 .. figure:: layout.png
 
    The placed design: cells in grey, macros and keep-outs as outlines. Made
-   by ``make ci-place layout-png`` at commit 9a94413, which also gave the
+   by ``make ci-place layout-png`` at commit e8e62b8, which also gave the
    figures in the tables below.
 
 Die and core
@@ -40,7 +40,7 @@ core                              3,046.08 x 1,890.00 um (5.757 mm2)
 die                               3,084.48 x 1,927.80 um
 aspect                            1.600
 starting utilization              46.0 %
-utilization after placement       46.8 %
+utilization after placement       46.9 %
 ================================= ==================================
 
 The core origin lies on the cells' own grid, so the tracks start at the die
@@ -64,14 +64,15 @@ Dimension                      Value        Reason
 ============================== ============ ==========================================
 west strip                     250 um       writer and write buses
 macro keep-out (halo)          10 um        pin access, rows cut around each macro
-field width                    1,608.96 um  2 x 784.48 + 4 x 10 (halos both sides)
+column gap                     40 um        the only way north and south across the field
+field width                    1,628.96 um  2 x 784.48 + 2 x 10 + 40
 band channel                   140 um       four 64-bit read buses meet here
 band                           522.68 um    2 x 191.34 + 140
 gap between bands              30 um        backs of the macros, no pins
 field height                   1,628.04 um  3 x 522.68 + 2 x 30
 north strip                    144 um       55 % of the height left over
 south strip                    118 um       45 % of the height left over
-east region                    1,187 um     core width less the strip and the field
+east region                    1,167 um     core width less the strip and the field
 ============================== ============ ==========================================
 
 Macros are placed by their master and by their path in the netlist, not by
@@ -82,15 +83,15 @@ track.
 ======================================= ====== ================== ========== ======
 Macro                                   Orient x (um)             y (um)     Band
 ======================================= ====== ================== ========== ======
-``store.g_half[0].g_macro[0]``, ``[1]`` R0     279.36, 1,083.84   1,573.32   0
-``store.g_half[1].g_macro[0]``, ``[1]`` MX     279.36, 1,083.84   1,241.94   0
-``store.g_half[0].g_macro[2]``, ``[3]`` R0     279.36, 1,083.84   1,020.60   1
-``store.g_half[1].g_macro[2]``, ``[3]`` MX     279.36, 1,083.84   689.64     1
-``store.g_half[0].g_macro[4]``, ``[5]`` R0     279.36, 1,083.84   468.30     2
-``store.g_half[1].g_macro[4]``, ``[5]`` MX     279.36, 1,083.84   136.92     2
+``store.g_half[0].g_macro[0]``, ``[1]`` R0     279.36, 1,103.52   1,573.32   0
+``store.g_half[1].g_macro[0]``, ``[1]`` MX     279.36, 1,103.52   1,241.94   0
+``store.g_half[0].g_macro[2]``, ``[3]`` R0     279.36, 1,103.52   1,020.60   1
+``store.g_half[1].g_macro[2]``, ``[3]`` MX     279.36, 1,103.52   689.64     1
+``store.g_half[0].g_macro[4]``, ``[5]`` R0     279.36, 1,103.52   468.30     2
+``store.g_half[1].g_macro[4]``, ``[5]`` MX     279.36, 1,103.52   136.92     2
 ``match.reference[0].buffer``           R0     2,270.88           1,050.84   east
 ``match.reference[1].buffer``           MX     2,270.88           732.06     east
-``unwrap.previous_row``                 MX     1,888.32           400.68     east
+``unwrap.previous_row``                 MX     2,048.16           400.68     east
 ======================================= ====== ================== ========== ======
 
 Positions are the lower left corners of the macros' outlines.
@@ -102,18 +103,24 @@ The two reference SRAMs stand 10 um from the east core edge and face each
 other across a 200 um channel, centred on the channel of the middle band. The
 correspondence unit fills that channel, the reference write bus reaches it
 straight from the middle band, and the channel opens east onto the depth
-pins. The previous-row SRAM lies against the field, 140 um under the lower
-reference SRAM, with its pins facing north to the unwrapper, which sits
-between the band exits and the west mouth of the correspondence channel.
+pins. The previous-row SRAM lies 140 um under the lower reference SRAM, with
+its pins facing north to the unwrapper, which sits between the band exits and
+the west mouth of the correspondence channel. It stands 150 um east of the
+field, so that the channel of the south band stays open to the east.
 
 Keep-outs
 ---------
 
 Every macro has a hard placement blockage 10 um wide around it, and the rows
 are cut there. Each gap between two bands is one hard blockage over the whole
-field width, taken from the macros as placed. No soft blockage is needed at
-the channel mouths: the global route of the placed design ends without
-overflow, with 5 to 7 % of each layer in use.
+field width, and each column gap one over the height of its macro row, both
+taken from the macros as placed. The clock, reset and scan enable trees from
+the south pins cross the field through the column gaps on Metal2 and Metal4,
+because Metal5 over the macros is left to the grid and the macros block the
+layers below. No soft blockage is needed at the channel mouths. The global
+route of the placed design ends without overflow, with 7 % of the tracks in
+use. Its tightest spot, in a column gap of the north band, is at 114 % of
+what detailed routing can fill, and 0.3 % of the die is above 100 %.
 
 The crossing select and the status registers need room for two later ECOs of
 about 200 cells each. The crossing-select registers (``match.index_*`` and
