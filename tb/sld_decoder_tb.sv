@@ -100,7 +100,7 @@ module sld_decoder_tb;
   function automatic void fail(input string message);
     errors++;
     if (errors <= ERROR_LIMIT)
-      $display("mismatch at core edge %0d: %s", edge_count, message);
+      $display("mismatch at %0t, near core edge %0d: %s", $realtime, edge_count, message);
     if (errors == ERROR_LIMIT) begin
       $display("BENCH FAIL: %0d mismatches, stopped", errors);
       $finish;
@@ -1420,6 +1420,8 @@ module sld_decoder_tb;
     axi_check(ADDR_MODULATION_THRESHOLD);
     axi_write(ADDR_ROW_THRESHOLD, 32'hA5C3_9E71, 4'b0101);
     axi_check(ADDR_ROW_THRESHOLD);
+    axi_write(ADDR_ROW_THRESHOLD, 32'h5A3C_61E8, 4'b0010);
+    axi_check(ADDR_ROW_THRESHOLD);
     axi_write(ADDR_RESIDUAL_THRESHOLD, 32'hFFFF_FFFF, 4'b1100);
     axi_check(ADDR_RESIDUAL_THRESHOLD);
     axi_write(ADDR_DISPARITY_OFFSET, 32'hFFFF_FF00, 4'b1110);
@@ -1557,8 +1559,13 @@ module sld_decoder_tb;
     axi_check(ADDR_STATUS);
     axi_write(ADDR_STATUS, 32'hFFFF_FFFE);
     axi_check(ADDR_STATUS);
-    axi_write(ADDR_STATUS, 32'h0000_0001);
+    fork
+      axi_write(ADDR_STATUS, 32'h0000_0001);
+      axi_check(ADDR_STATUS);
+    join
     axi_check(ADDR_STATUS);
+    if (same_edge_accesses < 1)
+      fail("a STATUS read and clear offered together were not taken at one edge");
     send_raw(1, 0);
 
     // the write is offered a quarter period after a fabric edge and taken at the next one
