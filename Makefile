@@ -20,7 +20,7 @@ export FLOW_SDC
 # A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
 # so a build folder brought back from another session restarts where the inputs really changed, whatever the
 # dates of its files.
-FLOW_COMMON := flow/config.tcl flow/common.tcl flow/scan.tcl flow/$(DESIGN)/setup.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/scan.tcl flow/ties.tcl flow/$(DESIGN)/setup.tcl
 
 script_1_floorplan := flow/floorplan.tcl
 script_2_pdn := flow/pdn.tcl

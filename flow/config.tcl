@@ -26,6 +26,10 @@ set pin_layer_vertical Metal2
 # cells kept out of repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# tie cells
+set tie_low_cell sg13g2_tielo
+set tie_high_cell sg13g2_tiehi
+
 # scan twins of the plain flip-flops
 set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -36,4 +40,5 @@ set scan_twins {
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/ties.tcl
 source flow/$design/setup.tcl

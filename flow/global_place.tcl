@@ -15,7 +15,10 @@ foreach pattern $eco_cells {
 }
 puts "placement: $padded cells padded for ECO room"
 
+share_macro_ties $tie_group_size $tie_group_span $macro_halo
+
 global_placement -timing_driven -density $place_density
+release_macro_ties
 
 stitch_scan_chains $scan_chain_count $scan_strip_height $scan_enable_port $scan_in_pattern $scan_out_pattern \
     $scan_out_buffer

@@ -13,8 +13,8 @@ check_constraints $build/4_repair.setup.rpt
 buffer_ports -inputs -outputs
 
 repair_design
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout $tie_low_cell/L_LO
+repair_tie_fanout $tie_high_cell/L_HI
 estimate_parasitics -placement
 repair_timing -setup
 connect_supplies

@@ -1,5 +1,9 @@
 set place_density 0.60
 
+# shared ties at the SRAM pins, within the cells' fanout limit
+set tie_group_size 8
+set tie_group_span 60.0
+
 # ECO room
 set eco_padding_sites 6
 set eco_cells {match.index_* match.operand_* status.framing_error*}
