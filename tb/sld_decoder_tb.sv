@@ -1275,18 +1275,22 @@ module sld_decoder_tb;
     core_rst_n = 0;
     next_cycle();
 
-    // the next stack is mid-frame, and its beat 0 and a read wait through the reset
+    // the next stack is mid-frame, and its beat 0 waits through the reset; registers stay writable
     scene_stack(3, 1.5, source_beats);
     fork
       begin
-        wait_cycles(3);
+        wait_cycles(5);
         core_rst_n = 1;
       end
       send_stack(0);
       begin
         axi_check(ADDR_ROW_COUNT);
-        axi_check(ADDR_RESIDUAL_THRESHOLD);
+        axi_write(ADDR_MODULATION_THRESHOLD, 50);
+        wait (core_rst_n);
+        next_cycle();
         axi_check(ADDR_STATUS);
+        axi_check(ADDR_MODULATION_THRESHOLD);
+        axi_check(ADDR_RESIDUAL_THRESHOLD);
       end
     join
     scene_stack(4, 1.5, source_beats);
@@ -1313,7 +1317,7 @@ module sld_decoder_tb;
     scene_stack(3, 1.5, source_beats);
     send_stack(0);
     axi_read(ADDR_MODULATION_THRESHOLD, data);
-    if (data != 45)
+    if (data != 50)
       fail("a core reset changed a threshold");
     expect_decisive_rows();
   endtask
