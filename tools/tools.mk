@@ -98,3 +98,10 @@ sim:
 sim-gates:
 	$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify $(SIM_MODELS) $(NETLIST) $(BENCH_FILES) \
 		--top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
+
+# the four team tools must be on PATH
+TEAM_TOOLS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
