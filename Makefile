@@ -1,4 +1,5 @@
 include tools/tools.mk
+include mk/ci.mk
 
 .DEFAULT_GOAL := place
 
@@ -14,7 +15,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(LAYOUT_NETLIST)
 export FLOW_SDC
 
-.PHONY: floorplan place place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
+.PHONY: floorplan place cts place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
 
 # layout stages
 # A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
@@ -27,18 +28,21 @@ script_2_pdn := flow/pdn.tcl
 script_3_gplace := flow/global_place.tcl
 script_4_repair := flow/repair.tcl
 script_5_dplace := flow/detail_place.tcl
+script_6_cts := flow/cts.tcl
 
 inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/$(DESIGN)/floorplan.tcl
 inputs_2_pdn := $(FLOW_DIR)/1_floorplan.sum $(FLOW_COMMON) $(script_2_pdn) flow/$(DESIGN)/pdn.tcl
 inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/$(DESIGN)/place.tcl
 inputs_4_repair := $(FLOW_DIR)/3_gplace.sum $(FLOW_COMMON) $(script_4_repair) flow/$(DESIGN)/place.tcl
 inputs_5_dplace := $(FLOW_DIR)/4_repair.sum $(FLOW_COMMON) $(script_5_dplace)
+inputs_6_cts := $(FLOW_DIR)/5_dplace.sum $(FLOW_COMMON) $(script_6_cts) flow/$(DESIGN)/clock.tcl scripts/clock_report.tcl
 
 $(FLOW_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
 $(FLOW_DIR)/2_pdn.sum: $(FLOW_DIR)/1_floorplan.sum
 $(FLOW_DIR)/3_gplace.sum: $(FLOW_DIR)/2_pdn.sum
 $(FLOW_DIR)/4_repair.sum: $(FLOW_DIR)/3_gplace.sum
 $(FLOW_DIR)/5_dplace.sum: $(FLOW_DIR)/4_repair.sum
+$(FLOW_DIR)/6_cts.sum: $(FLOW_DIR)/5_dplace.sum
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -57,6 +61,10 @@ $(FLOW_DIR)/%.sum: FORCE
 floorplan: $(FLOW_DIR)/2_pdn.sum
 
 place: $(FLOW_DIR)/5_dplace.sum
+
+cts: $(FLOW_DIR)/6_cts.sum
+	@cat $(FLOW_DIR)/6_cts.cells.rpt
+	@sed -n '1,5p' $(FLOW_DIR)/6_cts.timing.rpt
 
 place-report: place
 	@cat $(FLOW_DIR)/1_floorplan.size.rpt
