@@ -1,11 +1,24 @@
+# Placement times the slow corner alone. From the clock tree on, stages set flow_corners to both corners, so
+# that repair sees setup at the slow one and hold at the fast one.
+set flow_corners {slow}
+
 proc load_kit {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach lef $::macro_lefs {
         read_lef $lef
     }
-    foreach lib [concat $::slow_libs $::macro_libs] {
-        read_liberty $lib
+    if {[llength $::flow_corners] > 1} {
+        define_corners {*}$::flow_corners
+    }
+    foreach corner $::flow_corners {
+        foreach lib [concat [dict get $::cell_libs $corner] [dict get $::macro_libs $corner]] {
+            if {[llength $::flow_corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
@@ -92,6 +105,44 @@ proc report_stage_timing {file} {
     report_tns > $file
     report_wns >> $file
     report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_tns -min >> $file
     report_checks -path_delay max -group_path_count 20 -format end >> $file
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 20 -format end >> $file
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# placed standard cells, without fill, decap or tap, by kind
+proc report_cell_count {file} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+                || [string match *fill* $name] || [string match *decap* $name]} {
+            continue
+        }
+        if {[string match *antenna* $name]} {
+            set kind diode
+        } elseif {[string match *tie* $name]} {
+            set kind tie
+        } elseif {[string match *buf* $name] || [string match *dly* $name]} {
+            set kind buffer
+        } elseif {[string match *inv* $name]} {
+            set kind inverter
+        } elseif {[$master isSequential]} {
+            set kind register
+        } else {
+            set kind logic
+        }
+        dict incr counts $kind
+    }
+    set out [open $file w]
+    puts $out "placed cells [tcl::mathop::+ {*}[dict values $counts]]"
+    dict for {kind count} $counts {
+        puts $out [format "%-9s %6d" $kind $count]
+    }
+    close $out
 }

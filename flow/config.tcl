@@ -5,7 +5,10 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell_libs [dict create \
+    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    typical $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set rc_script $platform/setRC.tcl
 set site CoreSite
 set row_height 3.78

@@ -6,7 +6,9 @@ set macro_lefs {}
 set macro_libs {}
 foreach macro $macros {
     lappend macro_lefs $platform/lef/$macro.lef
-    lappend macro_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    foreach {corner suffix} {slow slow_1p08V_125C fast fast_1p32V_m55C typical typ_1p20V_25C} {
+        dict lappend macro_libs $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$suffix.lib
+    }
 }
 
 # die and core
