@@ -137,7 +137,7 @@ module sld_decoder_tb;
     return unit_random(random_state);
   endfunction
 
-  // clocks: the fabric clock rises with every other core edge
+  // core clock, and the fabric clock rising at every other core edge
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -449,7 +449,7 @@ module sld_decoder_tb;
     core_port[1] = core_port[0];
     core_port[0] = core_rst_n;
 
-    // stack_ready: low in reset, never low otherwise
+    // stack_ready
     if (t >= 2) begin
       if (!core_port[1] && stack_ready !== 1'b0)
         fail($sformatf("stack_ready is %b while the core is in reset", stack_ready));
@@ -949,7 +949,7 @@ module sld_decoder_tb;
       reference[c] = int'($floor(reference_fraction(real'(c)) * 65536.0));
   endfunction
 
-  // pattern rows of one pixel: I_s = A + B cos(phase_f + s * 90 deg)
+  // pattern rows of one pixel, I_s = A + B cos(phase_f + s * 90 deg)
   function automatic void fill_pixel(inout pattern_stack_t pattern, inout longint unsigned state, input int x,
                                      input real fraction, input real bias, input real amplitude, input real noise,
                                      input real skew);
@@ -974,7 +974,7 @@ module sld_decoder_tb;
     end
   endfunction
 
-  // a scene: tilted background, a box and a bolt that move along the rows, a deep hole, dark and bright patches
+  // tilted background with a box and a bolt that move along the rows, a deep hole, dark and bright patches
   function automatic void build_scene(input int width, input int row, input real noise, inout longint unsigned state,
                                       output stack_beats_t beats);
     /* verilator no_inline_task */
@@ -1010,6 +1010,10 @@ module sld_decoder_tb;
         bias = 900.0;
         amplitude = 330.0;
       end
+      if (x >= 580 && x < 616) begin
+        bias = 512.0;
+        amplitude = 470.0 + (x - 580);
+      end
       if (x >= 780 && x < 786 + row % 5)
         disparity = disparity + 3.5;
       if (x >= 840 && x < 872)
@@ -1019,7 +1023,7 @@ module sld_decoder_tb;
     pack_stack(reference, pattern, step_random(state), beats);
   endfunction
 
-  // directed crossings: every 16 columns another target window index
+  // directed crossings, a new target window index every 16 columns
   function automatic void build_window(input int width, input int offset, input int variant,
                                        inout longint unsigned state, output stack_beats_t beats);
     /* verilator no_inline_task */
@@ -1040,7 +1044,7 @@ module sld_decoder_tb;
     for (int x = 0; x < COLUMNS; x++) begin
       kind = (x / 16 + variant) % 10;
       skew = 0.0;
-      amplitude = 250.0;
+      amplitude = 60.0 + 450.0 * unit_random(state);
       case (kind)
         0: target[x] = 0;
         1: target[x] = 1;
@@ -1077,10 +1081,10 @@ module sld_decoder_tb;
                     * real'(int'(reference[column + 1]) - int'(reference[column])) + 0.5) / 65536.0;
       if (variant % 2 == 1 && kind == 9)
         fraction = fraction + real'(below_random(state, 7) - 3) * 64.0 / 65536.0;
-      fill_pixel(pattern, state, x, fraction, 480.0, amplitude, 0.7, skew);
+      fill_pixel(pattern, state, x, fraction, 512.0, amplitude, 0.7, skew);
     end
 
-    // land some pixels exactly on a reference column
+    // land some reference columns on a pixel's phase and one step either side of it
     for (int x = 0; x < COLUMNS; x += 5) begin
       column = x + offset + target[x];
       if (column >= 1 && column < COLUMNS - 2) begin
@@ -1088,11 +1092,14 @@ module sld_decoder_tb;
           values[p] = pattern[p][x];
         pixel = pixel_phase(values, 0, 32767);
         q = pixel.phase_abs >> 4;
-        if (q > reference[column - 1] && q < reference[column + 2]) begin
-          if (x % 2 == 0)
-            reference[column] = q;
-          else
-            reference[column + 1] = q;
+        if (q > reference[column - 1] + 1 && q + 1 < reference[column + 2]) begin
+          case ((x / 5) % 5)
+            0: reference[column] = q;
+            1: reference[column + 1] = q;
+            2: reference[column] = q - 1;
+            3: reference[column] = q + 1;
+            default: reference[column + 1] = q + 1;
+          endcase
         end
       end
     end
@@ -1113,7 +1120,7 @@ module sld_decoder_tb;
       fail($sformatf("bench: %0d rows give the same pixels with and without the row-above check", rows_undecided));
   endfunction
 
-  // end of a run: let the stream drain, then check every register
+  // drain and final register check
   task automatic finish_run();
     int guard;
     logic [31:0] data;
@@ -1235,7 +1242,7 @@ module sld_decoder_tb;
     axi_check(ADDR_STATUS);
     axi_check(ADDR_FRAMING_ERROR_COUNT);
 
-    // errors while the previous row is decoded: it keeps its check, the next stack has none
+    // errors while the previous row is decoded
     scene_stack(4, 1.0, source_beats);
     send_stack(0);
     send_raw(0, 0);
@@ -1275,7 +1282,7 @@ module sld_decoder_tb;
     core_rst_n = 0;
     next_cycle();
 
-    // the next stack is mid-frame, and its beat 0 waits through the reset; registers stay writable
+    // a mid-frame stack and a register write wait through the reset
     scene_stack(3, 1.5, source_beats);
     fork
       begin
@@ -1315,6 +1322,18 @@ module sld_decoder_tb;
     scene_stack(2, 1.5, source_beats);
     send_stack(0);
     scene_stack(3, 1.5, source_beats);
+    send_stack(0);
+
+    // one-cycle resets from one to six edges after a last beat, across the decode start
+    for (int offset = 0; offset < 6; offset++) begin
+      scene_stack(offset, 1.5, source_beats);
+      send_stack(0);
+      wait_cycles(offset);
+      core_rst_n = 0;
+      next_cycle();
+      core_rst_n = 1;
+    end
+    scene_stack(4, 1.5, source_beats);
     send_stack(0);
     axi_read(ADDR_MODULATION_THRESHOLD, data);
     if (data != 50)
@@ -1434,7 +1453,7 @@ module sld_decoder_tb;
     axi_write(ADDR_RESIDUAL_THRESHOLD, 4096);
     axi_write(ADDR_ROW_THRESHOLD, 2048);
 
-    // a read and a write taken together see the old value
+    // read and write taken together
     ready_percent = 100;
     fork
       axi_write(ADDR_ROW_THRESHOLD, 1500);
@@ -1572,7 +1591,7 @@ module sld_decoder_tb;
       fail("a STATUS read and clear offered together were not taken at one edge");
     send_raw(1, 0);
 
-    // the write is offered a quarter period after a fabric edge and taken at the next one
+    // the clear is offered after a fabric edge and taken at the next one
     for (int offset = -12; offset <= 3; offset++) begin
       axi_write(ADDR_STATUS, 1);
       wait_cycles(24);
@@ -1626,7 +1645,7 @@ module sld_decoder_tb;
     send_stack(0);
   endtask
 
-  // the first stack and a read wait through the power-on reset; the stack is mid-frame
+  // a mid-frame stack and a read wait through the power-on reset
   task automatic run_poweron_midframe();
     drive_idle();
     axi_idle_write();

@@ -391,7 +391,7 @@ package sld_model_pkg;
     return settings;
   endfunction
 
-  // sticky status: a new error at the clearing edge wins
+  // sticky status, where a new error at the clearing edge wins
   function automatic bit status_next(input bit status, input bit clear, input bit error);
     /* verilator no_inline_task */
     return error ? 1'b1 : (clear ? 1'b0 : status);
