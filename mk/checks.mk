@@ -6,7 +6,9 @@ CHECKS_DIR := build/checks
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CELL_VIEWS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
-LAST_LAYOUT = $(firstword $(wildcard build/flow/final.odb) build/flow/5_dplace.odb)
+# the final database once routing writes it, else the last stage after scan stitching
+LAST_LAYOUT = $(firstword $(wildcard build/flow/final.odb) $(lastword $(sort $(wildcard build/flow/[3-9]_*.odb))) \
+	build/flow/5_dplace.odb)
 
 .PHONY: checks checks-bad scan-check reset-x netlist-figures check-targets
 
@@ -49,7 +51,7 @@ reset-x:
 	exit $$status
 
 # latency and row figures of the testbench on each netlist, against the sign-off goals
-FIGURE_NETLISTS ?= $(SYNTH_NETLIST) build/flow/5_dplace.odb $(wildcard build/flow/final.odb)
+FIGURE_NETLISTS ?= $(SYNTH_NETLIST) build/flow/5_dplace.odb $(filter-out build/flow/5_dplace.odb,$(LAST_LAYOUT))
 FIGURE_RUNS ?= +test=workload,+test=stalls +seed=2
 
 netlist-figures:
