@@ -123,14 +123,32 @@ the disparity offset, pixel x sees the ``W + 1`` window columns
     depth_flags[2] = no crossing
     depth_flags[3] = crossing and jH != j1
 
-Parameters
-~~~~~~~~~~
+Window width
+~~~~~~~~~~~~
 
-============== ======== ===================================================
-Parameter      Value    Meaning
-============== ======== ===================================================
-WINDOW_COLUMNS 16 to 64 window width W, set from the trial synthesis
-============== ======== ===================================================
+The window width ``W`` (parameter ``WINDOW_COLUMNS``) sets the size of the
+correspondence unit and nothing else: throughput does not depend on it. The
+plan allows 16 to 64 columns and asks for the width that comes nearest 32,000
+placed standard cells. It is 20, and ``D0`` resets to -10.
+
+=== ================ ========== ====================
+W   Synthesized      Flip-flops Standard-cell area
+    cells                       (um2)
+=== ================ ========== ====================
+16  25,989           4,096      410,058
+20  26,698           4,176      420,182
+24  27,425           4,248      429,448
+32  28,542           4,399      446,711
+48  31,088           4,702      482,939
+64  33,454           5,004      517,284
+=== ================ ========== ====================
+
+The counts are from synthesis at the slow corner at commit 8c0c24a
+(``make synth-sweep``), and include the 15 SRAMs, 6 clock gates and 2 tie
+cells. At W = 32 the layout flow at commit 261fb18 (``make cts``) placed 33,976
+standard cells after the clock tree and hold repair, 1.197 times the
+synthesized count, so each column costs about 184 placed cells. W = 20 is then
+expected at about 31,800 placed cells before routing.
 
 Architecture
 ------------

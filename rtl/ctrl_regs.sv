@@ -1,5 +1,5 @@
 module ctrl_regs #(
-  parameter int WINDOW_COLUMNS = 32
+  parameter int WINDOW_COLUMNS = 20
 ) (
   input  logic        clk,
   input  logic        rst,

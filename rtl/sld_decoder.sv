@@ -1,5 +1,5 @@
 module sld_decoder #(
-  parameter int WINDOW_COLUMNS = 32
+  parameter int WINDOW_COLUMNS = 20
 ) (
   input  logic        core_clk,
   input  logic        ctrl_clk_phase,
