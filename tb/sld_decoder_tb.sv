@@ -1510,22 +1510,22 @@ module sld_decoder_tb;
               axi_write(ADDR_ROW_THRESHOLD, 32'h000F_FFFF);
               write_offset(-(width / 2) - 5);
             end
+            // thresholds among typical modulations, residuals and row steps, where one step of error flips flags
             2: begin
-              axi_write(ADDR_MODULATION_THRESHOLD, 32'h0000_0FFF);
-              axi_write(ADDR_RESIDUAL_THRESHOLD, 0);
-              axi_write(ADDR_ROW_THRESHOLD, 0);
+              axi_write(ADDR_MODULATION_THRESHOLD, 800);
+              axi_write(ADDR_ROW_THRESHOLD, 24);
               write_offset(0);
             end
             3: begin
-              axi_write(ADDR_MODULATION_THRESHOLD, 600);
-              axi_write(ADDR_RESIDUAL_THRESHOLD, 2500);
-              axi_write(ADDR_ROW_THRESHOLD, 1200);
+              axi_write(ADDR_MODULATION_THRESHOLD, 0);
+              axi_write(ADDR_RESIDUAL_THRESHOLD, 1000);
+              axi_write(ADDR_ROW_THRESHOLD, 60);
               write_offset(-width);
             end
             4: begin
-              axi_write(ADDR_MODULATION_THRESHOLD, 28);
-              axi_write(ADDR_RESIDUAL_THRESHOLD, 6000);
-              axi_write(ADDR_ROW_THRESHOLD, 4000);
+              axi_write(ADDR_MODULATION_THRESHOLD, 32'h0000_0FFF);
+              axi_write(ADDR_RESIDUAL_THRESHOLD, 0);
+              axi_write(ADDR_ROW_THRESHOLD, 0);
               write_offset(-(width / 2));
             end
             default: ;
@@ -1692,9 +1692,9 @@ module sld_decoder_tb;
           begin
             wait_beat(300 + random_below(800));
             case (random_below(6))
-              0: axi_write(ADDR_MODULATION_THRESHOLD, random_below(200));
-              1: axi_write(ADDR_RESIDUAL_THRESHOLD, 200 + random_below(8000));
-              2: axi_write(ADDR_ROW_THRESHOLD, 100 + random_below(5000));
+              0: axi_write(ADDR_MODULATION_THRESHOLD, random_below(1000));
+              1: axi_write(ADDR_RESIDUAL_THRESHOLD, 50 + random_below(2000));
+              2: axi_write(ADDR_ROW_THRESHOLD, 10 + random_below(3000));
               3: write_offset(random_below(width + width / 2) - width);
               4: axi_check(ADDR_INCONSISTENT_COUNT);
               default: axi_check(ADDR_STATUS);
