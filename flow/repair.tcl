@@ -9,7 +9,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 check_constraints $build/4_repair.setup.rpt
 
-# a buffer at every port
+# scan enable tree, then a buffer at every port
+build_buffer_tree [port_net $scan_enable_port] $scan_enable_buffer $scan_enable_fanout
 buffer_ports -inputs -outputs
 
 repair_design

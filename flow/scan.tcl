@@ -145,3 +145,67 @@ proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer} 
     }
     puts "scan: $count chains of [join $lengths {, }] flip-flops"
 }
+
+# Split {x y iterm} sinks into ceil(n / size) groups of at most size, by halving along the longer side.
+proc split_sinks {sinks size} {
+    set count [llength $sinks]
+    if {$count <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups / 2) * $size}]
+    concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $size] [split_sinks [lrange $sorted $first end] $size]
+}
+
+# A buffer tree for a net of many loads, such as the scan enable: each buffer drives at most size pins that lie
+# together, and is put at their centre, level by level up to the driver.
+proc build_buffer_tree {net buffer size} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set input [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "INPUT" ? [$mterm getName] : [continue]}}] 0]
+    set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set level 0
+    set added 0
+    while {[llength $sinks] > $size} {
+        set next {}
+        set index 0
+        foreach group [split_sinks $sinks $size] {
+            set name [$net getName]_tree_${level}_$index
+            set cell [odb::dbInst_create $block $master [string map {\\ {}} $name]]
+            set branch [odb::dbNet_create $block [string map {\\ {}} ${name}_net]]
+            set x 0
+            set y 0
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $branch
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm $output] connect $branch
+            [$cell findITerm $input] connect $net
+            lappend next [list $x $y [$cell findITerm $input]]
+            incr index
+            incr added
+        }
+        set sinks $next
+        incr level
+    }
+    puts "buffer tree: $added buffers in $level levels on [$net getName]"
+}
