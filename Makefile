@@ -15,7 +15,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(LAYOUT_NETLIST)
 export FLOW_SDC
 
-.PHONY: floorplan place cts place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
+.PHONY: floorplan place cts groute place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
 
 # layout stages
 # A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
@@ -29,13 +29,16 @@ script_3_gplace := flow/global_place.tcl
 script_4_repair := flow/repair.tcl
 script_5_dplace := flow/detail_place.tcl
 script_6_cts := flow/cts.tcl
+script_7_groute := flow/global_route.tcl
 
 inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/$(DESIGN)/floorplan.tcl
 inputs_2_pdn := $(FLOW_DIR)/1_floorplan.sum $(FLOW_COMMON) $(script_2_pdn) flow/$(DESIGN)/pdn.tcl
-inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/$(DESIGN)/place.tcl
+inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/$(DESIGN)/place.tcl \
+	$(wildcard flow/$(DESIGN)/anchors.tcl)
 inputs_4_repair := $(FLOW_DIR)/3_gplace.sum $(FLOW_COMMON) $(script_4_repair) flow/$(DESIGN)/place.tcl
 inputs_5_dplace := $(FLOW_DIR)/4_repair.sum $(FLOW_COMMON) $(script_5_dplace)
 inputs_6_cts := $(FLOW_DIR)/5_dplace.sum $(FLOW_COMMON) $(script_6_cts) flow/$(DESIGN)/clock.tcl scripts/clock_report.tcl
+inputs_7_groute := $(FLOW_DIR)/6_cts.sum $(FLOW_COMMON) $(script_7_groute) flow/$(DESIGN)/route.tcl
 
 $(FLOW_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
 $(FLOW_DIR)/2_pdn.sum: $(FLOW_DIR)/1_floorplan.sum
@@ -43,6 +46,7 @@ $(FLOW_DIR)/3_gplace.sum: $(FLOW_DIR)/2_pdn.sum
 $(FLOW_DIR)/4_repair.sum: $(FLOW_DIR)/3_gplace.sum
 $(FLOW_DIR)/5_dplace.sum: $(FLOW_DIR)/4_repair.sum
 $(FLOW_DIR)/6_cts.sum: $(FLOW_DIR)/5_dplace.sum
+$(FLOW_DIR)/7_groute.sum: $(FLOW_DIR)/6_cts.sum
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -65,6 +69,10 @@ place: $(FLOW_DIR)/5_dplace.sum
 cts: $(FLOW_DIR)/6_cts.sum
 	@cat $(FLOW_DIR)/6_cts.cells.rpt
 	@sed -n '1,5p' $(FLOW_DIR)/6_cts.timing.rpt
+
+groute: $(FLOW_DIR)/7_groute.sum
+	@cat $(FLOW_DIR)/7_groute.cells.rpt
+	@sed -n '1,5p' $(FLOW_DIR)/7_groute.timing.rpt
 
 place-report: place
 	@cat $(FLOW_DIR)/1_floorplan.size.rpt

@@ -75,6 +75,15 @@ proc save_stage {stage} {
     write_def $::build/$stage.def
 }
 
+# Cells held FIRM through global placement go back to legalization.
+proc release_firm_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 proc define_supplies {} {
     foreach {net patterns} $::supply_pins {
         set type [expr {$net eq $::power_net ? "-power" : "-ground"}]

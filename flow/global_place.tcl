@@ -16,9 +16,12 @@ foreach pattern $eco_cells {
 puts "placement: $padded cells padded for ECO room"
 
 share_macro_ties $tie_group_size $tie_group_span $macro_halo
+if {[file exists flow/$design/anchors.tcl]} {
+    source flow/$design/anchors.tcl
+}
 
 global_placement -timing_driven -density $place_density
-release_macro_ties
+release_firm_cells
 
 stitch_scan_chains $scan_chain_count $scan_strip_height $scan_enable_port $scan_in_pattern $scan_out_pattern \
     $scan_out_buffer

@@ -157,12 +157,3 @@ proc share_macro_ties {group_size group_span halo} {
     }
     puts "ties: $pin_count macro pins on $tie_count shared tie cells"
 }
-
-# After global placement the shared ties are released to legalization.
-proc release_macro_ties {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match macro_tie_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}

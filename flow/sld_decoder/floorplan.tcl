@@ -6,7 +6,6 @@ set column_gap 40.0
 set reference_channel 200.0
 set previous_row_offset 150.0
 set north_share 0.55
-set stack_sram_pattern {g_half\[(\d+)\].*g_macro\[(\d+)\]}
 
 # pins
 set stack_pin_pitch 8.4

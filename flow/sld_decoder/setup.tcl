@@ -11,6 +11,9 @@ foreach macro $macros {
     }
 }
 
+# stack-store SRAMs by path, with their half and index
+set stack_sram_pattern {g_half\[(\d+)\].*g_macro\[(\d+)\]}
+
 # die and core
 set utilization 0.46
 set die_aspect 1.6
