@@ -15,7 +15,8 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(LAYOUT_NETLIST)
 export FLOW_SDC
 
-.PHONY: floorplan place cts groute place-report congestion check-floorplan check-floorplan-bad layout-png ci-place
+.PHONY: floorplan place cts groute droute finish gds ir layout place-report congestion check-floorplan \
+	check-floorplan-bad layout-png ci-place
 
 # layout stages
 # A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
@@ -30,6 +31,8 @@ script_4_repair := flow/repair.tcl
 script_5_dplace := flow/detail_place.tcl
 script_6_cts := flow/cts.tcl
 script_7_groute := flow/global_route.tcl
+script_8_droute := flow/detail_route.tcl
+script_9_finish := flow/finish.tcl
 
 inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/$(DESIGN)/floorplan.tcl
 inputs_2_pdn := $(FLOW_DIR)/1_floorplan.sum $(FLOW_COMMON) $(script_2_pdn) flow/$(DESIGN)/pdn.tcl
@@ -39,6 +42,18 @@ inputs_4_repair := $(FLOW_DIR)/3_gplace.sum $(FLOW_COMMON) $(script_4_repair) fl
 inputs_5_dplace := $(FLOW_DIR)/4_repair.sum $(FLOW_COMMON) $(script_5_dplace)
 inputs_6_cts := $(FLOW_DIR)/5_dplace.sum $(FLOW_COMMON) $(script_6_cts) flow/$(DESIGN)/clock.tcl scripts/clock_report.tcl
 inputs_7_groute := $(FLOW_DIR)/6_cts.sum $(FLOW_COMMON) $(script_7_groute) flow/$(DESIGN)/route.tcl
+inputs_8_droute := $(FLOW_DIR)/7_groute.sum $(FLOW_COMMON) $(script_8_droute) flow/$(DESIGN)/route.tcl
+inputs_9_finish := $(FLOW_DIR)/8_droute.sum $(FLOW_COMMON) $(script_9_finish) flow/$(DESIGN)/route.tcl scripts/clock_report.tcl
+inputs_10_gds := $(FLOW_DIR)/9_finish.sum flow/stream_gds.py
+
+# The GDS takes the cells' and SRAMs' own layouts in place of their LEF views.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+outputs_10_gds := $(FLOW_DIR)/final.gds
+command_10_gds := $(PYTHON) flow/stream_gds.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	--map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --out $(FLOW_DIR)/final.gds > $(FLOW_DIR)/10_gds.log 2>&1
 
 $(FLOW_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
 $(FLOW_DIR)/2_pdn.sum: $(FLOW_DIR)/1_floorplan.sum
@@ -47,16 +62,20 @@ $(FLOW_DIR)/4_repair.sum: $(FLOW_DIR)/3_gplace.sum
 $(FLOW_DIR)/5_dplace.sum: $(FLOW_DIR)/4_repair.sum
 $(FLOW_DIR)/6_cts.sum: $(FLOW_DIR)/5_dplace.sum
 $(FLOW_DIR)/7_groute.sum: $(FLOW_DIR)/6_cts.sum
+$(FLOW_DIR)/8_droute.sum: $(FLOW_DIR)/7_groute.sum
+$(FLOW_DIR)/9_finish.sum: $(FLOW_DIR)/8_droute.sum
+$(FLOW_DIR)/10_gds.sum: $(FLOW_DIR)/9_finish.sum
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@sum=$$(cat $(inputs_$*) | sha256sum | cut -c1-32); \
-	if [ -f $(FLOW_DIR)/$*.odb ] && [ -f $(FLOW_DIR)/$*.def ] && [ "$$(cat $@ 2>/dev/null)" = "$$sum" ]; then \
+	outputs="$(or $(outputs_$*),$(FLOW_DIR)/$*.odb $(FLOW_DIR)/$*.def)"; \
+	if ls $$outputs > /dev/null 2>&1 && [ "$$(cat $@ 2>/dev/null)" = "$$sum" ]; then \
 		echo "$*: inputs unchanged"; \
 	else \
 		rm -f $@; \
 		start=$$(date +%s); \
-		$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/$*.log $(script_$*) > /dev/null \
+		$(or $(command_$*),$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/$*.log $(script_$*) > /dev/null) \
 			|| { tail -20 $(FLOW_DIR)/$*.log; echo "$*: failed, see $(FLOW_DIR)/$*.log"; exit 1; }; \
 		echo "$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/times.txt; \
 		echo $$sum > $@; \
@@ -73,6 +92,26 @@ cts: $(FLOW_DIR)/6_cts.sum
 groute: $(FLOW_DIR)/7_groute.sum
 	@cat $(FLOW_DIR)/7_groute.cells.rpt
 	@sed -n '1,5p' $(FLOW_DIR)/7_groute.timing.rpt
+
+droute: $(FLOW_DIR)/8_droute.sum
+
+finish: $(FLOW_DIR)/9_finish.sum
+	@cat $(FLOW_DIR)/9_finish.cells.rpt
+	@sed -n '1,5p' $(FLOW_DIR)/9_finish.timing.rpt
+
+gds: $(FLOW_DIR)/10_gds.sum
+	@cat $(FLOW_DIR)/10_gds.log
+
+# static drop of each rail at the typical corner, on the routed design
+ir: finish
+	@$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/9_finish.ir.log flow/ir_drop.tcl > /dev/null \
+		|| { tail -20 $(FLOW_DIR)/9_finish.ir.log; exit 1; }
+	@grep -E '^(Net|Worstcase IR drop|Percentage drop) ' $(FLOW_DIR)/9_finish.ir.log
+
+# the whole flow, from the synthesized netlist to the GDS and the drop
+layout: gds ir
+	@grep -v '^ *$$' $(FLOW_DIR)/9_finish.cells.rpt | head -1
+	@sed -n '1,5p' $(FLOW_DIR)/9_finish.timing.rpt
 
 place-report: place
 	@cat $(FLOW_DIR)/1_floorplan.size.rpt

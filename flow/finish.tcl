@@ -1,0 +1,37 @@
+source flow/config.tcl
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+
+load_stage 8_droute
+source flow/$design/route.tcl
+connect_supplies
+check_placement -verbose
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net
+}
+
+# final views, written ahead of extraction
+save_stage 9_finish
+file copy -force $build/9_finish.odb $build/final.odb
+file copy -force $build/9_finish.def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+write_sdc $build/final.sdc
+
+# timing on extracted wires, with the spread of the extraction rules at each corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/final.spef
+foreach corner $flow_corners {
+    set in [open $build/final.spef]
+    set text [read $in]
+    close $in
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $extraction_spread $corner] PF" text
+    set out [open $build/final.$corner.spef w]
+    puts -nonewline $out $text
+    close $out
+    read_spef -corner $corner $build/final.$corner.spef
+}
+report_stage_timing $build/9_finish.timing.rpt
+report_cell_count $build/9_finish.cells.rpt
+source scripts/clock_report.tcl
+report_clocks $build/9_finish.clock.rpt $flow_corners
+report_design_area > $build/9_finish.area.rpt
