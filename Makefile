@@ -142,3 +142,4 @@ ci-place:
 	$(MAKE) --no-print-directory synth && \
 	$(MAKE) --no-print-directory place check-floorplan check-floorplan-bad && \
 	echo "ci-place: $$(( $$(date +%s) - start )) s"
+include mk/checks.mk
