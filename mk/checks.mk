@@ -7,7 +7,7 @@ CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CELL_VIEWS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 # the final database once routing writes it, else the last stage after scan stitching
-LAST_LAYOUT = $(firstword $(wildcard build/flow/final.odb) $(lastword $(sort $(wildcard build/flow/[3-9]_*.odb))) \
+LAST_LAYOUT = $(firstword $(wildcard build/flow/final.v build/flow/final.odb) $(lastword $(sort $(wildcard build/flow/[3-9]_*.odb))) \
 	build/flow/5_dplace.odb)
 
 .PHONY: checks checks-bad scan-check reset-x netlist-figures check-targets
