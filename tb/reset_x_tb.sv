@@ -83,6 +83,7 @@ module reset_x_tb;
                               "s_axil_bvalid", "s_axil_arready", "s_axil_rdata", "s_axil_rresp", "s_axil_rvalid",
                               "scan_out"};
   int first_unknown [SIGNALS];
+  string first_value [SIGNALS];
   int unknown_cycles [SIGNALS];
   int cycle = 0;
   int checked = 0;
@@ -113,6 +114,27 @@ module reset_x_tb;
             $isunknown(depth_valid), $isunknown(stack_ready)};
   endfunction
 
+  function automatic string value_text(input int signal);
+    case (signal)
+      0: return $sformatf("%b", stack_ready);
+      1: return $sformatf("%b", depth_valid);
+      2: return $sformatf("%b", depth_first);
+      3: return $sformatf("%b", depth_last);
+      4: return $sformatf("%b", depth_frame);
+      5: return $sformatf("%b", depth_flags);
+      6: return $sformatf("%b", depth_disparity);
+      7: return $sformatf("%b", s_axil_awready);
+      8: return $sformatf("%b", s_axil_wready);
+      9: return $sformatf("%b", s_axil_bresp);
+      10: return $sformatf("%b", s_axil_bvalid);
+      11: return $sformatf("%b", s_axil_arready);
+      12: return $sformatf("%b", s_axil_rdata);
+      13: return $sformatf("%b", s_axil_rresp);
+      14: return $sformatf("%b", s_axil_rvalid);
+      default: return $sformatf("%b", scan_out);
+    endcase
+  endfunction
+
   // outputs are read at each falling edge, half a cycle after they change
   always @(negedge core_clk) begin
     logic [SIGNALS-1:0] unknown;
@@ -124,8 +146,10 @@ module reset_x_tb;
       unknown = unknown_now();
       for (int signal = 0; signal < SIGNALS; signal++) begin
         if (unknown[signal]) begin
-          if (unknown_cycles[signal] == 0)
+          if (unknown_cycles[signal] == 0) begin
             first_unknown[signal] = cycle;
+            first_value[signal] = value_text(signal);
+          end
           unknown_cycles[signal]++;
         end
       end
@@ -232,8 +256,8 @@ module reset_x_tb;
     for (int signal = 0; signal < SIGNALS; signal++) begin
       if (unknown_cycles[signal] > 0) begin
         bad++;
-        $display("%s unknown in %0d cycles, first at core cycle %0d", names[signal], unknown_cycles[signal],
-                 first_unknown[signal]);
+        $display("%s unknown in %0d cycles, first at core cycle %0d as %s", names[signal], unknown_cycles[signal],
+                 first_unknown[signal], first_value[signal]);
       end else begin
         $display("%s known", names[signal]);
       end
