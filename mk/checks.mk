@@ -1,4 +1,4 @@
-# the project's own checks beside sign-off: scan shift, reset from unknown state, netlist figures, layout targets
+# the project's own checks beside sign-off
 
 include tools/checks.mk
 
