@@ -1064,9 +1064,9 @@ module sld_decoder_tb;
         default: target[x] = below_random(state, width);
       endcase
       if (x < width)
-        target[x] = x % 3 - x - offset;
+        target[x] = x % 4 - 1 - x - offset;
       if (x > COLUMNS - 1 - width)
-        target[x] = COLUMNS - 2 - x % 3 - x - offset;
+        target[x] = COLUMNS - 1 - x % 4 - x - offset;
       if (x == 0)
         target[x] = -offset - 2;
       if (x == COLUMNS - 1)
