@@ -406,9 +406,10 @@ module sld_decoder #(
 
   // checks where the writer and the decoder meet
   // the reference buffer of the half being decoded is never written, and the
-  // writer fills only a half that the sequencer holds free
+  // writer fills only a half that the sequencer holds free. The reset port is
+  // tested too, since the registered reset is still unknown at the first edge.
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (core_rst_n && !core_reset) begin
       assert (!(ref_write_enable && row_active && (ref_write_half == row_half)));
       assert (!(|store_write_enable[0]) || half_free[0]);
       assert (!(|store_write_enable[1]) || half_free[1]);
@@ -417,7 +418,7 @@ module sld_decoder #(
 
   // the three bands stay in step
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (core_rst_n && !core_reset) begin
       assert (front_valid[1] == front_valid[0] && front_valid[2] == front_valid[0]);
       assert (!front_valid[0] || (front_first[1] == front_first[0] && front_first[2] == front_first[0]));
       assert (!front_valid[0] || (front_last[1] == front_last[0] && front_last[2] == front_last[0]));
