@@ -123,6 +123,23 @@ proc report_stage_timing {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
+# Extract the routed wires and time each corner with the spread of the extraction rules around their nominal
+# capacitance, as sign-off does.
+proc read_extracted_parasitics {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    foreach corner $::flow_corners {
+        set scaled [file rootname $spef].$corner.spef
+        set out [open $scaled w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::extraction_spread $corner] PF"]
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+
 # placed standard cells, without fill, decap or tap, by kind
 proc report_cell_count {file} {
     set counts [dict create]

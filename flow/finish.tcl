@@ -17,19 +17,8 @@ file copy -force $build/9_finish.def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 write_sdc $build/final.sdc
 
-# timing on extracted wires, with the spread of the extraction rules at each corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/final.spef
-foreach corner $flow_corners {
-    set in [open $build/final.spef]
-    set text [read $in]
-    close $in
-    regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $extraction_spread $corner] PF" text
-    set out [open $build/final.$corner.spef w]
-    puts -nonewline $out $text
-    close $out
-    read_spef -corner $corner $build/final.$corner.spef
-}
+# timing on extracted wires
+read_extracted_parasitics $build/final.spef
 report_stage_timing $build/9_finish.timing.rpt
 report_cell_count $build/9_finish.cells.rpt
 source scripts/clock_report.tcl

@@ -6,6 +6,10 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 
+# repair on extracted wires
+set routed_setup_margin 0.0
+set routed_hold_margin 0.05
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
