@@ -15,8 +15,8 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(LAYOUT_NETLIST)
 export FLOW_SDC
 
-.PHONY: floorplan place cts groute droute finish gds ir layout place-report congestion check-floorplan \
-	check-floorplan-bad layout-png ci-place
+.PHONY: floorplan place cts groute route finish gds ir layout place-report check-floorplan check-floorplan-bad \
+	layout-png ci-place
 
 # layout stages
 # A stage runs again only when the sum of its inputs' contents differs from the one kept beside its database,
@@ -93,7 +93,7 @@ groute: $(FLOW_DIR)/7_groute.sum
 	@cat $(FLOW_DIR)/7_groute.cells.rpt
 	@sed -n '1,5p' $(FLOW_DIR)/7_groute.timing.rpt
 
-droute: $(FLOW_DIR)/8_droute.sum
+route: $(FLOW_DIR)/8_droute.sum
 
 finish: $(FLOW_DIR)/9_finish.sum
 	@cat $(FLOW_DIR)/9_finish.cells.rpt
@@ -117,11 +117,6 @@ place-report: place
 	@cat $(FLOW_DIR)/1_floorplan.size.rpt
 	@sed -n '1,3p' $(FLOW_DIR)/5_dplace.timing.rpt
 
-# global route for a congestion estimate; nothing is kept but the report
-congestion: place
-	$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null
-	@tail -12 $(FLOW_DIR)/congestion.log
-
 # floorplan and scan check, and the same check on a layout broken on purpose
 CHECK_DEFS = FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/placed.def
 
@@ -131,9 +126,9 @@ check-floorplan: place
 check-floorplan-bad: place
 	tests/cases/floorplan_bad.sh $(FLOW_DIR) "$(OPENROAD)"
 
-# picture of the placed design
-layout-png: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/placed.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=3.5 \
+# picture of the routed design
+layout-png: finish
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=3.5 \
 		$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_png.log
 
 # synthesis to a checked placement, for CI

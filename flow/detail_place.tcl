@@ -13,3 +13,4 @@ write_def $build/placed.def
 estimate_parasitics -placement
 report_stage_timing $build/5_dplace.timing.rpt
 report_design_area > $build/5_dplace.area.rpt
+report_cell_count $build/5_dplace.cells.rpt

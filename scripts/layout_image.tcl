@@ -6,14 +6,20 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros and keep-outs, no wires or names
+# signal wires on Metal2 to Metal5 over the macro outlines, without the grid, fill or names
 set options {}
 foreach {control value} {
     Layers/* false
-    Nets/* false
+    Layers/Metal2 true
+    Layers/Metal3 true
+    Layers/Metal4 true
+    Layers/Metal5 true
+    Nets/Power false
+    Nets/Ground false
+    Instances/Physical/* false
     Misc/Instances/names false
     Misc/Instances/Pins false
-    Misc/Instances/Blockages true
+    Misc/Instances/Blockages false
 } {
     lappend options -display_option [list $control $value]
 }
