@@ -10,9 +10,9 @@ scan ports are on the south edge.
 
 .. figure:: layout.png
 
-   The placed design: cells in grey, macros and keep-outs as outlines. Made
-   by ``make ci-place layout-png`` at commit e8e62b8, which also gave the
-   figures in the tables below.
+   The routed design: signal wires on Metal2 to Metal5 over the macro
+   outlines. Made by ``make layout layout-png`` at commit d1a7ffb, which also
+   gave the figures in the tables below.
 
 Die and core
 ------------
@@ -33,14 +33,15 @@ to whole sites of 0.48 um.
 ================================= ==================================
 Quantity                          Value
 ================================= ==================================
-standard cells, with scan         510,719 um2
-scan flip-flops                   4,399
+standard cells, with scan         482,527 um2
+scan flip-flops                   4,176
 macros, 13 of 512x64, 2 of 256x64 2,137,692 um2
-core                              3,046.08 x 1,890.00 um (5.757 mm2)
-die                               3,084.48 x 1,927.80 um
-aspect                            1.600
+core                              3,032.16 x 1,878.66 um (5.696 mm2)
+die                               3,070.56 x 1,916.46 um
+aspect                            1.602
 starting utilization              46.0 %
-utilization after placement       46.9 %
+utilization after placement       46.5 %
+utilization after routing         47.0 %
 ================================= ==================================
 
 The core origin lies on the cells' own grid, so the tracks start at the die
@@ -70,9 +71,9 @@ band channel                   140 um       four 64-bit read buses meet here
 band                           522.68 um    2 x 191.34 + 140
 gap between bands              30 um        backs of the macros, no pins
 field height                   1,628.04 um  3 x 522.68 + 2 x 30
-north strip                    144 um       55 % of the height left over
-south strip                    118 um       45 % of the height left over
-east region                    1,167 um     core width less the strip and the field
+north strip                    138 um       55 % of the height left over
+south strip                    113 um       45 % of the height left over
+east region                    1,153 um     core width less the strip and the field
 ============================== ============ ==========================================
 
 Macros are placed by their master and by their path in the netlist, not by
@@ -83,15 +84,15 @@ track.
 ======================================= ====== ================== ========== ======
 Macro                                   Orient x (um)             y (um)     Band
 ======================================= ====== ================== ========== ======
-``store.g_half[0].g_macro[0]``, ``[1]`` R0     279.36, 1,103.52   1,573.32   0
-``store.g_half[1].g_macro[0]``, ``[1]`` MX     279.36, 1,103.52   1,241.94   0
-``store.g_half[0].g_macro[2]``, ``[3]`` R0     279.36, 1,103.52   1,020.60   1
-``store.g_half[1].g_macro[2]``, ``[3]`` MX     279.36, 1,103.52   689.64     1
-``store.g_half[0].g_macro[4]``, ``[5]`` R0     279.36, 1,103.52   468.30     2
-``store.g_half[1].g_macro[4]``, ``[5]`` MX     279.36, 1,103.52   136.92     2
-``match.reference[0].buffer``           R0     2,270.88           1,050.84   east
-``match.reference[1].buffer``           MX     2,270.88           732.06     east
-``unwrap.previous_row``                 MX     2,048.16           400.68     east
+``store.g_half[0].g_macro[0]``, ``[1]`` R0     279.36, 1,103.52   1,568.28   0
+``store.g_half[1].g_macro[0]``, ``[1]`` MX     279.36, 1,103.52   1,236.90   0
+``store.g_half[0].g_macro[2]``, ``[3]`` R0     279.36, 1,103.52   1,015.56   1
+``store.g_half[1].g_macro[2]``, ``[3]`` MX     279.36, 1,103.52   684.18     1
+``store.g_half[0].g_macro[4]``, ``[5]`` R0     279.36, 1,103.52   462.84     2
+``store.g_half[1].g_macro[4]``, ``[5]`` MX     279.36, 1,103.52   131.88     2
+``match.reference[0].buffer``           R0     2,256.96           1,045.80   east
+``match.reference[1].buffer``           MX     2,256.96           727.02     east
+``unwrap.previous_row``                 MX     2,048.16           395.64     east
 ======================================= ====== ================== ========== ======
 
 Positions are the lower left corners of the macros' outlines.
@@ -117,10 +118,12 @@ field width, and each column gap one over the height of its macro row, both
 taken from the macros as placed. The clock, reset and scan enable trees from
 the south pins cross the field through the column gaps on Metal2 and Metal4,
 because Metal5 over the macros is left to the grid and the macros block the
-layers below. No soft blockage is needed at the channel mouths. The global
-route of the placed design ends without overflow, with 7 % of the tracks in
-use. Its tightest spot, in a column gap of the north band, is at 114 % of
-what detailed routing can fill, and 0.3 % of the die is above 100 %.
+layers below. Every other wire between the bands has to stay out of the
+column gaps, which is why the write buses are held at the channel mouths
+(see Placement and scan). No soft blockage is needed at the channel mouths.
+The global route after the clock tree ends without overflow, with 11 % of
+the tracks that it may use in use. Its tightest spot, in the middle channel,
+is at 85 % of what detailed routing can fill.
 
 The crossing select and the status registers need room for two later ECOs of
 about 200 cells each. The crossing-select registers (``match.index_*`` and
@@ -190,21 +193,39 @@ span. A static analysis of the placed design at 10 % activity gave a worst
 drop of 0.95 % on VDD and 0.62 % on VSS, both at the clock gate of the
 correspondence unit, which drives all of that unit's registers until the
 clock tree is built. With the straps at 75.6 um per net the same spot
-dropped 1.2 % and 2.0 %, which is why the pitch was halved.
+dropped 1.2 % and 2.0 %, which is why the pitch was halved. On the routed
+design, with extracted loads at the typical corner and 10 % activity, the
+worst drop is 0.13 % on VDD and 0.24 % on VSS, both at clock buffers
+(``make ir``).
 
 Placement and scan
 ------------------
 
-Global placement is timing driven at a target density of 0.6. The flip-flops
-are swapped for their scan twins before the power grid is built, and after
-global placement they are stitched into 8 chains by location. A serpentine in
-strips 40 um high orders all scan flip-flops and is cut into 8 runs of equal
-length, so each chain stays in one part of the die. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``, no chain ends on a flip-flop that samples
-an input port, and ``scan_en`` reaches every scan flip-flop and every clock
-gate's test enable through the buffer tree that repair builds. Repair runs at
-the slow corner with the functional constraints, the scan enable left free so
-that the shift paths are timed too, and ends with detailed placement.
+Global placement is timing driven at a target density of 0.6. Two groups of
+cells are put in place before it and held FIRM through it.
+
+* Ties. The tied SRAM inputs (BIST inputs, bit mask and ``A_DLY``, 3,104
+  pins) share tie cells, one for each run of up to 8 neighbouring pins of
+  one value and one macro within 60 um, put just outside the keep-out in
+  front of the pins. That gives 450 tie cells.
+* Write buses. A write-bus register of the stack writer that feeds the
+  SRAMs of one band alone is put in an array at the west mouth of that
+  band's channel, and one that feeds the registers of several bands 30 um
+  into the west strip. The branches of the buses to the outer bands then
+  run north and south in the west strip instead of the column gaps.
+
+The flip-flops are swapped for their scan twins before the power grid is
+built, and after global placement they are stitched into 8 chains by
+location. A serpentine in strips 40 um high orders all scan flip-flops and is
+cut into 8 runs of equal length, so each chain stays in one part of the die.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain ends on a
+flip-flop that samples an input port. ``scan_en`` reaches every scan
+flip-flop and every clock gate's test enable through a tree of buffers that
+drive 8 pins each, built by location before repair (600 buffers in 4
+levels). Repair runs at the slow corner with the functional constraints, the
+scan enable left free so that the shift paths are timed too, and ends with
+detailed placement. The clock tree, routing and the later repairs are
+described in the layout flow document.
 
 The floorplan check (``make check-floorplan``) holds the placed DEF to this
 document: utilization, aspect, macro orientation, grid and pin-facing, band

@@ -1,0 +1,249 @@
+Layout flow
+===========
+
+``sld_decoder`` is laid out flat by ten stages that take the synthesized
+netlist to a routed database and a GDS. Each stage is a Tcl script of
+OpenROAD commands in ``flow/``, run by the layout program that ``tools/``
+names, and reads the design's own settings from ``flow/sld_decoder/``. The
+floorplan, the power grid and the placement rules are described in the
+floorplan document.
+
+Stages
+------
+
+A stage runs again only when the content of its inputs changes, whatever
+the dates of the files, because make compares a SHA-256 sum of the inputs
+with the one kept beside the stage's database (``build/flow/N_stage.sum``).
+The inputs are the previous stage's sum, the shared flow files and the
+stage's own scripts.
+
+=========== ======================== ===================================================== ======
+Stage       Script                   Work                                                  Time
+=========== ======================== ===================================================== ======
+1_floorplan ``floorplan.tcl``        core from the netlist's area, macros, keep-outs,      0 s
+                                     pins, scan flip-flops swapped in
+2_pdn       ``pdn.tcl``              rails, TopMetal1 straps, Metal5 straps over the SRAMs 1 s
+3_gplace    ``global_place.tcl``     ECO padding, shared ties, write-bus registers held,   3 s
+                                     global placement, scan chains stitched
+4_repair    ``repair.tcl``           scan enable tree, port buffers, slew, load and setup  2 s
+                                     repair
+5_dplace    ``detail_place.tcl``     legal placement, ``placed.def``                       0 s
+6_cts       ``cts.tcl``              clock gates moved, clock tree, constraints again,     14 s
+                                     setup and hold repair at both corners
+7_groute    ``global_route.tcl``     global route, repair on routed estimates, antennas    3 s
+8_droute    ``detail_route.tcl``     detailed route, repair on extracted wires,            8 s
+                                     incremental route, fill
+9_finish    ``finish.tcl``           final database, DEF, netlist and constraints,         2 s
+                                     timing on extracted wires
+10_gds      ``stream_gds.py``        GDS with the cells' and SRAMs' own layouts            6 s
+=========== ======================== ===================================================== ======
+
+Times are wall-clock seconds on 8 threads for ``make layout`` at commit
+d1a7ffb. The static drop (``make ir``) takes 3 s more.
+
+======================== ==========================================================================
+Target                   Result
+======================== ==========================================================================
+``make place``           stages 1 to 5, ``build/flow/placed.def``
+``make cts``             stage 6, with its cell count and timing
+``make groute``          stage 7
+``make route``           stage 8
+``make finish``          stage 9: ``build/flow/final.odb``, ``final.def``, ``final.v``, ``final.sdc``
+                         and the extracted parasitics ``final.spef``
+``make gds``             ``build/flow/final.gds``
+``make ir``              static drop of each rail at the typical corner
+``make layout``          the whole flow, with the drop
+``make layout-png``      ``doc/layout.png`` from the routed DEF
+``make check-floorplan`` the placed DEF held to the floorplan document
+======================== ==========================================================================
+
+Sign-off reads ``build/flow/final.def`` and ``build/flow/final.gds``.
+
+Corners
+-------
+
+Placement, up to stage 5, is timed at the slow corner alone with ideal
+clocks. From the clock tree on, every stage loads both corners that
+sign-off times, so that repair holds setup at the slow one and hold at the
+fast one.
+
+====== ============================== ============================== ===========
+Corner Cells                          SRAMs                          Wires
+====== ============================== ============================== ===========
+slow   ``slow_1p08V_125C``            ``slow_1p08V_125C``            C x 1.12
+fast   ``fast_1p32V_m40C``            ``fast_1p32V_m55C``            C x 0.88
+====== ============================== ============================== ===========
+
+The SRAMs' Liberty is read from the kit's own folder, because the flow
+platform's copy gives the read data a load limit in farads. Routed wires are
+extracted with the kit's rules for OpenRCX, and each corner's SPEF scales
+their nominal capacitance by the spread of the kit's other rule sets, as
+sign-off does. The functional constraints are read at every stage. Repair
+lifts their case analysis on ``scan_en``, so that the scan enable tree is
+sized and the shift paths get hold repair too.
+
+Placement
+---------
+
+================================== ========== ==============================================
+Setting                            Value      Reason
+================================== ========== ==============================================
+target density                     0.60       room in the band channels for the read buses
+tie cell fanout                    8          the cells' Liberty limit
+tie group span                     60 um      short tie nets along the SRAM edge
+write-bus array at a channel mouth 8 columns  6 um apart, rows two cell rows apart
+scan enable tree fanout            8          the cells' Liberty limit
+================================== ========== ==============================================
+
+The synthesized netlist ties the BIST inputs, the bit mask and ``A_DLY``
+of the 15 SRAMs (3,104 pins) to one tie net. Before global placement the
+pins of each macro are sorted along its edge, and each run of up to 8 pins
+of one value within 60 um gets its own tie cell, put just outside the
+keep-out in front of them. This gives 450 tie cells instead of one for each
+pin. The tie nets are marked dont_touch, so that repair leaves them whole.
+
+The write-bus registers of the stack writer are held FIRM through global
+placement and released to legalization after it. A register whose data
+reaches the SRAMs of one band alone goes into an array at the west mouth of
+that band's channel. One that feeds the registers of several bands goes 30
+um into the west strip, beside the middle channel. Left free, the placer
+pulled all three buses into the middle channel, and their branches to the
+outer bands crossed the column gap, where global routing overflowed by
+4,700 tracks (run record ``column-gap-overflow``).
+
+Repair had strung the 4,182 scan enables on a chain of about a hundred
+buffers. Stage 4 now builds a tree before any other repair. The enables are
+split by halving along the longer side into groups of 8, each group gets a
+buffer at its centre, and the same is done level by level up to the port.
+This gives 600 buffers in 4 levels.
+
+Clock tree
+----------
+
+One tree is built from ``core_clk``. The control clock and the writer,
+phase-front and correspondence clocks are branches behind their clock
+gates, which are moved to the centre of their registers before the tree is
+built. The builder balances the gated branches against the free ones.
+
+============================ ====================================================
+Setting                      Value
+============================ ====================================================
+sinks per leaf buffer        8 at most, the cells' fanout limit
+skew bound                   150 ps, so that the builder spends none on purpose
+buffers                      ``sg13g2_buf_2`` to ``sg13g2_buf_16``, root ``sg13g2_buf_16``
+============================ ====================================================
+
+After the tree, ``::clock_tree_built`` is set and the constraints are read
+again, so that the clocks are propagated and the port budgets count from
+the tree's mean arrival. Repair then aims at 0.05 ns of setup slack and 0.1
+ns of hold slack, and the cells are placed legally again.
+``scripts/clock_report.tcl`` gives the insertion delay of each clock and
+corner, and each SRAM's clock against the registers that capture its read
+data. At the routed design (``make layout`` at commit d1a7ffb):
+
+======== ====== ========= ============ ============ ============ ========
+Clock    Corner Registers Least (ns)   Mean (ns)    Most (ns)    Spread
+======== ====== ========= ============ ============ ============ ========
+core_clk slow   4,045     1.492        1.639        1.790        0.298
+core_clk fast   4,045     0.625        0.679        0.740        0.116
+ctrl_clk slow   131       1.609        1.613        1.616        0.006
+ctrl_clk fast   131       0.702        0.703        0.705        0.003
+======== ====== ========= ============ ============ ============ ========
+
+The SRAM clocks arrive between 0.065 ns after and 0.142 ns before the mean of
+their capturing registers at the slow corner. The two SRAMs of column 5 are
+clocked latest against their registers and hold the worst read path.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, clocks included. Global routing
+keeps part of each layer's tracks free, because crowding Metal2 slows
+detailed routing most.
+
+====================== ======= ======= ======= =======
+Global route reserve   Metal2  Metal3  Metal4  Metal5
+====================== ======= ======= ======= =======
+share of tracks kept   65 %    50 %    15 %    15 %
+====================== ======= ======= ======= =======
+
+Stage 7 repairs slew, load, setup and hold on the global routes in an
+incremental session, and then antennas with ``sg13g2_antennanp`` diodes at a
+10 % ratio margin. Stage 8 routes in detail and extracts the routed wires.
+Estimates read hold into the SRAM data inputs up to 0.18 ns better than the
+extracted layout, because the sharper edges of real wires raise the SRAMs'
+own hold time. So stage 8 repairs once more on extracted wires, aiming at
+0.05 ns of hold slack, and routes the changed nets again (run record
+``routed-hold``). Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) then
+go into every gap. Decap cells are not used, because they break the Metal1
+spacing rule M1.b beside them.
+
+GDS
+---
+
+``flow/stream_gds.py`` reads the final DEF with KLayout's LEF/DEF reader
+and the kit's layer map, and takes each cell's and SRAM's layout from the
+platform's GDS in place of its LEF view. It fails if any instance is left
+without a layout. The map puts every pin shape on the drawn metal
+(datatype 0) as well as on the pin purpose (datatype 2), and the kit's DRC
+deck reads the drawn metal. On this kit datatype 20 is a mask layer, so pin
+shapes are not copied there.
+
+Results
+-------
+
+All figures come from ``make layout`` at commit d1a7ffb, with the netlist of
+20 window columns. Setup is at the slow corner and hold at the fast one.
+Up to stage 7 the wires are estimated, from stage 8 on they are extracted.
+
+=========================== ============ ========== ========= ==========
+Point                       Placed cells Setup WNS  Setup TNS Hold WNS
+=========================== ============ ========== ========= ==========
+detailed placement          31,044       +0.69 ns   0         ideal
+after the tree and repair   32,103       +0.73 ns   0         +0.10 ns
+global route, before repair 32,103       +0.68 ns   0         -0.10 ns
+global route, repaired      32,597       +0.68 ns   0         +0.10 ns
+detailed route, extracted   32,597       +0.67 ns   0         0.00 ns
+final, extracted            32,821       +0.67 ns   0         +0.09 ns
+=========================== ============ ========== ========= ==========
+
+Placed cells are standard cells without fill. The final 32,821 are 18,366
+logic cells, 4,552 inverters, 5,267 buffers (811 of the clock tree, 600 of
+the scan enable tree), 4,182 registers and clock gates, and 454 ties. Hold
+repair added 564 buffers after the tree, 179 at global route and 224 on the
+extracted layout.
+
+=============================== =================================
+Check                           Result
+=============================== =================================
+global route overflow           none; tightest spot 85 % of what
+                                detailed routing can fill
+detailed route violations       0
+antenna violations              0, after 144 metal jumpers that the
+                                router put on 140 nets
+signal wire                     2.34 m, 261,143 vias
+static drop, typical corner     VDD 0.13 %, VSS 0.24 %
+=============================== =================================
+
+The static drop is computed at 1.2 V with 10 % activity on every net and the
+extracted loads, 91 mW in all, of which the SRAMs draw 61 mW. Each rail is fed
+over its TopMetal1 pins. The worst cell is a clock buffer, on both rails,
+against a limit of 3 % (36 mV).
+
+``signoff run signoff/sld_decoder.toml --only
+slack,electrical,clocks,placement,macros,grid,routing,antenna`` on the same
+layout passed all eight checks, with these figures:
+
+=============================== ====================================
+Figure                          Value
+=============================== ====================================
+setup slack                     +0.699 ns, SRAM read data to a hold register
+hold slack                      +0.041 ns, ``stack_data[16]`` to its input register
+port skew                       0.112 ns (limit 0.5 ns)
+clock skew                      0.276 ns
+clock slew at registers         54 ps (limit 150 ps)
+worst fanout                    8 (limit 8)
+router violations               0
+=============================== ====================================
+
+The checks of drc, lvs, power, ir and the rest were not run on this layout.
