@@ -111,8 +111,7 @@ pulled all three buses into the middle channel, and their branches to the
 outer bands crossed the column gap, where global routing overflowed by
 4,700 tracks (run record ``column-gap-overflow``).
 
-Repair had strung the 4,182 scan enables on a chain of about a hundred
-buffers. Stage 4 now builds a tree before any other repair. The enables are
+Repair had strung the scan enables on a chain of large buffers. Stage 4 now builds a tree before any other repair. The enables are
 split by halving along the longer side into groups of 8, each group gets a
 buffer at its centre, and the same is done level by level up to the port.
 This gives 600 buffers in 4 levels.

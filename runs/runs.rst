@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and
+TNS are setup at the slow corner, hold at the fast corner. Up to global
+route the wires are estimated, after detailed route they are extracted,
+and sign-off figures are marked. Overflow is in tracks over the global
+router's reserve, DRC is the router's count, and area is the standard-cell
+area.
+
+======================= ============ ========== ====== ============= ======== ===== =========== ======================
+Run                     Stage        WNS (ns)   TNS    Hold WNS (ns) Overflow DRC   Area (um2)  Commit
+======================= ============ ========== ====== ============= ======== ===== =========== ======================
+placed-count-w32        clock tree   +0.71      0      +0.10         not run  -     not noted   12beaa1
+column-gap-overflow     global route +0.72      0      +0.10         4,469    -     not noted   e2ac19b, no anchors
+column-gap-overflow     global route -18.70     -37645 -2.32         41,139   -     not noted   regions, not kept
+column-gap-overflow     global route +0.69      0      +0.10         15       -     not noted   1685ad8, 32 columns
+column-gap-overflow     global route +0.68      0      +0.10         0        -     not noted   e2ac19b, 20 columns
+routed-hold             final        +0.720 so  0      +0.022 so     0        0     535,422 so  040eed5
+routed-hold             final        +0.699 so  0      +0.041 so     0        0     537,195 so  676d63a
+======================= ============ ========== ====== ============= ======== ===== =========== ======================
+
+"so" marks a figure of ``signoff run`` with the checks slack, electrical,
+clocks, placement, macros, grid, routing and antenna. The scan enable chain
+(record ``scan-enable-chain``) was found in the run of the regions and has
+no row of its own.
