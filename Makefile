@@ -15,7 +15,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(LAYOUT_NETLIST)
 export FLOW_SDC
 
-.PHONY: floorplan place cts groute route finish gds ir layout place-report check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts groute route finish gds ir layout place-report check-floorplan check-routed check-floorplan-bad \
 	layout-png ci-place
 
 # layout stages
@@ -122,6 +122,10 @@ CHECK_DEFS = FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/pl
 
 check-floorplan: place
 	$(CHECK_DEFS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-routed: finish
+	FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/final.def \
+		$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-bad: place
 	tests/cases/floorplan_bad.sh $(FLOW_DIR) "$(OPENROAD)"

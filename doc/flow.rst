@@ -55,6 +55,7 @@ Target                   Result
 ``make layout``          the whole flow, with the drop
 ``make layout-png``      ``doc/layout.png`` from the routed DEF
 ``make check-floorplan`` the placed DEF held to the floorplan document
+``make check-routed``    the same check on the routed DEF, fill cells counted as free sites
 ======================== ==========================================================================
 
 Sign-off reads ``build/flow/final.def`` and ``build/flow/final.gds``.
@@ -223,6 +224,11 @@ antenna violations              0, after 144 metal jumpers that the
 signal wire                     2.34 m, 261,143 vias
 static drop, typical corner     VDD 0.13 %, VSS 0.24 %
 =============================== =================================
+
+The floorplan check passes on the routed DEF too (``make check-routed``).
+The ECO room within 30 um of the crossing select is 52,052 um2 and that of
+the status register 16,814 um2, against 3,273 um2 wanted for 200 average
+cells, with the fill cells counted as free sites.
 
 The static drop is computed at 1.2 V with 10 % activity on every net and the
 extracted loads, 91 mW in all, of which the SRAMs draw 61 mW. Each rail is fed

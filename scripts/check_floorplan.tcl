@@ -225,7 +225,7 @@ proc eco_room {block patterns} {
     set used {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
             continue
         }
         lassign [box_of [$inst getBBox]] x0 y0 x1 y1
