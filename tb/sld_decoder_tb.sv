@@ -2,7 +2,7 @@ module sld_decoder_tb;
 
   import sld_model_pkg::*;
 
-  localparam int LATENCY_LIMIT = 1060;
+  localparam int LATENCY = 1054;
   localparam int CANDIDATES = 16;
   localparam int FIRST_DELAY = -2;
   localparam int RING = 4;
@@ -495,10 +495,8 @@ module sld_decoder_tb;
           pixel_index++;
           if (pixel_index == COLUMNS) begin
             latency = t - expected_last_edge[slot];
-            if (latency > LATENCY_LIMIT)
-              fail($sformatf("latency %0d cycles, over %0d", latency, LATENCY_LIMIT));
-            if (latency_min >= 0 && latency != latency_min)
-              fail($sformatf("latency %0d cycles, earlier rows %0d", latency, latency_min));
+            if (latency != LATENCY)
+              fail($sformatf("latency %0d cycles, not %0d", latency, LATENCY));
             if (latency_min < 0 || latency < latency_min)
               latency_min = latency;
             if (latency > latency_max)
