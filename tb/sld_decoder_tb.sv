@@ -189,6 +189,8 @@ module sld_decoder_tb;
   longint fabric_edges = 0;
   bit beat_taken = 0;
   bit write_accepted = 0;
+  bit address_accepted = 0;
+  bit data_accepted = 0;
   bit read_accepted = 0;
   bit response_taken = 0;
   bit data_taken = 0;
@@ -244,6 +246,17 @@ module sld_decoder_tb;
   bit [CANDIDATES-1:0] inconsistent_candidates = '1;
 
   // read and write channels of the model slave
+  bit address_held = 0;
+  bit data_held = 0;
+  logic [11:0] held_address = 0;
+  logic [31:0] held_data = 0;
+  logic [3:0] held_strobe = 0;
+  int address_transfers = 0;
+  int data_transfers = 0;
+  int writes_done = 0;
+  int responses_taken = 0;
+  int reads_done = 0;
+  int apart_count = 0;
   bit response_expected = 0;
   bit data_expected = 0;
   bit read_checked = 0;
@@ -549,8 +562,13 @@ module sld_decoder_tb;
   // AXI4-Lite, judged at each fabric rising edge
   function automatic void fabric_edge(input longint t);
     bit in_reset;
+    bit address_now;
+    bit data_now;
     bit write_now;
     bit read_now;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
     bit want_bvalid;
     bit want_rvalid;
     bit [CANDIDATES-1:0] keep;
@@ -563,9 +581,13 @@ module sld_decoder_tb;
     ctrl_port[1] = ctrl_port[0];
     ctrl_port[0] = ctrl_rst_n;
     in_reset = !ctrl_port[1];
+    address_now = 0;
+    data_now = 0;
     write_now = 0;
     read_now = 0;
     write_accepted = 0;
+    address_accepted = 0;
+    data_accepted = 0;
     read_accepted = 0;
     response_taken = 0;
     data_taken = 0;
@@ -573,8 +595,6 @@ module sld_decoder_tb;
     if (fabric_edges >= 3) begin
       if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00)
         fail($sformatf("responses bresp %b rresp %b are not OKAY", s_axil_bresp, s_axil_rresp));
-      if (s_axil_awready !== s_axil_wready)
-        fail($sformatf("awready %b and wready %b differ", s_axil_awready, s_axil_wready));
 
       // valid outputs follow from the last two edges
       want_bvalid = ctrl_port[2] && response_expected;
@@ -590,13 +610,17 @@ module sld_decoder_tb;
 
       // ready outputs
       // A request must be taken in the cycle it is offered, and a ready may only change at a fabric
-      // edge, so each ready is high exactly while the slave is out of reset and no response waits.
+      // edge, so each ready is high exactly while the slave is out of reset, holds nothing on its
+      // channel and no response waits.
       if (in_reset) begin
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
           fail("an AXI4-Lite ready is high in control reset");
       end else begin
-        if (s_axil_awready !== !want_bvalid)
-          fail($sformatf("awready is %b with bvalid %b", s_axil_awready, want_bvalid));
+        if (s_axil_awready !== !(want_bvalid || address_held))
+          fail($sformatf("awready is %b with bvalid %b and an address held %b", s_axil_awready, want_bvalid,
+                         address_held));
+        if (s_axil_wready !== !(want_bvalid || data_held))
+          fail($sformatf("wready is %b with bvalid %b and data held %b", s_axil_wready, want_bvalid, data_held));
         if (s_axil_arready !== !want_rvalid)
           fail($sformatf("arready is %b with rvalid %b", s_axil_arready, want_rvalid));
       end
@@ -629,12 +653,15 @@ module sld_decoder_tb;
           fail("rdata changes while rvalid waits");
       end
 
-      // transfers at this edge
-      write_now = !in_reset && s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1;
+      // transfers at this edge, where the second half of a write completes it
+      address_now = !in_reset && s_axil_awvalid && s_axil_awready === 1'b1;
+      data_now = !in_reset && s_axil_wvalid && s_axil_wready === 1'b1;
+      write_now = (address_now || address_held) && (data_now || data_held);
       read_now = !in_reset && s_axil_arvalid && s_axil_arready === 1'b1;
       if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
         response_taken = 1;
         response_expected = 0;
+        responses_taken++;
       end
       if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
         data_taken = 1;
@@ -651,27 +678,53 @@ module sld_decoder_tb;
       read_address = s_axil_araddr;
       read_edge = t;
       read_core = core_register(s_axil_araddr);
+      reads_done++;
       if (read_core)
         for (int i = 0; i < CANDIDATES; i++)
           read_values[i] = core_read(s_axil_araddr, t, i + FIRST_DELAY);
       else
         read_values[0] = ctrl_read(regs, s_axil_araddr, width);
     end
+    if (address_now) begin
+      address_accepted = 1;
+      address_transfers++;
+    end
+    if (data_now) begin
+      data_accepted = 1;
+      data_transfers++;
+    end
+    address = address_held ? held_address : s_axil_awaddr;
+    data = data_held ? held_data : s_axil_wdata;
+    strobe = data_held ? held_strobe : s_axil_wstrb;
     if (write_now) begin
       write_accepted = 1;
       response_expected = 1;
-      if (read_now && s_axil_awaddr == s_axil_araddr)
+      writes_done++;
+      if (address_held || data_held)
+        apart_count++;
+      address_held = 0;
+      data_held = 0;
+      if (read_now && address == s_axil_araddr)
         same_edge_accesses++;
-      if (s_axil_awaddr inside {ADDR_MODULATION_THRESHOLD, ADDR_RESIDUAL_THRESHOLD, ADDR_ROW_THRESHOLD,
-                                ADDR_DISPARITY_OFFSET})
+      if (address inside {ADDR_MODULATION_THRESHOLD, ADDR_RESIDUAL_THRESHOLD, ADDR_ROW_THRESHOLD,
+                          ADDR_DISPARITY_OFFSET})
         note_regs_change();
-      clear = ctrl_write(regs, s_axil_awaddr, s_axil_wdata, s_axil_wstrb);
+      clear = ctrl_write(regs, address, data, strobe);
       if (clear)
         status_clears.push_back(t + 1);
+    end else if (address_now) begin
+      address_held = 1;
+      held_address = s_axil_awaddr;
+    end else if (data_now) begin
+      data_held = 1;
+      held_data = s_axil_wdata;
+      held_strobe = s_axil_wstrb;
     end
 
-    // control reset acts at this edge
+    // control reset acts at this edge, and drops a half-written request
     if (in_reset && fabric_edges >= 2) begin
+      address_held = 0;
+      data_held = 0;
       if (regs != ctrl_reset_values(width))
         note_regs_change();
       regs = ctrl_reset_values(width);
@@ -783,14 +836,22 @@ module sld_decoder_tb;
   // AXI4-Lite master on the fabric clock
   int ready_percent = 100;
 
-  task automatic axi_idle_write();
+  task automatic axi_idle_address();
+    s_axil_awvalid = 0;
+    s_axil_awaddr = 12'(random_next());
+  endtask
+
+  task automatic axi_idle_data();
     logic [63:0] junk;
     junk = random_next();
-    s_axil_awvalid = 0;
     s_axil_wvalid = 0;
-    s_axil_awaddr = junk[11:0];
     s_axil_wdata = junk[63:32];
     s_axil_wstrb = junk[15:12];
+  endtask
+
+  task automatic axi_idle_write();
+    axi_idle_address();
+    axi_idle_data();
   endtask
 
   task automatic axi_idle_read();
@@ -804,9 +865,13 @@ module sld_decoder_tb;
   endtask
 
   // one process per channel serves the requests
+  // write_lead > 0 offers the address that many control cycles before the data, < 0 the data first.
+  // response_wait holds bready or rready low for that many cycles after the response appears.
   logic [11:0] write_address = 0;
   logic [31:0] write_data = 0;
   logic [3:0] write_strobe = 0;
+  int write_lead = 0;
+  int response_wait = 0;
   int write_requests = 0;
   int writes_served = 0;
   logic [11:0] read_request = 0;
@@ -814,32 +879,81 @@ module sld_decoder_tb;
   int read_requests = 0;
   int reads_served = 0;
 
+  task automatic hold_back_ready(input bit read);
+    int held;
+    int guard;
+    held = 0;
+    guard = 0;
+    forever begin
+      if (read ? s_axil_rvalid === 1'b1 : s_axil_bvalid === 1'b1)
+        held++;
+      guard++;
+      if (held > response_wait || guard > 2000)
+        break;
+      if (read)
+        s_axil_rready = 0;
+      else
+        s_axil_bready = 0;
+      next_fabric();
+    end
+  endtask
+
   initial forever begin
     int guard;
+    int cycle;
+    bit address_sent;
+    bit data_sent;
+    int counts_before [4];
     wait (write_requests != writes_served);
-    s_axil_awaddr = write_address;
-    s_axil_wdata = write_data;
-    s_axil_wstrb = write_strobe;
-    s_axil_awvalid = 1;
-    s_axil_wvalid = 1;
+    counts_before = '{address_transfers, data_transfers, writes_done, responses_taken};
+    address_sent = 0;
+    data_sent = 0;
+    cycle = 0;
     guard = 0;
+    if (response_wait > 0)
+      s_axil_bready = 0;
     do begin
+      if (!address_sent && cycle >= -write_lead) begin
+        s_axil_awaddr = write_address;
+        s_axil_awvalid = 1;
+      end
+      if (!data_sent && cycle >= write_lead) begin
+        s_axil_wdata = write_data;
+        s_axil_wstrb = write_strobe;
+        s_axil_wvalid = 1;
+      end
       next_fabric();
+      if (address_accepted) begin
+        address_sent = 1;
+        axi_idle_address();
+      end
+      if (data_accepted) begin
+        data_sent = 1;
+        axi_idle_data();
+      end
+      cycle++;
       guard++;
-    end while (!write_accepted && guard < 2000);
+    end while (!(address_sent && data_sent) && guard < 2000);
     axi_idle_write();
     if (guard >= 2000)
       fail($sformatf("write to %h never accepted", write_address));
     else begin
+      if (response_wait > 0)
+        hold_back_ready(0);
       guard = 0;
       do begin
-        s_axil_bready = random_below(100) < ready_percent;
+        s_axil_bready = random_below(100) < ready_percent || response_wait > 0;
         next_fabric();
         guard++;
       end while (!response_taken && guard < 2000);
       s_axil_bready = random_next() % 4 == 0;
       if (guard >= 2000)
         fail($sformatf("write response to %h never sent", write_address));
+      else if (address_transfers - counts_before[0] != 1 || data_transfers - counts_before[1] != 1
+               || writes_done - counts_before[2] != 1 || responses_taken - counts_before[3] != 1)
+        fail($sformatf("write to %h took %0d address, %0d data and %0d response handshakes for %0d writes",
+                       write_address, address_transfers - counts_before[0], data_transfers - counts_before[1],
+                       responses_taken - counts_before[3], writes_done - counts_before[2]));
     end
     writes_served++;
   end
@@ -859,9 +973,11 @@ module sld_decoder_tb;
     if (guard >= 2000)
       fail($sformatf("read of %h never accepted", read_request));
     else begin
+      if (response_wait > 0)
+        hold_back_ready(1);
       guard = 0;
       do begin
-        s_axil_rready = random_below(100) < ready_percent;
+        s_axil_rready = random_below(100) < ready_percent || response_wait > 0;
         next_fabric();
         guard++;
       end while (!data_taken && guard < 2000);
@@ -1418,6 +1534,117 @@ module sld_decoder_tb;
     expect_decisive_rows();
   endtask
 
+  // address and data apart or together, with responses held back
+  task automatic apart_writes();
+    logic [11:0] targets [6] = '{ADDR_MODULATION_THRESHOLD, ADDR_RESIDUAL_THRESHOLD, ADDR_ROW_THRESHOLD,
+                                 ADDR_DISPARITY_OFFSET, ADDR_STATUS, ADDR_ROW_COUNT};
+    int leads [10] = '{1, 3, -1, -4, 0, 2, -2, 6, 0, -1};
+    int counts_before [4];
+    int guard;
+    logic [11:0] target;
+    ready_percent = 100;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    for (int i = 0; i < 10; i++) begin
+      write_lead = leads[i];
+      response_wait = (i % 3) * 3;
+      target = targets[i % 6];
+      axi_write(target, 32'(random_next()), 4'(1 + random_below(15)));
+      axi_check(target);
+      axi_check(targets[(i + 1) % 4]);
+    end
+    write_lead = 0;
+    response_wait = 0;
+    read_all_registers();
+
+    // a second address waits while the first write lacks its data and then its response
+    counts_before = '{address_transfers, data_transfers, writes_done, responses_taken};
+    align_fabric();
+    s_axil_bready = 0;
+    s_axil_awaddr = ADDR_MODULATION_THRESHOLD;
+    s_axil_awvalid = 1;
+    next_fabric();
+    if (!address_accepted)
+      fail("an address alone is not taken at once");
+    s_axil_awaddr = ADDR_ROW_THRESHOLD;
+    repeat (3) next_fabric();
+    s_axil_wdata = 32'h0000_0B1D;
+    s_axil_wstrb = 4'b0011;
+    s_axil_wvalid = 1;
+    next_fabric();
+    if (!write_accepted)
+      fail("the data does not complete a held address");
+    s_axil_wdata = 32'h0007_A5C3;
+    s_axil_wstrb = 4'b0111;
+    repeat (4) next_fabric();
+    s_axil_bready = 1;
+    guard = 0;
+    do begin
+      next_fabric();
+      guard++;
+    end while (!write_accepted && guard < 10);
+    axi_idle_write();
+    repeat (2) next_fabric();
+    s_axil_bready = 0;
+    if (address_transfers - counts_before[0] != 2 || data_transfers - counts_before[1] != 2 || writes_done - counts_before[2] != 2
+        || responses_taken - counts_before[3] != 2)
+      fail($sformatf("two writes took %0d address, %0d data and %0d response handshakes for %0d writes",
+                     address_transfers - counts_before[0], data_transfers - counts_before[1], responses_taken - counts_before[3],
+                     writes_done - counts_before[2]));
+    axi_check(ADDR_MODULATION_THRESHOLD);
+    axi_check(ADDR_ROW_THRESHOLD);
+
+    // data held while a read of its register goes by, then a read taken with the completing address
+    s_axil_bready = 1;
+    s_axil_rready = 1;
+    s_axil_wdata = 32'h0000_0321;
+    s_axil_wstrb = 4'b0011;
+    s_axil_wvalid = 1;
+    next_fabric();
+    axi_idle_data();
+    axi_check(ADDR_RESIDUAL_THRESHOLD);
+    s_axil_rready = 1;
+    counts_before[0] = same_edge_accesses;
+    s_axil_awaddr = ADDR_RESIDUAL_THRESHOLD;
+    s_axil_awvalid = 1;
+    s_axil_araddr = ADDR_RESIDUAL_THRESHOLD;
+    s_axil_arvalid = 1;
+    next_fabric();
+    axi_idle_write();
+    axi_idle_read();
+    repeat (3) next_fabric();
+    if (same_edge_accesses != counts_before[0] + 1)
+      fail("a read and the address that completes a write were not taken at one edge");
+    axi_check(ADDR_RESIDUAL_THRESHOLD);
+
+    // a held address and held data are dropped by a one-cycle control reset
+    for (int half = 0; half < 2; half++) begin
+      if (half == 0) begin
+        s_axil_awaddr = ADDR_MODULATION_THRESHOLD;
+        s_axil_awvalid = 1;
+      end else begin
+        s_axil_wdata = 32'h0000_0FFF;
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1;
+      end
+      next_fabric();
+      axi_idle_write();
+      next_fabric();
+      ctrl_rst_n = 0;
+      next_fabric();
+      ctrl_rst_n = 1;
+      next_fabric();
+      fork
+        axi_write(ADDR_ROW_THRESHOLD, 32'h0000_1234 + half);
+        axi_check(ADDR_MODULATION_THRESHOLD);
+      join
+    end
+    read_all_registers();
+    s_axil_bready = 0;
+    if (apart_count < 10)
+      fail($sformatf("bench: only %0d writes had their address and data apart", apart_count));
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int guard;
@@ -1486,6 +1713,11 @@ module sld_decoder_tb;
     next_fabric();
     s_axil_bready = 0;
     axi_check(ADDR_RESIDUAL_THRESHOLD);
+    apart_writes();
+    axi_write(ADDR_MODULATION_THRESHOLD, 32);
+    axi_write(ADDR_RESIDUAL_THRESHOLD, 4096);
+    axi_write(ADDR_ROW_THRESHOLD, 2048);
+    write_offset(-(width / 2));
     ready_percent = 50;
 
     // new settings in mid-row, from the next row on
