@@ -6,6 +6,7 @@ set clock_cluster_size 8
 set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set sram_clock_ahead 1
 
 # repair after the tree
 set setup_margin 0.05
