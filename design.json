@@ -32,7 +32,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=stalls +seed=2", "+test=framing", "+test=core_reset",
                  "+test=ctrl_reset", "+test=registers", "+test=window", "+test=status",
-                 "+test=poweron_midframe", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=poweron_midframe", "+test=precision", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/sld_model_pkg.sv",

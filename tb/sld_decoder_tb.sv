@@ -765,7 +765,7 @@ module sld_decoder_tb;
     stack_frame = first ? frame : random_next() % 2 == 1;
   endtask
 
-  // one source process serves every request, so that each call stays small
+  // one source process serves every request, so that each call stays inner_limit
   int link_from = 0;
   int link_to = 0;
   bit link_frame = 0;
@@ -1226,6 +1226,279 @@ module sld_decoder_tb;
 
   function automatic void window_stack(input int offset, input int variant, output stack_beats_t beats);
     build_window(width, offset, variant, random_state, beats);
+  endfunction
+
+  // probe pixels, whose flags and disparity hang on the exact phases and modulations
+  localparam real GAIN = 1.646760258;
+  localparam int PROBE_TRIES = 600;
+
+  typedef enum int {ANY, NEAR_BOUNDARY, EXACT, RESIDUAL0, RESIDUAL1, MODULATION} band_goal_t;
+
+  typedef struct {
+    int residual_threshold;
+    int modulation_threshold;
+    int row_threshold;
+    int row_step;
+  } probe_settings_t;
+
+  function automatic int circular(input int value);
+    /* verilator no_inline_task */
+    return s16(longint'(value));
+  endfunction
+
+  function automatic real full_scale(input real angle);
+    /* verilator no_inline_task */
+    real c;
+    real s;
+    c = $cos(angle) < 0.0 ? -$cos(angle) : $cos(angle);
+    s = $sin(angle) < 0.0 ? -$sin(angle) : $sin(angle);
+    return 1023.0 / (c > s ? c : s);
+  endfunction
+
+  // an angle at which the steps reach radius, near a diagonal when the radius needs it
+  function automatic real reachable_angle(inout longint unsigned state, input real radius);
+    /* verilator no_inline_task */
+    real least;
+    real from_axis;
+    least = radius > 1023.0 ? $acos(1023.0 / (radius < 1446.0 ? radius : 1446.0)) : 0.0;
+    from_axis = least + unit_random(state) * (PI / 4.0 - least);
+    return PI / 2.0 * below_random(state, 4) + (below_random(state, 2) == 0 ? from_axis : -from_axis);
+  endfunction
+
+  function automatic real probe_radius(inout longint unsigned state, input real angle, input real least);
+    /* verilator no_inline_task */
+    real radius;
+    radius = below_random(state, 2) == 0 ? full_scale(angle) : full_scale(angle) * (0.15 + 0.85 * unit_random(state));
+    return radius < least ? (least < full_scale(angle) ? least : full_scale(angle)) : radius;
+  endfunction
+
+  // step differences a = I0 - I2 and b = I3 - I1 near (radius, angle) whose phase and modulation meet the goal
+  function automatic bit find_band(inout longint unsigned state, input real angle, input real radius,
+                                   input band_goal_t goal, input int target, input int low, input int high,
+                                   input int p0, input int p1, output int a, output int b, output int phase,
+                                   output int modulation);
+    /* verilator no_inline_task */
+    int spread;
+    int residual;
+    bit good;
+    for (int attempt = 0; attempt < PROBE_TRIES; attempt++) begin
+      spread = 1 + attempt / 25;
+      a = int'($floor(radius * $cos(angle) + 0.5)) + below_random(state, 2 * spread + 1) - spread;
+      b = int'($floor(radius * $sin(angle) + 0.5)) + below_random(state, 2 * spread + 1) - spread;
+      a = a > 1023 ? 1023 : (a < -1023 ? -1023 : a);
+      b = b > 1023 ? 1023 : (b < -1023 ? -1023 : b);
+      cordic(a, b, phase, modulation);
+      case (goal)
+        NEAR_BOUNDARY: good = ((phase + 1) & 63) <= 1 && magnitude(circular(phase - target)) <= high;
+        EXACT: good = phase == target;
+        RESIDUAL0: begin
+          residual = s16(7 * longint'(p0) - 8 * longint'(phase));
+          good = magnitude(residual) >= low && magnitude(residual) <= high && magnitude(circular(phase - target)) <= 1024;
+        end
+        RESIDUAL1: begin
+          residual = s16(7 * longint'(p0) - 15 * longint'(p1) + 8 * longint'(phase));
+          good = magnitude(residual) >= low && magnitude(residual) <= high && magnitude(circular(phase - target)) <= 1024;
+        end
+        MODULATION: good = modulation >= low && modulation <= high;
+        default: good = 1;
+      endcase
+      if (good)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void place_steps(inout pattern_stack_t pattern, inout longint unsigned state, input int x,
+                                      input int f, input int a, input int b);
+    /* verilator no_inline_task */
+    int low;
+    int high;
+    low = a < 0 ? -a : 0;
+    high = a > 0 ? 1023 - a : 1023;
+    pattern[4 * f + 2][x] = low + below_random(state, high - low + 1);
+    pattern[4 * f][x] = pattern[4 * f + 2][x] + a;
+    low = b < 0 ? -b : 0;
+    high = b > 0 ? 1023 - b : 1023;
+    pattern[4 * f + 1][x] = low + below_random(state, high - low + 1);
+    pattern[4 * f + 3][x] = pattern[4 * f + 1][x] + b;
+  endfunction
+
+  function automatic real phase_angle(input longint phase);
+    /* verilator no_inline_task */
+    return 2.0 * PI * real'(phase & 65535) / 65536.0;
+  endfunction
+
+  function automatic int diagonal_distance(input int phase);
+    /* verilator no_inline_task */
+    int distance;
+    distance = (phase - 8192) & 16383;
+    return distance < 8192 ? distance : 16384 - distance;
+  endfunction
+
+  // of the eight phases 45 degrees apart that give one residual, mostly the one nearest a diagonal, where the
+  // band reaches full scale
+  function automatic int diagonal_phase(inout longint unsigned state, input longint phase);
+    /* verilator no_inline_task */
+    int first;
+    int best;
+    int candidate;
+    first = below_random(state, 8);
+    best = int'(phase & 8191) + 8192 * first;
+    if (below_random(state, 10) < 3)
+      return best;
+    for (int k = 0; k < 8; k++) begin
+      candidate = int'(phase & 8191) + 8192 * ((first + k) % 8);
+      if (diagonal_distance(candidate) < diagonal_distance(best))
+        best = candidate;
+    end
+    return best;
+  endfunction
+
+  // a fresh row has a reference rising by one to four per column, so that q alone decides crossing and
+  // fraction, and q probes whose p0 sits next to a multiple of 64. A following row moves those probes by
+  // row_step in absolute phase, right at the row threshold, and uses the same reference.
+  function automatic void build_precision(input int width, input int offset, input probe_settings_t probe,
+                                          inout longint unsigned state, inout int plan [COLUMNS],
+                                          inout reference_row_t reference, output int tally [6],
+                                          output stack_beats_t beats);
+    /* verilator no_inline_task */
+    pattern_stack_t pattern;
+    int unsigned values [PATTERN_ROWS];
+    pixel_phase_t pixel;
+    window_result_t window;
+    int steps [3][2];
+    int phase [3];
+    int modulation [3];
+    int kind;
+    int which;
+    int column;
+    int sign;
+    int inner_limit;
+    int probe_band;
+    int boundary;
+    int least;
+    longint target;
+    longint phi;
+    longint moved;
+    real angle;
+    real radius;
+    bit found;
+    bit exact;
+
+    if (probe.row_step == 0) begin
+      reference[0] = 2000 + below_random(state, 40000);
+      for (int c = 1; c < COLUMNS; c++)
+        reference[c] = reference[c - 1] + 1 + below_random(state, 4);
+    end
+    inner_limit = probe.residual_threshold - 16;
+    inner_limit = inner_limit < 8 ? 8 : (inner_limit > 400 ? 400 : inner_limit);
+    tally = '{default: 0};
+
+    for (int x = 0; x < COLUMNS; x++) begin
+      kind = x % 8;
+      if (kind < 3) begin
+
+        // q probe, band 0 first
+        exact = 0;
+        if (probe.row_step != 0 && plan[x] >= 0) begin
+          target = longint'(plan[x]) + 4 * probe.row_step * ((x / 8) % 2 == 0 ? 1 : -1);
+          angle = phase_angle(target);
+          radius = probe_radius(state, angle, real'(probe.modulation_threshold + 8) / GAIN);
+          exact = find_band(state, angle, radius, EXACT, int'(target & 65535), 0, 0, 0, 0, steps[0][0], steps[0][1],
+                            phase[0], modulation[0]);
+          if (exact)
+            tally[3]++;
+        end else begin
+          column = x + offset + 4 + below_random(state, width - 8);
+          column = column < 2 ? 2 : (column > COLUMNS - 3 ? COLUMNS - 3 : column);
+          target = 64 * longint'(reference[column] + below_random(state, reference[column + 1] - reference[column])) + 32;
+        end
+        if (!exact) begin
+          angle = phase_angle(target);
+          radius = probe_radius(state, angle, real'(probe.modulation_threshold + 8) / GAIN);
+          void'(find_band(state, angle, radius, NEAR_BOUNDARY, int'(target & 65535), 0, 96, 0, 0, steps[0][0],
+                          steps[0][1], phase[0], modulation[0]));
+        end
+        phi = target + circular(phase[0] - int'(target & 65535));
+        plan[x] = int'(phi);
+
+        // bands 1 and 2 near the phases of a consistent pixel, residuals well inside the threshold
+        target = (7 * phi) >> 3;
+        angle = phase_angle(target);
+        radius = probe_radius(state, angle, real'(probe.modulation_threshold + 8) / GAIN);
+        void'(find_band(state, angle, radius, RESIDUAL0, int'(target & 65535), 0, inner_limit, phase[0], 0, steps[1][0],
+                        steps[1][1], phase[1], modulation[1]));
+        target = ((49 * phi) >> 6) + (15 * circular(phase[1] - int'(((7 * phi) >> 3) & 65535))) / 8;
+        angle = phase_angle(target);
+        radius = probe_radius(state, angle, real'(probe.modulation_threshold + 8) / GAIN);
+        void'(find_band(state, angle, radius, RESIDUAL1, int'(target & 65535), 0, inner_limit, phase[0], phase[1],
+                        steps[2][0], steps[2][1], phase[2], modulation[2]));
+      end else if (kind < 6) begin
+
+        // residual probe, r0 or r1 at the threshold and the other well inside
+        which = kind == 5 ? (x / 8) % 2 : kind - 3;
+        sign = below_random(state, 2) == 0 ? 1 : -1;
+        angle = below_random(state, 2) == 0 ? reachable_angle(state, 1300.0) : 2.0 * PI * unit_random(state);
+        void'(find_band(state, angle, probe_radius(state, angle, 0.0), ANY, 0, 0, 0, 0, 0, steps[0][0], steps[0][1],
+                        phase[0], modulation[0]));
+        target = diagonal_phase(state, (7 * longint'(phase[0]) - (which == 0 ? sign * probe.residual_threshold : 0)) >>> 3);
+        angle = phase_angle(target);
+        void'(find_band(state, angle, probe_radius(state, angle, 0.0), RESIDUAL0, int'(target),
+                        which == 0 ? probe.residual_threshold - 7 : 0,
+                        which == 0 ? probe.residual_threshold + 8 : inner_limit, phase[0], 0, steps[1][0], steps[1][1],
+                        phase[1], modulation[1]));
+        target = diagonal_phase(state, ((which == 1 ? sign * probe.residual_threshold : 0) - 7 * longint'(phase[0])
+                                        + 15 * longint'(phase[1])) >>> 3);
+        angle = phase_angle(target);
+        void'(find_band(state, angle, probe_radius(state, angle, 0.0), RESIDUAL1, int'(target),
+                        which == 1 ? probe.residual_threshold - 7 : 0,
+                        which == 1 ? probe.residual_threshold + 8 : inner_limit, phase[0], phase[1], steps[2][0],
+                        steps[2][1], phase[2], modulation[2]));
+        plan[x] = -1;
+      end else begin
+
+        // modulation probe, one band at the threshold or one below it and the others above it
+        probe_band = (x / 8) % 3;
+        boundary = probe.modulation_threshold - (x / 24) % 2;
+        for (int f = 0; f < 3; f++) begin
+          if (f == probe_band) begin
+            radius = real'(boundary) / GAIN;
+            angle = reachable_angle(state, radius + 2.0);
+            void'(find_band(state, angle, radius, MODULATION, 0, boundary, boundary, 0, 0, steps[f][0], steps[f][1],
+                            phase[f], modulation[f]));
+          end else begin
+            radius = real'(probe.modulation_threshold + 4) / GAIN;
+            angle = reachable_angle(state, radius + 2.0);
+            void'(find_band(state, angle, probe_radius(state, angle, radius), ANY, 0, 0, 0, 0, 0, steps[f][0],
+                            steps[f][1], phase[f], modulation[f]));
+          end
+        end
+        plan[x] = -1;
+      end
+
+      for (int f = 0; f < 3; f++) begin
+        place_steps(pattern, state, x, f, steps[f][0], steps[f][1]);
+        if (f < 2 && steps[f][0] * steps[f][0] + steps[f][1] * steps[f][1] >= 1244 * 1244)
+          tally[4 + f]++;
+      end
+
+      // what the model makes of the pixel
+      for (int p = 0; p < PATTERN_ROWS; p++)
+        values[p] = pattern[p][x];
+      pixel = pixel_phase(values, probe.modulation_threshold, probe.residual_threshold);
+      window = window_search(reference, x, pixel.phase_abs >> 4, offset, width);
+      if (kind < 3 && window.crossing && ((pixel.phase[0] + 1) & 63) <= 1)
+        tally[0]++;
+      if (magnitude(pixel.r0) >= probe.residual_threshold - 7 && magnitude(pixel.r0) <= probe.residual_threshold + 8
+          || magnitude(pixel.r1) >= probe.residual_threshold - 7 && magnitude(pixel.r1) <= probe.residual_threshold + 8)
+        tally[1]++;
+      least = pixel.modulation[0];
+      for (int f = 1; f < 3; f++)
+        least = pixel.modulation[f] < least ? pixel.modulation[f] : least;
+      if (least == probe.modulation_threshold - 1 || least == probe.modulation_threshold)
+        tally[2]++;
+    end
+    pack_stack(reference, pattern, step_random(state), beats);
   endfunction
 
   // a break tag is only seen where the row-above check decides some pixel
@@ -1904,6 +2177,38 @@ module sld_decoder_tb;
     expect_decisive_rows();
   endtask
 
+  // thresholds right at the residuals, modulations and row steps of the probe pixels
+  task automatic run_precision();
+    probe_settings_t probes [6];
+    int plan [COLUMNS];
+    reference_row_t reference;
+    int tally [6];
+    power_on();
+    read_config();
+    probes = '{'{300, 600, 20'hFFFFF, 0}, '{300, 1200, 160, 160}, '{1000, 1500, 20'hFFFFF, 0},
+               '{1000, 2150, 47, 48}, '{40, 300, 20'hFFFFF, 0}, '{40, 900, 16, 16}};
+    for (int x = 0; x < COLUMNS; x++)
+      plan[x] = -1;
+    for (int row = 0; row < 6; row++) begin
+      build_precision(width, -(width / 2), probes[row], random_state, plan, reference, tally, source_beats);
+      $display("precision row %0d: %0d q, %0d residual, %0d modulation and %0d row-above probes, %0d and %0d full-scale pixels in bands 0 and 1",
+               row, tally[0], tally[1], tally[2], tally[3], tally[4], tally[5]);
+      if (tally[0] < 150 || tally[1] < 150 || tally[2] < 100 || (probes[row].row_step != 0 && tally[3] < 80)
+          || tally[4] < 100 || tally[5] < 100)
+        fail($sformatf("bench: precision row %0d has too few probes", row));
+      fork
+        send_stack(row == 0);
+        begin
+          if (row > 0)
+            wait_beat(600);
+          axi_write(ADDR_RESIDUAL_THRESHOLD, probes[row].residual_threshold);
+          axi_write(ADDR_MODULATION_THRESHOLD, probes[row].modulation_threshold);
+          axi_write(ADDR_ROW_THRESHOLD, probes[row].row_threshold);
+        end
+      join
+    end
+  endtask
+
   task automatic run_random();
     int kind;
     int rows;
@@ -1976,12 +2281,12 @@ module sld_decoder_tb;
     regs = ctrl_reset_values(32);
   end
 
-  // one process per run keeps each one small
+  // one process per run keeps each one inner_limit
   initial begin
     next_cycle();
     case (test_name)
       "workload", "stalls", "framing", "core_reset", "ctrl_reset", "registers", "window", "status",
-      "poweron_midframe", "random": ;
+      "poweron_midframe", "random", "precision": ;
       default: fail($sformatf("bench: no test %s", test_name));
     endcase
   end
@@ -2054,6 +2359,14 @@ module sld_decoder_tb;
     next_cycle();
     if (test_name == "poweron_midframe") begin
       run_poweron_midframe();
+      finish_run();
+    end
+  end
+
+  initial begin
+    next_cycle();
+    if (test_name == "precision") begin
+      run_precision();
       finish_run();
     end
   end
