@@ -9,5 +9,5 @@ set clock_root_buffer sg13g2_buf_16
 set sram_clock_ahead 1
 
 # repair after the tree
-set setup_margin 0.05
+set setup_margin 0.3
 set hold_margin 0.1
