@@ -11,7 +11,7 @@ scan ports are on the south edge.
 .. figure:: layout.png
 
    The routed design: signal wires on Metal2 to Metal5 over the macro
-   outlines. Made by ``make layout layout-png`` at commit d1a7ffb, which also
+   outlines. Made by ``make layout layout-png`` at commit 97263c5, which also
    gave the figures in the tables below.
 
 Die and core
@@ -41,7 +41,7 @@ die                               3,070.56 x 1,916.46 um
 aspect                            1.602
 starting utilization              46.0 %
 utilization after placement       46.5 %
-utilization after routing         47.0 %
+utilization after routing         46.9 %
 ================================= ==================================
 
 The core origin lies on the cells' own grid, so the tracks start at the die
@@ -123,7 +123,7 @@ column gaps, which is why the write buses are held at the channel mouths
 (see Placement and scan). No soft blockage is needed at the channel mouths.
 The global route after the clock tree ends without overflow, with 11 % of
 the tracks that it may use in use. Its tightest spot, in the middle channel,
-is at 85 % of what detailed routing can fill.
+is at 86 % of what detailed routing can fill.
 
 The crossing select and the status registers need room for two later ECOs of
 about 200 cells each. The crossing-select registers (``match.index_*`` and
@@ -195,7 +195,7 @@ correspondence unit, which drives all of that unit's registers until the
 clock tree is built. With the straps at 75.6 um per net the same spot
 dropped 1.2 % and 2.0 %, which is why the pitch was halved. On the routed
 design, with extracted loads at the typical corner and 10 % activity, the
-worst drop is 0.13 % on VDD and 0.24 % on VSS, both at clock buffers
+worst drop is 0.12 % on VDD and 0.25 % on VSS, both at clock buffers
 (``make ir``).
 
 Placement and scan

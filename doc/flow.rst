@@ -23,23 +23,24 @@ Stage       Script                   Work                                       
 1_floorplan ``floorplan.tcl``        core from the netlist's area, macros, keep-outs,      0 s
                                      pins, scan flip-flops swapped in
 2_pdn       ``pdn.tcl``              rails, TopMetal1 straps, Metal5 straps over the SRAMs 1 s
-3_gplace    ``global_place.tcl``     ECO padding, shared ties, write-bus registers held,   3 s
+3_gplace    ``global_place.tcl``     ECO padding, shared ties, write-bus registers held,   2 s
                                      global placement, scan chains stitched
 4_repair    ``repair.tcl``           scan enable tree, port buffers, slew, load and setup  2 s
                                      repair
-5_dplace    ``detail_place.tcl``     legal placement, ``placed.def``                       0 s
-6_cts       ``cts.tcl``              clock gates moved, clock tree, constraints again,     14 s
-                                     setup and hold repair at both corners
+5_dplace    ``detail_place.tcl``     legal placement, ``placed.def``                       1 s
+6_cts       ``cts.tcl``              clock gates moved, clock tree, SRAM clocks ahead,     12 s
+                                     constraints again, setup and hold repair at both
+                                     corners
 7_groute    ``global_route.tcl``     global route, repair on routed estimates, antennas    3 s
-8_droute    ``detail_route.tcl``     detailed route, repair on extracted wires,            8 s
+8_droute    ``detail_route.tcl``     detailed route, repair on extracted wires,            6 s
                                      incremental route, fill
-9_finish    ``finish.tcl``           final database, DEF, netlist and constraints,         2 s
+9_finish    ``finish.tcl``           final database, DEF, netlist and constraints,         3 s
                                      timing on extracted wires
-10_gds      ``stream_gds.py``        GDS with the cells' and SRAMs' own layouts            6 s
+10_gds      ``stream_gds.py``        GDS with the cells' and SRAMs' own layouts            5 s
 =========== ======================== ===================================================== ======
 
 Times are wall-clock seconds on 8 threads for ``make layout`` at commit
-d1a7ffb. The static drop (``make ir``) takes 3 s more.
+97263c5. The static drop (``make ir``) takes 3 s more.
 
 ======================== ==========================================================================
 Target                   Result
@@ -115,7 +116,8 @@ outer bands crossed the column gap, where global routing overflowed by
 Repair had strung the scan enables on a chain of large buffers. Stage 4 now builds a tree before any other repair. The enables are
 split by halving along the longer side into groups of 8, each group gets a
 buffer at its centre, and the same is done level by level up to the port.
-This gives 600 buffers in 4 levels.
+This gives 600 buffers in 4 levels. Setup repair later rebuilds the top of
+the tree, because the flow times ``scan_en`` against the core clock.
 
 Clock tree
 ----------
@@ -124,6 +126,14 @@ One tree is built from ``core_clk``. The control clock and the writer,
 phase-front and correspondence clocks are branches behind their clock
 gates, which are moved to the centre of their registers before the tree is
 built. The builder balances the gated branches against the free ones.
+
+The read path from an SRAM's clock through ``A_DOUT`` and the half select
+to its hold register is the tightest in the design. The tree gives every
+SRAM a leaf buffer of its own, so the clock pin is moved up to that
+buffer's input and the buffer is removed. Each SRAM is then clocked one
+stage ahead of its registers, which adds about 0.1 ns to its read paths and
+to the hold margin at its inputs, and takes it from the write paths into it,
+which have about 3.9 ns to spare.
 
 ============================ ====================================================
 Setting                      Value
@@ -135,24 +145,29 @@ buffers                      ``sg13g2_buf_2`` to ``sg13g2_buf_16``, root ``sg13g
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read
 again, so that the clocks are propagated and the port budgets count from
-the tree's mean arrival. Repair then aims at 0.05 ns of setup slack and 0.1
-ns of hold slack, and the cells are placed legally again.
+the tree's mean arrival. Repair then aims at 0.3 ns of setup slack and 0.1
+ns of hold slack, and the cells are placed legally again. A setup aim of
+0.05 ns left the half select of the hold registers on a string of the
+smallest buffers, with 1.1 ns edges, as the worst path (run record
+``read-path-margin``).
 ``scripts/clock_report.tcl`` gives the insertion delay of each clock and
 corner, and each SRAM's clock against the registers that capture its read
-data. At the routed design (``make layout`` at commit d1a7ffb):
+data. At the routed design (``make layout`` at commit 97263c5):
 
 ======== ====== ========= ============ ============ ============ ========
 Clock    Corner Registers Least (ns)   Mean (ns)    Most (ns)    Spread
 ======== ====== ========= ============ ============ ============ ========
-core_clk slow   4,045     1.492        1.639        1.790        0.298
-core_clk fast   4,045     0.625        0.679        0.740        0.116
-ctrl_clk slow   131       1.609        1.613        1.616        0.006
-ctrl_clk fast   131       0.702        0.703        0.705        0.003
+core_clk slow   4,045     1.484        1.632        1.771        0.287
+core_clk fast   4,045     0.624        0.676        0.732        0.107
+ctrl_clk slow   131       1.602        1.605        1.607        0.006
+ctrl_clk fast   131       0.699        0.700        0.702        0.003
 ======== ====== ========= ============ ============ ============ ========
 
-The SRAM clocks arrive between 0.065 ns after and 0.142 ns before the mean of
-their capturing registers at the slow corner. The two SRAMs of column 5 are
-clocked latest against their registers and hold the worst read path.
+The SRAM clocks arrive between 0.105 and 0.251 ns before the mean of their
+capturing registers at the slow corner. The two SRAMs of column 5 are
+clocked least ahead and hold the worst read path. The tree has 811 buffers
+in 9 or 10 levels, and its leaves reach the registers with at most 84 ps of
+slew.
 
 Routing
 -------
@@ -192,7 +207,7 @@ shapes are not copied there.
 Results
 -------
 
-All figures come from ``make layout`` at commit d1a7ffb, with the netlist of
+All figures come from ``make layout`` at commit 97263c5, with the netlist of
 20 window columns. Setup is at the slow corner and hold at the fast one.
 Up to stage 7 the wires are estimated, from stage 8 on they are extracted.
 
@@ -200,34 +215,34 @@ Up to stage 7 the wires are estimated, from stage 8 on they are extracted.
 Point                       Placed cells Setup WNS  Setup TNS Hold WNS
 =========================== ============ ========== ========= ==========
 detailed placement          31,044       +0.69 ns   0         ideal
-after the tree and repair   32,103       +0.73 ns   0         +0.10 ns
-global route, before repair 32,103       +0.68 ns   0         -0.10 ns
-global route, repaired      32,597       +0.68 ns   0         +0.10 ns
-detailed route, extracted   32,597       +0.67 ns   0         0.00 ns
-final, extracted            32,821       +0.67 ns   0         +0.09 ns
+after the tree and repair   31,919       +0.83 ns   0         +0.10 ns
+global route, before repair 31,919       +0.83 ns   0         -0.05 ns
+global route, repaired      32,467       +0.83 ns   0         +0.10 ns
+detailed route, extracted   32,467       +0.78 ns   0         +0.02 ns
+final, extracted            32,617       +0.78 ns   0         +0.09 ns
 =========================== ============ ========== ========= ==========
 
-Placed cells are standard cells without fill. The final 32,821 are 18,366
-logic cells, 4,552 inverters, 5,267 buffers (811 of the clock tree, 600 of
-the scan enable tree), 4,182 registers and clock gates, and 454 ties. Hold
-repair added 564 buffers after the tree, 179 at global route and 224 on the
-extracted layout.
+Placed cells are standard cells without fill. The final 32,617 are 18,367
+logic cells, 4,437 inverters, 5,177 buffers, 4,182 registers and clock
+gates, and 454 ties. The clock tree put in 811 buffers and the scan enable
+tree 600. Hold repair added 484 buffers after the tree, 218 at global route
+and 150 on the extracted layout.
 
 =============================== =================================
 Check                           Result
 =============================== =================================
-global route overflow           none; tightest spot 85 % of what
+global route overflow           none; tightest spot 86 % of what
                                 detailed routing can fill
 detailed route violations       0
-antenna violations              0, after 144 metal jumpers that the
-                                router put on 140 nets
-signal wire                     2.34 m, 261,143 vias
-static drop, typical corner     VDD 0.13 %, VSS 0.24 %
+antenna violations              0, after 136 metal jumpers that the
+                                router put on 131 nets
+signal wire                     2.33 m, 260,334 vias
+static drop, typical corner     VDD 0.12 %, VSS 0.25 %
 =============================== =================================
 
 The floorplan check passes on the routed DEF too (``make check-routed``).
-The ECO room within 30 um of the crossing select is 52,052 um2 and that of
-the status register 16,814 um2, against 3,273 um2 wanted for 200 average
+The ECO room within 30 um of the crossing select is 52,670 um2 and that of
+the status register 17,162 um2, against 3,275 um2 wanted for 200 average
 cells, with the fill cells counted as free sites.
 
 The static drop is computed at 1.2 V with 10 % activity on every net and the
@@ -242,10 +257,10 @@ layout passed all eight checks, with these figures:
 =============================== ====================================
 Figure                          Value
 =============================== ====================================
-setup slack                     +0.699 ns, SRAM read data to a hold register
-hold slack                      +0.041 ns, ``stack_data[16]`` to its input register
-port skew                       0.112 ns (limit 0.5 ns)
-clock skew                      0.276 ns
+setup slack                     +0.806 ns, SRAM read data to a hold register
+hold slack                      +0.052 ns, ``stack_data[16]`` to its input register
+port skew                       0.100 ns (limit 0.5 ns)
+clock skew                      0.262 ns
 clock slew at registers         54 ps (limit 150 ps)
 worst fanout                    8 (limit 8)
 router violations               0

@@ -18,6 +18,8 @@ column-gap-overflow     global route +0.69      0      +0.10         15       - 
 column-gap-overflow     global route +0.68      0      +0.10         0        -     not noted   e2ac19b, 20 columns
 routed-hold             final        +0.720 so  0      +0.022 so     0        0     535,422 so  040eed5
 routed-hold             final        +0.699 so  0      +0.041 so     0        0     537,195 so  676d63a
+read-path-margin        final        +0.695 so  0      +0.042 so     0        0     536,309 so  8eda2e3
+read-path-margin        final        +0.806 so  0      +0.052 so     0        0     534,105 so  97263c5
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
