@@ -1,0 +1,57 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second review of the plan added three
+cases. Each fault is fixed in the specification. The last column names the
+testbench run or flow run that covers it (testbench runs are named by their
+``+test`` argument).
+
+First review
+------------
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+1  both halves of the stack store high     stacks back to back at full rate write row n+1   each half has its own six macros. The decoder    ``workload`` (``FIGURE
+   shared single-port macros               into the macros that row n is read from, so      reads each twice every six pixels into per-row   row_cycles``), and the
+                                           about 128 accesses a row collide and either      hold registers behind a half select.             assertion in the stack store
+                                           ``stack_ready`` falls or the latency grows.                                                       that no macro is read and
+                                                                                                                                             written in one cycle
+2  operand select read a window   medium   W = 32, D0 = -16, crossing at j1 = 0. Three      the window register is longer by the stages      ``crossings``
+   that had slid on                        stages after the compare the window has moved,   between compare and select, and the select taps
+                                           so the select returns the wrong columns.         that many columns behind.
+3  polarity of ``ctrl_clk_phase`` medium   with the other polarity ``ctrl_clk`` rises on    the phase is high in the core cycle that ends    assertion in every run that
+   not fixed                               the fabric's falling edges and the AXI4-Lite     with a control rising edge (interface document,  AXI4-Lite outputs change only
+                                           inputs have no time inside the block.            Clocks).                                         after fabric rising edges
+4  ECO A compared a disparity     medium   W = 32, D0 = -16, previous index 18, crossings   the ECO keeps the previous window index and      ECO A testbench (not built
+   with window indices                     at 4 and 19: comparing 2 x 2 with 4 + 19 keeps   compares twice it with j1 + jH. At pixel 0 it    yet)
+                                           index 4, 15 columns from the right one.          keeps j1.
+5  synchronous reset did not      medium   at power-on ``stack_valid`` is low, so the       the registered reset of each domain is ORed      four-state reset simulation,
+   reach flip-flops behind a               writer's gate stays closed through reset and     into every functional clock gate's enable.       ``core_reset``
+   closed clock gate                       its state leaves reset unknown.
+6  row-above check read a stale   medium   core reset at pixel 300 of row 10, then a        rows after a reset, a framing error or a frame   ``core_reset``,
+   previous-row buffer                     mid-frame row 12 is checked against rows 9 and   start are decoded without the check.             ``midframe_start``
+                                           10.
+7  threshold or D0 write took     medium   D0 written from -16 to -8 at pixel 500 shifts    the sequencer copies the thresholds and D0 at    ``midrow_writes``,
+   effect in mid-row                       the rest of the row by 8 columns with no flag.   decode start.                                    ``ctrl_reset``
+== ============================== ======== ================================================ ================================================ ==============================
+
+Second review
+-------------
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+8  status events and clears lost  medium   a clear from the control domain lasts two core   sticky bits and counters are on ``core_clk``. A  ``status_clear``
+   between the two clocks                  cycles. An event in the first is wiped by the    clear acts in exactly one core cycle, the first
+                                           second, and a one-cycle core event can fall      after the accepting control edge, and an event
+                                           between control edges.                           in that cycle wins.
+9  a framing error cleared the    medium   row r decodes while row r+1 fails framing. The   the writer tags the next complete stack as       ``framing``
+   previous-row valid bit of the           error clears the bit under row r, and row r      following a break. The error itself does not
+   row still being decoded                 then sets it again, so row r+2 is checked        touch the row being decoded.
+                                           against row r.
+10 ECO A followed a previous      medium   pixel 99 is saturated and crosses at 28. Pixel   the previous index carries a valid bit, set      ECO A testbench (not built
+   pixel with no valid disparity           100 has j1 = 5 and jH = 25, and 2 x 28 > 30      only by a modulated, consistent pixel with a     yet)
+                                           selects 25, 20 columns off.                      crossing.
+== ============================== ======== ================================================ ================================================ ==============================
