@@ -653,7 +653,7 @@ module sld_decoder_tb;
           fail("rdata changes while rvalid waits");
       end
 
-      // transfers at this edge, where the second half of a write completes it
+      // transfers at this edge
       address_now = !in_reset && s_axil_awvalid && s_axil_awready === 1'b1;
       data_now = !in_reset && s_axil_wvalid && s_axil_wready === 1'b1;
       write_now = (address_now || address_held) && (data_now || data_held);
@@ -721,7 +721,7 @@ module sld_decoder_tb;
       held_strobe = s_axil_wstrb;
     end
 
-    // control reset acts at this edge, and drops a half-written request
+    // control reset acts at this edge
     if (in_reset && fabric_edges >= 2) begin
       address_held = 0;
       data_held = 0;
@@ -765,7 +765,7 @@ module sld_decoder_tb;
     stack_frame = first ? frame : random_next() % 2 == 1;
   endtask
 
-  // one source process serves every request, so that each call stays inner_limit
+  // one source process serves every request, so that each call stays small
   int link_from = 0;
   int link_to = 0;
   bit link_frame = 0;
@@ -1228,7 +1228,7 @@ module sld_decoder_tb;
     build_window(width, offset, variant, random_state, beats);
   endfunction
 
-  // probe pixels, whose flags and disparity hang on the exact phases and modulations
+  // probe pixels
   localparam real GAIN = 1.646760258;
   localparam int PROBE_TRIES = 600;
 
@@ -1255,7 +1255,7 @@ module sld_decoder_tb;
     return 1023.0 / (c > s ? c : s);
   endfunction
 
-  // an angle at which the steps reach radius, near a diagonal when the radius needs it
+  // an angle that can reach the radius
   function automatic real reachable_angle(inout longint unsigned state, input real radius);
     /* verilator no_inline_task */
     real least;
@@ -1272,7 +1272,7 @@ module sld_decoder_tb;
     return radius < least ? (least < full_scale(angle) ? least : full_scale(angle)) : radius;
   endfunction
 
-  // step differences a = I0 - I2 and b = I3 - I1 near (radius, angle) whose phase and modulation meet the goal
+  // step differences near (radius, angle) that meet the goal
   function automatic bit find_band(inout longint unsigned state, input real angle, input real radius,
                                    input band_goal_t goal, input int target, input int low, input int high,
                                    input int p0, input int p1, output int a, output int b, output int phase,
@@ -1422,7 +1422,7 @@ module sld_decoder_tb;
         phi = target + circular(phase[0] - int'(target & 65535));
         plan[x] = int'(phi);
 
-        // bands 1 and 2 near the phases of a consistent pixel, residuals well inside the threshold
+        // bands 1 and 2 of a consistent pixel
         target = (7 * phi) >> 3;
         angle = phase_angle(target);
         radius = probe_radius(state, angle, real'(probe.modulation_threshold + 8) / GAIN);
@@ -1435,7 +1435,7 @@ module sld_decoder_tb;
                         steps[2][0], steps[2][1], phase[2], modulation[2]));
       end else if (kind < 6) begin
 
-        // residual probe, r0 or r1 at the threshold and the other well inside
+        // residual probe
         which = kind == 5 ? (x / 8) % 2 : kind - 3;
         sign = below_random(state, 2) == 0 ? 1 : -1;
         angle = below_random(state, 2) == 0 ? reachable_angle(state, 1300.0) : 2.0 * PI * unit_random(state);
@@ -1457,7 +1457,7 @@ module sld_decoder_tb;
         plan[x] = -1;
       end else begin
 
-        // modulation probe, one band at the threshold or one below it and the others above it
+        // modulation probe, one band at the threshold or one below
         probe_band = (x / 8) % 3;
         boundary = probe.modulation_threshold - (x / 24) % 2;
         for (int f = 0; f < 3; f++) begin
@@ -1482,7 +1482,7 @@ module sld_decoder_tb;
           tally[4 + f]++;
       end
 
-      // what the model makes of the pixel
+      // probe tally
       for (int p = 0; p < PATTERN_ROWS; p++)
         values[p] = pattern[p][x];
       pixel = pixel_phase(values, probe.modulation_threshold, probe.residual_threshold);
@@ -2177,7 +2177,7 @@ module sld_decoder_tb;
     expect_decisive_rows();
   endtask
 
-  // thresholds right at the residuals, modulations and row steps of the probe pixels
+  // thresholds at the probes
   task automatic run_precision();
     probe_settings_t probes [6];
     int plan [COLUMNS];
@@ -2281,7 +2281,7 @@ module sld_decoder_tb;
     regs = ctrl_reset_values(32);
   end
 
-  // one process per run keeps each one inner_limit
+  // one process per run keeps each one small
   initial begin
     next_cycle();
     case (test_name)
