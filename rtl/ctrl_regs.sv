@@ -57,6 +57,8 @@ module ctrl_regs #(
   logic        address_taken;
   logic        data_taken;
   logic        address_held;
+  logic        address_pending;
+  logic        data_pending;
   logic        data_held;
   logic [11:0] held_address;
   logic [19:0] held_data;
@@ -84,17 +86,14 @@ module ctrl_regs #(
   assign write_data = data_held ? held_data : s_axil_wdata[19:0];
   assign write_strobe = data_held ? held_strobe : s_axil_wstrb[2:0];
   assign response_waits = ~rst & (write_now | (s_axil_bvalid & ~s_axil_bready));
-  assign address_ready_next = ~response_waits & ~(address_taken & ~write_now) & ~(address_held & ~write_now);
-  assign data_ready_next = ~response_waits & ~(data_taken & ~write_now) & ~(data_held & ~write_now);
+  assign address_pending = ~rst & (address_taken | address_held) & ~write_now;
+  assign data_pending = ~rst & (data_taken | data_held) & ~write_now;
+  assign address_ready_next = ~response_waits & ~address_pending;
+  assign data_ready_next = ~response_waits & ~data_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      address_held <= 1'b0;
-      data_held <= 1'b0;
-    end else begin
-      address_held <= (address_taken | address_held) & ~write_now;
-      data_held <= (data_taken | data_held) & ~write_now;
-    end
+    address_held <= address_pending;
+    data_held <= data_pending;
   end
 
   always_ff @(posedge clk) begin
