@@ -24,6 +24,6 @@ global_placement -timing_driven -density $place_density
 release_firm_cells
 
 stitch_scan_chains $scan_chain_count $scan_strip_height $scan_enable_port $scan_in_pattern $scan_out_pattern \
-    $scan_out_buffer
+    $scan_out_buffer $scan_reset_port
 connect_supplies
 save_stage 3_gplace

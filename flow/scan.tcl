@@ -87,19 +87,170 @@ proc output_net {inst pin} {
     return $net
 }
 
-# A flip-flop that samples an input port is left off the ends of the chains.
-proc samples_port {inst} {
-    set net [[$inst findITerm D] getNet]
-    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
 }
 
-# Chains follow a serpentine over the core in strips of the given height, cut into equal runs, so each chain
-# stays in one part of the die and no two differ by more than one flip-flop.
-proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer} {
+# Registers that sample the reset port through buffers and inverters, each with its value while the port is low.
+proc reset_registers {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst [expr {$inverted ? 1 : 0}]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[reset_registers $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+            }
+        }
+    }
+    return $found
+}
+
+# registers and SRAMs whose outputs reach a net through logic; "open" for an undriven net
+proc net_sources {net} {
+    set name [$net getName]
+    if {[dict exists $::scan_source_memo $name]} {
+        return [dict get $::scan_source_memo $name]
+    }
+    dict set ::scan_source_memo $name {}
+    set driver [net_driver $net]
+    if {$driver eq "" && [llength [$net getBTerms]] > 0} {
+        set sources {}
+    } elseif {$driver eq ""} {
+        set sources {open}
+    } else {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            set sources [list [$inst getName]]
+        } else {
+            set sources {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend sources {*}[net_sources [$iterm getNet]]
+                }
+            }
+            set sources [lsort -unique $sources]
+        }
+    }
+    dict set ::scan_source_memo $name $sources
+    return $sources
+}
+
+# the sources of a flip-flop's data and of the enables of the clock gates in front of it
+proc flop_sources {inst} {
+    set sources [net_sources [[$inst findITerm D] getNet]]
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return [concat $sources open]
+        }
+        set cell [$driver getInst]
+        if {[$cell findITerm GATE] ne "NULL"} {
+            lappend sources {*}[net_sources [[$cell findITerm GATE] getNet]]
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[$cell findITerm A] ne "NULL"} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return [concat $sources open]
+        }
+    }
+    return $sources
+}
+
+# Scan flip-flops with a synchronous reset: their data is constant while the reset port is low (asserted) and its
+# registers hold the reset, and not otherwise. Only those whose data and clock enables come straight from ports, the reset
+# registers and other reset flip-flops are returned, so that they stay known once the reset is released.
+proc reset_flops {port} {
+    set registers [reset_registers [port_net $port]]
+    if {[llength $registers] == 0} {
+        error "no register samples $port"
+    }
+    set known {}
+    foreach inst [scan_flops] {
+        if {[sta::pin_sim_logic_value [sta::find_pin [$inst getName]/D]] in {0 1}} {
+            dict set known [$inst getName] constant
+        }
+    }
+    foreach {inst value} $registers {
+        dict set known [$inst getName] register
+    }
+
+    set_case_analysis 0 [get_ports $port]
+    foreach {inst value} $registers {
+        set_case_analysis $value [sta::find_pin [$inst getName]/Q]
+    }
+    set held {}
+    foreach inst [scan_flops] {
+        set name [$inst getName]
+        if {![dict exists $known $name] && [sta::pin_sim_logic_value [sta::find_pin $name/D]] in {0 1}} {
+            dict set held $name $inst
+        }
+    }
+    unset_case_analysis [get_ports $port]
+    foreach {inst value} $registers {
+        unset_case_analysis [sta::find_pin [$inst getName]/Q]
+    }
+
+    set ::scan_source_memo {}
+    set fed {}
+    dict for {name inst} $held {
+        set outside 0
+        foreach source [flop_sources $inst] {
+            if {![dict exists $held $source] && ![dict exists $known $source]} {
+                incr outside
+            }
+        }
+        if {$outside == 0} {
+            lappend fed $inst
+        }
+    }
+    puts "scan: [dict size $held] flip-flops reset by $port, [llength $fed] of them fed from reset flip-flops and ports alone"
+    return $fed
+}
+
+# The chains follow a serpentine over the core in strips of the given height, cut into equal runs, so each chain
+# stays in one part of the die. Each chain then ends on a flip-flop reset by the reset port, so that scan_out is
+# known after reset. These ends are the reset flip-flops nearest the scan outputs, taken west to east.
+proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer reset_port} {
     set block [ord::get_db_block]
+    set pin_x 0
+    set pin_y 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set box [[lindex [[$block findBTerm [format $out_pattern $chain]] getBPins] 0] getBBox]
+        incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / $count}]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / $count}]
+    }
+    set near {}
+    foreach inst [reset_flops $reset_port] {
+        lassign [$inst getLocation] x y
+        lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $inst]
+    }
+    if {[llength $near] < $count} {
+        error "[llength $near] flip-flops reset by $reset_port for $count chain ends"
+    }
+    set ends [lmap entry [lsort -integer -index 1 [lrange [lsort -integer -index 0 $near] 0 [expr {$count - 1}]]] {
+        lindex $entry 2
+    }]
+
     set strip_dbu [ord::microns_to_dbu $strip]
     set keyed {}
     foreach inst [scan_flops] {
+        if {$inst in $ends} {
+            continue
+        }
         lassign [$inst getLocation] x y
         set row [expr {$y / $strip_dbu}]
         set along [expr {$row % 2 ? -$x : $x}]
@@ -107,9 +258,6 @@ proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer} 
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     set total [llength $ordered]
-    if {$total < $count} {
-        error "$total scan flip-flops for $count chains"
-    }
 
     set enable [port_net $enable_port]
     set buffer_master [[ord::get_db] findMaster $buffer]
@@ -121,12 +269,8 @@ proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer} 
         foreach entry [lrange $ordered $start [expr {$end - 1}]] {
             lappend members [lindex $entry 2]
         }
+        lappend members [lindex $ends $chain]
         set start $end
-        set last [expr {[llength $members] - 1}]
-        for {set k $last} {$k > 0 && [samples_port [lindex $members $k]]} {incr k -1} {}
-        if {$k != $last} {
-            set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
-        }
 
         set previous [port_net [format $in_pattern $chain]]
         foreach inst $members {
@@ -142,6 +286,7 @@ proc stitch_scan_chains {count strip enable_port in_pattern out_pattern buffer} 
         [$tail findITerm A] connect $previous
         [$tail findITerm X] connect $scan_out
         lappend lengths [llength $members]
+        puts "scan: chain $chain ends on [[lindex $members end] getName]"
     }
     puts "scan: $count chains of [join $lengths {, }] flip-flops"
 }

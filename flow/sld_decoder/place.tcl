@@ -17,3 +17,4 @@ set scan_enable_fanout 8
 set scan_in_pattern {scan_in[%d]}
 set scan_out_pattern {scan_out[%d]}
 set scan_out_buffer sg13g2_buf_1
+set scan_reset_port core_rst_n
