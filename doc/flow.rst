@@ -152,22 +152,21 @@ smallest buffers, with 1.1 ns edges, as the worst path (run record
 ``read-path-margin``).
 ``scripts/clock_report.tcl`` gives the insertion delay of each clock and
 corner, and each SRAM's clock against the registers that capture its read
-data. At the routed design (``make layout`` at commit 97263c5):
+data. At the routed design (``make layout`` at commit 3769fb0):
 
 ======== ====== ========= ============ ============ ============ ========
 Clock    Corner Registers Least (ns)   Mean (ns)    Most (ns)    Spread
 ======== ====== ========= ============ ============ ============ ========
-core_clk slow   4,045     1.484        1.632        1.771        0.287
-core_clk fast   4,045     0.624        0.676        0.732        0.107
-ctrl_clk slow   131       1.602        1.605        1.607        0.006
-ctrl_clk fast   131       0.699        0.700        0.702        0.003
+core_clk slow   4,045     1.676        1.775        1.887        0.211
+core_clk fast   4,045     0.673        0.731        0.780        0.107
+ctrl_clk slow   131       1.705        1.710        1.715        0.011
+ctrl_clk fast   131       0.713        0.715        0.718        0.005
 ======== ====== ========= ============ ============ ============ ========
 
-The SRAM clocks arrive between 0.105 and 0.251 ns before the mean of their
-capturing registers at the slow corner. The two SRAMs of column 5 are
-clocked least ahead and hold the worst read path. The tree has 811 buffers
-in 9 or 10 levels, and its leaves reach the registers with at most 84 ps of
-slew.
+The SRAM clocks arrive between 0.124 and 0.240 ns before the mean of their
+capturing registers at the slow corner. The worst read path starts at SRAM
+(0, 2), clocked 0.205 ns ahead. The tree has 1,068 buffers, and its leaves
+reach the registers with at most 54 ps of slew at the typical corner.
 
 Routing
 -------
@@ -207,60 +206,62 @@ shapes are not copied there.
 Results
 -------
 
-All figures come from ``make layout`` at commit 97263c5, with the netlist of
+All figures come from ``make layout`` at commit 3769fb0, with the netlist of
 20 window columns. Setup is at the slow corner and hold at the fast one.
 Up to stage 7 the wires are estimated, from stage 8 on they are extracted.
 
 =========================== ============ ========== ========= ==========
 Point                       Placed cells Setup WNS  Setup TNS Hold WNS
 =========================== ============ ========== ========= ==========
-detailed placement          31,044       +0.69 ns   0         ideal
-after the tree and repair   31,919       +0.83 ns   0         +0.10 ns
-global route, before repair 31,919       +0.83 ns   0         -0.05 ns
-global route, repaired      32,467       +0.83 ns   0         +0.10 ns
-detailed route, extracted   32,467       +0.78 ns   0         +0.02 ns
-final, extracted            32,617       +0.78 ns   0         +0.09 ns
+detailed placement          30,623       +0.80 ns   0         ideal
+after the tree and repair   32,205       +0.78 ns   0         +0.10 ns
+global route, before repair 32,205       +0.75 ns   0         -0.08 ns
+global route, repaired      32,707       +0.75 ns   0         +0.10 ns
+detailed route, extracted   32,707       +0.70 ns   0         +0.03 ns
+final, extracted            32,748       +0.70 ns   0         +0.10 ns
 =========================== ============ ========== ========= ==========
 
-Placed cells are standard cells without fill. The final 32,617 are 18,367
-logic cells, 4,437 inverters, 5,177 buffers, 4,182 registers and clock
-gates, and 454 ties. The clock tree put in 811 buffers and the scan enable
-tree 600. Hold repair added 484 buffers after the tree, 218 at global route
-and 150 on the extracted layout.
+Placed cells are standard cells without fill. The final 32,748 are 18,375
+logic cells, 4,418 inverters, 5,318 buffers, 4,182 registers and clock
+gates, 454 ties and one antenna diode. Of the buffers, 1,068 belong to the
+clock tree, 600 to the scan enable tree and 699 were put in by hold repair.
 
 =============================== =================================
 Check                           Result
 =============================== =================================
-global route overflow           none; tightest spot 86 % of what
+global route overflow           none; tightest spot 84 % of what
                                 detailed routing can fill
 detailed route violations       0
-antenna violations              0, after 136 metal jumpers that the
-                                router put on 131 nets
-signal wire                     2.33 m, 260,334 vias
-static drop, typical corner     VDD 0.12 %, VSS 0.25 %
+antenna violations              0, after 149 metal jumpers that the
+                                router put on 144 nets
+signal wire                     2.34 m, 260,910 vias
+static drop, typical corner     VDD 0.17 %, VSS 0.23 %
 =============================== =================================
 
 The floorplan check passes on the routed DEF too (``make check-routed``).
-The ECO room within 30 um of the crossing select is 52,670 um2 and that of
-the status register 17,162 um2, against 3,275 um2 wanted for 200 average
+The ECO room within 30 um of the crossing select is 52,777 um2 and that of
+the status register 17,100 um2, against 3,270 um2 wanted for 200 average
 cells, with the fill cells counted as free sites.
 
 The static drop is computed at 1.2 V with 10 % activity on every net and the
 extracted loads, 91 mW in all, of which the SRAMs draw 61 mW. Each rail is fed
-over its TopMetal1 pins. The worst cell is a clock buffer, on both rails,
+over its TopMetal1 pins. The worst drop on VSS is at the root buffer of a
+gated clock, and on VDD in the rows beside the upper reference SRAM, both
 against a limit of 3 % (36 mV).
 
 ``signoff run signoff/sld_decoder.toml --only
 slack,electrical,clocks,placement,macros,grid,routing,antenna`` on the same
-layout passed all eight checks, with these figures:
+layout passed all eight checks in 2.5 minutes, with these figures:
 
 =============================== ====================================
 Figure                          Value
 =============================== ====================================
-setup slack                     +0.806 ns, SRAM read data to a hold register
-hold slack                      +0.052 ns, ``stack_data[16]`` to its input register
-port skew                       0.100 ns (limit 0.5 ns)
-clock skew                      0.262 ns
+setup slack                     +0.694 ns, SRAM (0, 2) read data to a hold register
+hold slack                      +0.094 ns, a scan path into the correspondence
+                                unit's output register, fast corner
+output setup slack              +2.307 ns, chain end to ``scan_out[0]``
+port skew                       0.087 ns (limit 0.5 ns)
+clock skew                      0.221 ns
 clock slew at registers         54 ps (limit 150 ps)
 worst fanout                    8 (limit 8)
 router violations               0
