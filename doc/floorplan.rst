@@ -195,8 +195,8 @@ correspondence unit, which drives all of that unit's registers until the
 clock tree is built. With the straps at 75.6 um per net the same spot
 dropped 1.2 % and 2.0 %, which is why the pitch was halved. On the routed
 design, with extracted loads at the typical corner and 10 % activity, the
-worst drop is 0.17 % on VDD and 0.23 % on VSS (``make ir`` at commit
-3769fb0).
+worst drop is 0.33 % on VDD and 0.29 % on VSS, both at clock buffers
+(``make ir`` at commit 67854bc).
 
 Placement and scan
 ------------------
@@ -215,26 +215,25 @@ cells are put in place before it and held FIRM through it.
   run north and south in the west strip instead of the column gaps.
 
 The flip-flops are swapped for their scan twins before the power grid is
-built, and after global placement they are stitched into 8 chains by
-location. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and ends on a
-flip-flop with a synchronous reset, so that ``scan_out`` is known after reset
-in functional mode. A flip-flop counts as reset when its data input is
-constant while ``core_rst_n`` is low and the reset register is set, but not
-otherwise, and when its data and the enables of the clock gates in front of
-it come only from ports and other reset flip-flops. The 8 reset flip-flops
-nearest the scan outputs become the chain ends, west to east for
-``scan_out[0]`` to ``scan_out[7]``. The south strip holds no reset logic, so
-the nearest are the valid bits of the stack store and the phase fronts in the
-east region, about 0.5 mm east of the pins and 0.7 mm north of them. A serpentine in strips 40 um high
-orders the other scan flip-flops and is cut into 8 runs of equal length, so
-each chain stays in one part of the die and holds 522 flip-flops with its
-end. ``scan_en`` reaches every scan
-flip-flop and every clock gate's test enable through a tree of buffers that
-drive 8 pins each, built by location before repair (600 buffers in 4
-levels). Repair runs at the slow corner with the functional constraints, the
-scan enable left free so that the shift paths are timed too, and ends with
-detailed placement. The clock tree, routing and the later repairs are
-described in the layout flow document.
+built, and after global placement they are stitched into 8 chains by location.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and ends on a flip-flop
+with a synchronous reset, so that ``scan_out`` is known after reset in
+functional mode. A flip-flop counts as reset when its data input is constant
+while ``core_rst_n`` is low and the reset register is set, but not otherwise,
+and when its data and the enables of the clock gates in front of it come only
+from ports and other reset flip-flops. The 8 reset flip-flops nearest the scan
+outputs become the chain ends, west to east for ``scan_out[0]`` to
+``scan_out[7]``. The south strip holds no reset logic, so the ends are valid
+bits of the pipelines about 0.9 mm north of the pins (the valid bits of the
+band 0 phase front in the layout of commit 67854bc). A serpentine in strips 40
+um high orders the other scan flip-flops and is cut into 8 runs of equal
+length, so each chain stays in one part of the die and holds 522 flip-flops
+with its end. ``scan_en`` reaches every scan flip-flop and every clock gate's
+test enable through a tree of buffers that drive 8 pins each, built by
+location before repair (600 buffers in 4 levels). Repair runs at the slow
+corner with the functional constraints, the scan enable left free so that the
+shift paths are timed too, and ends with detailed placement. The clock tree,
+routing and the later repairs are described in the layout flow document.
 
 The floorplan check (``make check-floorplan``) holds the placed DEF to this
 document: utilization, aspect, macro orientation, grid and pin-facing, band

@@ -152,21 +152,21 @@ smallest buffers, with 1.1 ns edges, as the worst path (run record
 ``read-path-margin``).
 ``scripts/clock_report.tcl`` gives the insertion delay of each clock and
 corner, and each SRAM's clock against the registers that capture its read
-data. At the routed design (``make layout`` at commit 3769fb0):
+data. At the routed design (``make layout`` at commit 67854bc):
 
 ======== ====== ========= ============ ============ ============ ========
 Clock    Corner Registers Least (ns)   Mean (ns)    Most (ns)    Spread
 ======== ====== ========= ============ ============ ============ ========
-core_clk slow   4,045     1.676        1.775        1.887        0.211
-core_clk fast   4,045     0.673        0.731        0.780        0.107
-ctrl_clk slow   131       1.705        1.710        1.715        0.011
-ctrl_clk fast   131       0.713        0.715        0.718        0.005
+core_clk slow   4,045     1.792        1.914        2.009        0.217
+core_clk fast   4,045     0.732        0.782        0.822        0.090
+ctrl_clk slow   131       1.913        1.922        1.930        0.017
+ctrl_clk fast   131       0.815        0.818        0.821        0.006
 ======== ====== ========= ============ ============ ============ ========
 
-The SRAM clocks arrive between 0.124 and 0.240 ns before the mean of their
-capturing registers at the slow corner. The worst read path starts at SRAM
-(0, 2), clocked 0.205 ns ahead. The tree has 1,068 buffers, and its leaves
-reach the registers with at most 54 ps of slew at the typical corner.
+The SRAM clocks arrive between 0.142 and 0.220 ns before the mean of their
+capturing registers at the slow corner. SRAM (1, 3) is clocked least ahead
+and holds the worst read path. The tree has 816 buffers, and its leaves
+reach the registers with at most 56 ps of slew at the typical corner.
 
 Routing
 -------
@@ -206,63 +206,62 @@ shapes are not copied there.
 Results
 -------
 
-All figures come from ``make layout`` at commit 3769fb0, with the netlist of
+All figures come from ``make layout`` at commit 67854bc, with the netlist of
 20 window columns. Setup is at the slow corner and hold at the fast one.
 Up to stage 7 the wires are estimated, from stage 8 on they are extracted.
 
 =========================== ============ ========== ========= ==========
 Point                       Placed cells Setup WNS  Setup TNS Hold WNS
 =========================== ============ ========== ========= ==========
-detailed placement          30,623       +0.80 ns   0         ideal
-after the tree and repair   32,205       +0.78 ns   0         +0.10 ns
-global route, before repair 32,205       +0.75 ns   0         -0.08 ns
-global route, repaired      32,707       +0.75 ns   0         +0.10 ns
-detailed route, extracted   32,707       +0.70 ns   0         +0.03 ns
-final, extracted            32,748       +0.70 ns   0         +0.10 ns
+detailed placement          30,589       +0.95 ns   0         ideal
+after the tree and repair   31,921       +0.85 ns   0         +0.10 ns
+global route, before repair 31,921       +0.73 ns   0         -0.05 ns
+global route, repaired      32,486       +0.77 ns   0         +0.10 ns
+detailed route, extracted   32,486       +0.81 ns   0         +0.03 ns
+final, extracted            32,552       +0.78 ns   0         +0.09 ns
 =========================== ============ ========== ========= ==========
 
-Placed cells are standard cells without fill. The final 32,748 are 18,375
-logic cells, 4,418 inverters, 5,318 buffers, 4,182 registers and clock
-gates, 454 ties and one antenna diode. Of the buffers, 1,068 belong to the
-clock tree, 600 to the scan enable tree and 699 were put in by hold repair.
+Placed cells are standard cells without fill. The final 32,552 are 18,119
+logic cells, 4,583 inverters, 5,214 buffers, 4,182 registers and clock
+gates, and 454 ties. Of the buffers, 816 belong to the clock tree, 600 to the
+scan enable tree and 838 were put in by hold repair.
 
 =============================== =================================
 Check                           Result
 =============================== =================================
-global route overflow           none; tightest spot 84 % of what
+global route overflow           none; tightest spot 88 % of what
                                 detailed routing can fill
 detailed route violations       0
-antenna violations              0, after 149 metal jumpers that the
-                                router put on 144 nets
-signal wire                     2.34 m, 260,910 vias
-static drop, typical corner     VDD 0.17 %, VSS 0.23 %
+antenna violations              0, after 168 metal jumpers that the
+                                router put on 163 nets
+signal wire                     2.38 m, 260,777 vias
+static drop, typical corner     VDD 0.33 %, VSS 0.29 %
 =============================== =================================
 
 The floorplan check passes on the routed DEF too (``make check-routed``).
-The ECO room within 30 um of the crossing select is 52,777 um2 and that of
-the status register 17,100 um2, against 3,270 um2 wanted for 200 average
+The ECO room within 30 um of the crossing select is 56,450 um2 and that of
+the status register 16,929 um2, against 3,293 um2 wanted for 200 average
 cells, with the fill cells counted as free sites.
 
 The static drop is computed at 1.2 V with 10 % activity on every net and the
-extracted loads, 91 mW in all, of which the SRAMs draw 61 mW. Each rail is fed
-over its TopMetal1 pins. The worst drop on VSS is at the root buffer of a
-gated clock, and on VDD in the rows beside the upper reference SRAM, both
+extracted loads, 92 mW in all, of which the SRAMs draw 61 mW. Each rail is fed
+over its TopMetal1 pins. The worst cell is a clock buffer, on both rails,
 against a limit of 3 % (36 mV).
 
 ``signoff run signoff/sld_decoder.toml --only
 slack,electrical,clocks,placement,macros,grid,routing,antenna`` on the same
-layout passed all eight checks in 2.5 minutes, with these figures:
+layout passed all eight checks in 3.5 minutes, with these figures:
 
 =============================== ====================================
 Figure                          Value
 =============================== ====================================
-setup slack                     +0.694 ns, SRAM (0, 2) read data to a hold register
-hold slack                      +0.094 ns, a scan path into the correspondence
-                                unit's output register, fast corner
-output setup slack              +2.307 ns, chain end to ``scan_out[0]``
-port skew                       0.087 ns (limit 0.5 ns)
-clock skew                      0.221 ns
-clock slew at registers         54 ps (limit 150 ps)
+setup slack                     +0.893 ns, SRAM (1, 3) read data to a hold register
+hold slack                      +0.055 ns, ``s_axil_arvalid`` to ``s_axil_rvalid``,
+                                shift mode, fast corner
+output setup slack              +1.847 ns, chain end to ``scan_out[5]``
+port skew                       0.094 ns (limit 0.5 ns)
+clock skew                      0.201 ns
+clock slew at registers         56 ps (limit 150 ps)
 worst fanout                    8 (limit 8)
 router violations               0
 =============================== ====================================

@@ -20,7 +20,8 @@ routed-hold             final        +0.720 so  0      +0.022 so     0        0 
 routed-hold             final        +0.699 so  0      +0.041 so     0        0     537,195 so  676d63a
 read-path-margin        final        +0.695 so  0      +0.042 so     0        0     536,309 so  8eda2e3
 read-path-margin        final        +0.806 so  0      +0.052 so     0        0     534,105 so  97263c5
-scan-chain-ends         final        +0.694 so  0      +0.094 so     0        0     535,500 so  3769fb0
+scan-chain-ends         final        +0.694 so  0      +0.094 so     0        0     535,500 so  3769fb0, older netlist
+scan-chain-ends         final        +0.893 so  0      +0.055 so     0        0     536,023 so  67854bc
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,

@@ -24,40 +24,45 @@ synchronous reset. Of these, 172 are fed, through their data and the enables
 of their clock gates, only from ports, the reset register and other reset
 flip-flops, and so stay known once the reset is released. The 8 of them
 nearest the scan outputs end the chains, west to east. The south strip holds
-no reset logic, so all 8 are valid bits in the east region, about 0.5 mm east
-and 0.7 mm north of the pins. The other flip-flops fill the 8 runs of the
-serpentine as before.
+no reset logic, so all 8 are valid bits of a pipeline about 0.9 mm north of
+the pins. The other flip-flops fill the 8 runs of the serpentine as before.
 
 ======= ======================================== ==================
-Chain   End                                      Lower left (um)
+Chain   End, layout of commit 67854bc            Lower left (um)
 ======= ======================================== ==================
-0       ``store.pixel_valid[2]``                 2,118, 688
-1       ``store.pixel_valid[0]``                 2,117, 680
-2       ``g_band[2].front.stage_valid[2]``       2,127, 692
-3       ``store.band_valid[2]``                  2,134, 680
-4       ``g_band[2].front.start_valid``          2,138, 688
-5       ``store.band_valid[0]``                  2,140, 669
-6       ``g_band[0].front.start_valid``          2,148, 665
-7       ``g_band[0].front.stage_valid[3]``       2,164, 665
+0       ``g_band[0].front.stage_valid[1]``       1,264, 922
+1       ``g_band[0].front.start_valid``          1,271, 934
+2       ``g_band[0].front.stage_valid[3]``       1,275, 911
+3       ``g_band[0].front.stage_valid[2]``       1,279, 915
+4       ``g_band[0].front.stage_valid[4]``       1,276, 903
+5       ``g_band[0].front.stage_valid[5]``       1,290, 900
+6       ``g_band[0].front.stage_valid[6]``       1,305, 903
+7       ``g_band[0].front.stage_valid[7]``       1,324, 896
 ======= ======================================== ==================
+
+The first run of the new stitch, at commit 3769fb0 on the netlist from
+before the control reset change of commit 24a36fd, chose valid bits of the
+stack store and the phase fronts in the east region instead, and passed the
+same checks. Which valid bits end the chains follows the placement.
 
 ================================== ================= ==================
-Figure                             Commit 97263c5    Commit 3769fb0
+Figure                             Commit 97263c5    Commit 67854bc
 ================================== ================= ==================
 reset check, netlist               FAIL, 6 unknown   pass
 scan check, trace and shift        not noted         pass
 chain lengths                      522               522
-setup slack, sign-off, slow        +0.806 ns         +0.694 ns
-hold slack, sign-off, fast         +0.052 ns         +0.094 ns
-output setup slack to scan_out     not noted         +2.307 ns
-placed cells                       32,617            32,748
+setup slack, sign-off, slow        +0.806 ns         +0.893 ns
+hold slack, sign-off, fast         +0.052 ns         +0.055 ns
+output setup slack to scan_out     not noted         +1.847 ns
+placed cells                       32,617            32,552
 router violations                  0                 0
 ================================== ================= ==================
 
-The new end wires from the east region to the south pins became the
-tightest output paths, with 2.3 ns left of the 4.3 ns budget. The worst
-setup path is still an SRAM read, 0.11 ns worse than before because the
-placement came out differently. The floorplan check passed on the placed
-and the routed DEF. Sign-off ran slack, electrical, clocks, placement,
-macros, grid, routing and antenna, and all eight passed. DRC, LVS, power,
-IR, equivalence and the remaining checks were not run on this layout.
+The new end wires from the middle of the die to the south pins became the
+tightest output paths, with 1.8 ns left of the 4.3 ns budget. The worst
+setup path is still an SRAM read, and the worst hold path is
+``s_axil_arvalid`` to its register in shift mode. The floorplan check passed
+on the placed and the routed DEF. Sign-off ran slack, electrical, clocks,
+placement, macros, grid, routing and antenna, and all eight passed in both
+runs (+0.694 ns setup and +0.094 ns hold in the first). DRC, LVS, power, IR,
+equivalence and the remaining checks were not run on these layouts.
