@@ -66,20 +66,26 @@ $(FLOW_DIR)/8_droute.sum: $(FLOW_DIR)/7_groute.sum
 $(FLOW_DIR)/9_finish.sum: $(FLOW_DIR)/8_droute.sum
 $(FLOW_DIR)/10_gds.sum: $(FLOW_DIR)/9_finish.sum
 
-$(FLOW_DIR)/%.sum: FORCE
-	@mkdir -p $(FLOW_DIR)
+# a stage of the folder of its sum: inputs_STAGE, script_STAGE or command_STAGE, and outputs_STAGE unless it
+# writes STAGE.odb and STAGE.def
+define run_stage
+	@mkdir -p $(@D)
 	@sum=$$(cat $(inputs_$*) | sha256sum | cut -c1-32); \
-	outputs="$(or $(outputs_$*),$(FLOW_DIR)/$*.odb $(FLOW_DIR)/$*.def)"; \
+	outputs="$(or $(outputs_$*),$(@D)/$*.odb $(@D)/$*.def)"; \
 	if ls $$outputs > /dev/null 2>&1 && [ "$$(cat $@ 2>/dev/null)" = "$$sum" ]; then \
 		echo "$*: inputs unchanged"; \
 	else \
 		rm -f $@; \
 		start=$$(date +%s); \
-		$(or $(command_$*),$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(FLOW_DIR)/$*.log $(script_$*) > /dev/null) \
-			|| { tail -20 $(FLOW_DIR)/$*.log; echo "$*: failed, see $(FLOW_DIR)/$*.log"; exit 1; }; \
-		echo "$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/times.txt; \
+		$(or $(command_$*),$(PNR) -threads $(FLOW_THREADS) -no_splash -exit -log $(@D)/$*.log $(script_$*) > /dev/null) \
+			|| { tail -20 $(@D)/$*.log; echo "$*: failed, see $(@D)/$*.log"; exit 1; }; \
+		echo "$* $$(( $$(date +%s) - start )) s" | tee -a $(@D)/times.txt; \
 		echo $$sum > $@; \
 	fi
+endef
+
+$(FLOW_DIR)/%.sum: FORCE
+	$(run_stage)
 
 floorplan: $(FLOW_DIR)/2_pdn.sum
 
@@ -142,3 +148,4 @@ ci-place:
 	$(MAKE) --no-print-directory place check-floorplan check-floorplan-bad && \
 	echo "ci-place: $$(( $$(date +%s) - start )) s"
 include mk/checks.mk
+include mk/handoff.mk
