@@ -57,6 +57,9 @@ Target                   Result
 ``make layout-png``      ``doc/layout.png`` from the routed DEF
 ``make check-floorplan`` the placed DEF held to the floorplan document
 ``make check-routed``    the same check on the routed DEF, fill cells counted as free sites
+``make handoff``         the views for chip integration in ``build/handoff``, checked, as the
+                         integration notes describe
+``make handoff-check``   the checks of those views alone
 ======================== ==========================================================================
 
 Sign-off reads ``build/flow/final.def`` and ``build/flow/final.gds``.
