@@ -51,17 +51,16 @@ each budget. Every input and output delay is a maximum counted from the mean
 register clock arrival, with a minimum of 0 ns. Setup uncertainty is 0.26
 ns, hold uncertainty 0.05 ns, and every delay is derated by 5 % either way.
 
-============================================ ===== ======== ========= ========== ============= ======
-Ports                                        Mode  Clock    Period    Input (ns) Output (ns)   Load
-============================================ ===== ======== ========= ========== ============= ======
-``stack_*``                                  func  core_clk 8.62 ns   3.5        3.5           10 fF
-``depth_*``                                  func  core_clk 8.62 ns   \-         3.9           10 fF
-``s_axil_*``                                 func  ctrl_clk 17.24 ns  8.6        8.6           20 fF
-``ctrl_rst_n``                               func  ctrl_clk 17.24 ns  8.6        \-            \-
-``core_rst_n``, ``ctrl_clk_phase``,          func  core_clk 8.62 ns   4.3        4.3           10 fF
-``scan_*``
-every port                                   shift core_clk 40 ns     10.0       10.0          10 fF
-============================================ ===== ======== ========= ========== ============= ======
+================================================ ===== ======== ======== ========== =========== ======
+Ports                                            Mode  Clock    Period   Input (ns) Output (ns) Load
+================================================ ===== ======== ======== ========== =========== ======
+``stack_*``                                      func  core_clk 8.62 ns  3.5        3.5         10 fF
+``depth_*``                                      func  core_clk 8.62 ns  \-         3.9         10 fF
+``s_axil_*``                                     func  ctrl_clk 17.24 ns 8.6        8.6         20 fF
+``ctrl_rst_n``                                   func  ctrl_clk 17.24 ns 8.6        \-          \-
+``core_rst_n``, ``ctrl_clk_phase``, ``scan_*``   func  core_clk 8.62 ns  4.3        4.3         10 fF
+every port                                       shift core_clk 40 ns    10.0       10.0        10 fF
+================================================ ===== ======== ======== ========== =========== ======
 
 Every input is driven by ``sg13g2_buf_4`` in these budgets. The port
 registers of each clock lie within 0.094 ns of its mean arrival, where at
