@@ -1220,6 +1220,17 @@ module sld_decoder_tb;
     pack_stack(reference, pattern, step_random(state), beats);
   endfunction
 
+  // a reference of period four columns, so that every window holds several crossings
+  function automatic void sawtooth_stack(output stack_beats_t beats);
+    reference_row_t reference;
+    pattern_stack_t pattern;
+    for (int c = 0; c < COLUMNS; c++)
+      reference[c] = 21845 * (c % 4);
+    for (int x = 0; x < COLUMNS; x++)
+      fill_pixel(pattern, random_state, x, reference_fraction(real'(x)), 480.0, 300.0, 2.0, 0.0);
+    pack_stack(reference, pattern, random_next(), beats);
+  endfunction
+
   function automatic void scene_stack(input int row, input real noise, output stack_beats_t beats);
     build_scene(width, row, noise, random_state, beats);
   endfunction
@@ -2146,6 +2157,16 @@ module sld_decoder_tb;
     send_stack(0);
     scene_stack(1, 1.5, source_beats);
     send_stack(0);
+
+    // carry into the upper halves of AMBIGUOUS_COUNT and INCONSISTENT_COUNT
+    wait_cycles(100);
+    axi_write(ADDR_RESIDUAL_THRESHOLD, 0);
+    sawtooth_stack(source_beats);
+    repeat (70)
+      send_stack(0);
+    if (ambiguous_events.size() < 66000 || inconsistent_events.size() < 66000)
+      fail($sformatf("bench: %0d ambiguous and %0d inconsistent pixels do not carry into bit 16",
+                     ambiguous_events.size(), inconsistent_events.size()));
   endtask
 
   // a mid-frame stack and a read wait through the power-on reset
