@@ -1,4 +1,4 @@
-# checks run on every landing
+# checks run on every landing, and the whole sign-off
 
 CI_DIR := build/ci
 SIGNOFF ?= signoff
@@ -13,3 +13,14 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
 
 ci: ci-function ci-place eqcheck-layout ci-early
+
+# whole rebuild and sign-off, outside CI
+SIGNOFF_OUT := build/signoff/sld_decoder
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout handoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
