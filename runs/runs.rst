@@ -22,9 +22,11 @@ read-path-margin        final        +0.695 so  0      +0.042 so     0        0 
 read-path-margin        final        +0.806 so  0      +0.052 so     0        0     534,105 so  97263c5
 scan-chain-ends         final        +0.694 so  0      +0.094 so     0        0     535,500 so  3769fb0, older netlist
 scan-chain-ends         final        +0.893 so  0      +0.055 so     0        0     536,023 so  67854bc
+signoff-1               final        +0.806 sf  0      +0.052 sf     0        0     534,105 sf  97263c5
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
-clocks, placement, macros, grid, routing and antenna. The scan enable chain
+clocks, placement, macros, grid, routing and antenna, and "sf" one of a
+whole sign-off run. The scan enable chain
 (record ``scan-enable-chain``) was found in the run of the regions and has
 no row of its own.
