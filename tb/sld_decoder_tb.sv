@@ -1220,14 +1220,38 @@ module sld_decoder_tb;
     pack_stack(reference, pattern, step_random(state), beats);
   endfunction
 
-  // a reference of period four columns, so that every window holds several crossings
-  function automatic void sawtooth_stack(output stack_beats_t beats);
+  // a reference of period four columns, over which pixels 0 to ambiguous - 1 see several crossings and the
+  // rest none, since their q is 65535. Pixels 0 to inconsistent - 1 have band 1 skewed far off.
+  function automatic void counter_stack(input int ambiguous, input int inconsistent, input int residual_threshold,
+                                        output int ambiguous_made, output int inconsistent_made,
+                                        output stack_beats_t beats);
     reference_row_t reference;
     pattern_stack_t pattern;
+    int unsigned values [PATTERN_ROWS];
+    pixel_phase_t pixel;
+    window_result_t window;
+    real fraction;
+    ambiguous_made = 0;
+    inconsistent_made = 0;
     for (int c = 0; c < COLUMNS; c++)
       reference[c] = 21845 * (c % 4);
-    for (int x = 0; x < COLUMNS; x++)
-      fill_pixel(pattern, random_state, x, reference_fraction(real'(x)), 480.0, 300.0, 2.0, 0.0);
+    for (int x = 0; x < COLUMNS; x++) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        fraction = x < ambiguous ? reference_fraction(real'(x)) : (1048568.0 + attempt) / 1048576.0;
+        fill_pixel(pattern, random_state, x, fraction, 480.0, 300.0, x < inconsistent ? 0.5 : 0.0,
+                   x < inconsistent ? 1.2 : 0.0);
+        for (int p = 0; p < PATTERN_ROWS; p++)
+          values[p] = pattern[p][x];
+        pixel = pixel_phase(values, 0, residual_threshold);
+        window = window_search(reference, x, pixel.phase_abs >> 4, -(width / 2), width);
+        if ((window.crossing && window.jh != window.j1) == (x < ambiguous))
+          break;
+      end
+      if (window.crossing && window.jh != window.j1)
+        ambiguous_made++;
+      if (!pixel.residual_ok)
+        inconsistent_made++;
+    end
     pack_stack(reference, pattern, random_next(), beats);
   endfunction
 
@@ -2078,6 +2102,10 @@ module sld_decoder_tb;
   // a STATUS clear meets a framing error at a swept offset of core edges
   task automatic run_status();
     logic [31:0] data;
+    int ambiguous_left;
+    int inconsistent_left;
+    int ambiguous_made;
+    int inconsistent_made;
     longint offer_edge;
     longint accept_edge;
     longint error_edge;
@@ -2159,14 +2187,25 @@ module sld_decoder_tb;
     send_stack(0);
 
     // carry into the upper halves of AMBIGUOUS_COUNT and INCONSISTENT_COUNT
-    wait_cycles(100);
-    axi_write(ADDR_RESIDUAL_THRESHOLD, 0);
-    sawtooth_stack(source_beats);
-    repeat (70)
+    // Each count is brought to 65535 exactly at the end of a row, so that the carry waits through the gap
+    // before the next row's first event.
+    wait_cycles(1200);
+    axi_write(ADDR_ROW_THRESHOLD, 32'h000F_FFFF);
+    ambiguous_left = 65535 - ambiguous_events.size();
+    inconsistent_left = 65535 - inconsistent_events.size();
+    while (ambiguous_left > 0 || inconsistent_left > 0) begin
+      counter_stack(ambiguous_left < COLUMNS ? ambiguous_left : COLUMNS,
+                    inconsistent_left < COLUMNS ? inconsistent_left : COLUMNS, regs.residual_threshold,
+                    ambiguous_made, inconsistent_made, source_beats);
+      ambiguous_left -= ambiguous_made;
+      inconsistent_left -= inconsistent_made;
       send_stack(0);
-    if (ambiguous_events.size() < 66000 || inconsistent_events.size() < 66000)
-      fail($sformatf("bench: %0d ambiguous and %0d inconsistent pixels do not carry into bit 16",
-                     ambiguous_events.size(), inconsistent_events.size()));
+    end
+    if (ambiguous_left != 0 || inconsistent_left != 0)
+      fail($sformatf("bench: the counter rows end %0d ambiguous and %0d inconsistent pixels past 65535",
+                     -ambiguous_left, -inconsistent_left));
+    counter_stack(COLUMNS, COLUMNS, regs.residual_threshold, ambiguous_made, inconsistent_made, source_beats);
+    send_stack(0);
   endtask
 
   // a mid-frame stack and a read wait through the power-on reset
