@@ -12,7 +12,7 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
 
-ci: ci-function ci-place eqcheck-layout ci-early
+ci: ci-function ci-place eqcheck-layout ci-early checks
 
 # whole rebuild and sign-off, outside CI
 SIGNOFF_OUT := build/signoff/sld_decoder
