@@ -18,7 +18,7 @@ First review
                                            about 128 accesses a row collide and either      hold registers behind a half select.             assertion in the stack store
                                            ``stack_ready`` falls or the latency grows.                                                       that no macro is read and
                                                                                                                                              written in one cycle
-2  operand select read a window   medium   W = 32, D0 = -16, crossing at j1 = 0. Three      the window register is longer by the stages      ``crossings``
+2  operand select read a window   medium   W = 32, D0 = -16, crossing at j1 = 0. Three      the window register is longer by the stages      ``window``
    that had slid on                        stages after the compare the window has moved,   between compare and select, and the select taps
                                            so the select returns the wrong columns.         that many columns behind.
 3  polarity of ``ctrl_clk_phase`` medium   with the other polarity ``ctrl_clk`` rises on    the phase is high in the core cycle that ends    assertion in every run that
@@ -31,9 +31,9 @@ First review
    reach flip-flops behind a               writer's gate stays closed through reset and     into every functional clock gate's enable.       ``core_reset``
    closed clock gate                       its state leaves reset unknown.
 6  row-above check read a stale   medium   core reset at pixel 300 of row 10, then a        rows after a reset, a framing error or a frame   ``core_reset``,
-   previous-row buffer                     mid-frame row 12 is checked against rows 9 and   start are decoded without the check.             ``midframe_start``
+   previous-row buffer                     mid-frame row 12 is checked against rows 9 and   start are decoded without the check.             ``poweron_midframe``
                                            10.
-7  threshold or D0 write took     medium   D0 written from -16 to -8 at pixel 500 shifts    the sequencer copies the thresholds and D0 at    ``midrow_writes``,
+7  threshold or D0 write took     medium   D0 written from -16 to -8 at pixel 500 shifts    the sequencer copies the thresholds and D0 at    ``registers``,
    effect in mid-row                       the rest of the row by 8 columns with no flag.   decode start.                                    ``ctrl_reset``
 == ============================== ======== ================================================ ================================================ ==============================
 
@@ -43,7 +43,7 @@ Second review
 == ============================== ======== ================================================ ================================================ ==============================
 #  Fault                          Severity Failing case                                     Fix                                              Covered by
 == ============================== ======== ================================================ ================================================ ==============================
-8  status events and clears lost  medium   a clear from the control domain lasts two core   sticky bits and counters are on ``core_clk``. A  ``status_clear``
+8  status events and clears lost  medium   a clear from the control domain lasts two core   sticky bits and counters are on ``core_clk``. A  ``status``
    between the two clocks                  cycles. An event in the first is wiped by the    clear acts in exactly one core cycle, the first
                                            second, and a one-cycle core event can fall      after the accepting control edge, and an event
                                            between control edges.                           in that cycle wins.

@@ -120,16 +120,16 @@ A beat is transferred on a rising edge of ``core_clk`` at which ``stack_valid``
 and ``stack_ready`` are both high. ``stack_valid`` may fall between any two
 beats. A stack is 2,308 beats in this order.
 
-============= ======== ==========================================================
-Beats         Contents Layout of ``stack_data``
-============= ======== ==========================================================
+============= ========= ==========================================================
+Beats         Contents  Layout of ``stack_data``
+============= ========= ==========================================================
 0 to 255      reference beat k holds reference columns 4k to 4k + 3. Column
-              row      4k + i is bits [16i + 15 : 16i], unsigned.
-256 to 2307   pattern  beat 256 + 171p + m holds pixels 6m to 6m + 5 of pattern
-              rows     row p. Pixel 6m + i is bits [10i + 9 : 10i], unsigned.
-                       Bits 63 to 60 are ignored, and so are bits 63 to 40 of
-                       the last beat of a row (m = 170), which holds four pixels.
-============= ======== ==========================================================
+              row       4k + i is bits [16i + 15 : 16i], unsigned.
+256 to 2307   pattern   beat 256 + 171p + m holds pixels 6m to 6m + 5 of pattern
+              rows      row p. Pixel 6m + i is bits [10i + 9 : 10i], unsigned.
+                        Bits 63 to 60 are ignored, and so are bits 63 to 40 of
+                        the last beat of a row (m = 170), which holds four pixels.
+============= ========= ==========================================================
 
 Pattern row p = 4f + s is phase step s (a shift of s times 90 degrees) of
 fringe frequency f. The frequencies have 64, 56 and 49 fringes across the row
@@ -177,21 +177,21 @@ cycle with ``depth_valid`` high, without gaps. There is no ready signal: the
 triangulation unit takes a pixel on every rising edge at which ``depth_valid``
 is high. While ``depth_valid`` is low, every other depth output is zero.
 
-================== ==================================================================
-Signal             Meaning
-================== ==================================================================
-``depth_first``    high on pixel 0 of a row
-``depth_last``     high on pixel 1023 of a row
-``depth_frame``    high on pixel 0 of a row whose stack had ``stack_frame`` high
+=================== ==================================================================
+Signal              Meaning
+=================== ==================================================================
+``depth_first``     high on pixel 0 of a row
+``depth_last``      high on pixel 1023 of a row
+``depth_frame``     high on pixel 0 of a row whose stack had ``stack_frame`` high
 ``depth_disparity`` disparity in columns, two's complement, 8 fractional bits.
-                   Zero when the pixel has no crossing.
-``depth_flags[0]`` low modulation: a frequency's modulation is below
-                   ``MODULATION_THRESHOLD``
-``depth_flags[1]`` inconsistent: the fringe order fails the residual or the
-                   row-above check
-``depth_flags[2]`` no crossing in the window
-``depth_flags[3]`` ambiguous: the window holds more than one crossing
-================== ==================================================================
+                    Zero when the pixel has no crossing.
+``depth_flags[0]``  low modulation: a frequency's modulation is below
+                    ``MODULATION_THRESHOLD``
+``depth_flags[1]``  inconsistent: the fringe order fails the residual or the
+                    row-above check
+``depth_flags[2]``  no crossing in the window
+``depth_flags[3]``  ambiguous: the window holds more than one crossing
+=================== ==================================================================
 
 The values are defined bit-exactly by the decoding rules of the specification.
 

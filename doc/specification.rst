@@ -212,14 +212,14 @@ it writes word k of the current row, two accesses every three pixels.
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-=========== =================== ========= ===================================================
-Clock       Source              Period    Registers
-=========== =================== ========= ===================================================
-``core_clk`` port               8.62 ns   everything but the control registers
-``ctrl_clk`` clock gate on      17.24 ns  ``ctrl_regs``
-            ``core_clk``,
-            ``ctrl_clk_phase``
-=========== =================== ========= ===================================================
+============ =================== ========= ===================================================
+Clock        Source              Period    Registers
+============ =================== ========= ===================================================
+``core_clk`` port                8.62 ns   everything but the control registers
+``ctrl_clk`` clock gate on       17.24 ns  ``ctrl_regs``
+             ``core_clk``,
+             ``ctrl_clk_phase``
+============ =================== ========= ===================================================
 
 The two clocks share one tree and are timed together, so no crossing between
 them needs a synchronizer. Scan shift runs every flip-flop from ``core_clk`` at

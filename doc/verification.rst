@@ -1,0 +1,147 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench against a
+bit-exact reference model, both written from the specification and the
+interface document, and by the sign-off command, which runs that testbench on
+the RTL and on the synthesized and final netlists, measures coverage and
+mutants, and proves the netlists equal to the RTL. A few checks of the
+project's own cover what the sign-off command does not.
+
+Reference model
+---------------
+
+``tb/sld_model_pkg.sv`` decodes a row from its reference row, its twelve
+pattern rows, the row settings and the previous row's absolute phases and
+valid bits, following the Decoding section of the specification. It also
+holds the stack-level rules of the interface document: framing errors and
+break tags, the copy of thresholds and D0 at decode start, the register map
+with reset values and byte strobes, and the set-wins rule of ``STATUS``.
+
+Testbench
+---------
+
+``tb/sld_decoder_tb.sv`` drives the stack link at ``core_clk`` and an
+AXI4-Lite master on a model of the fabric's 58 MHz clock, with
+``ctrl_clk_phase`` high in the core cycle that ends with a fabric rising edge.
+Stacks are built from a scene: a reference phase rising across the row,
+pattern rows ``A + B cos(phase + s 90 deg)`` with 64, 56 and 49 fringes, a
+disparity profile, noise, and dark, saturated and occluded pixels. Every
+output is checked in every cycle:
+
+* every depth pixel and row marker against the model, and every depth output
+  at zero while ``depth_valid`` is low,
+* ``stack_ready`` low exactly during the core reset,
+* the AXI4-Lite readies, responses and read data against a cycle-exact model
+  of the slave, and every AXI4-Lite output changing only after a fabric
+  rising edge,
+* the latency of every row at exactly 1,054 cycles.
+
+The window width is read from ``CONFIG``, since the testbench does not
+override parameters.
+
+==================== ===========================================================
+Run                  Checks
+==================== ===========================================================
+``workload``         ten stacks back to back at full link rate with two frame
+                     starts. Prints ``FIGURE row_cycles``, the activity for power.
+``stalls``           random gaps in ``stack_valid``, held-back responses, reads
+                     in mid-row
+``framing``          beats without ``stack_first``, ``stack_first`` early and at
+                     beat 2307, an error during the previous row's decode
+``core_reset``       core reset at pixel 300 and in mid-stack, then a mid-frame
+                     stack, a register written during the reset, one-cycle resets
+                     swept over the edges after a last beat
+``ctrl_reset``       control reset in mid-row with responses waiting, the next
+                     row's reset values, accesses in the first cycle after
+``registers``        every register, strobes, read and write together, write
+                     address and data apart in either order, mid-row writes of
+                     thresholds and D0
+``window``           crossings at window index 0, 1, 2, W/2 and W - 1, several D0,
+                     edge columns, no crossing, ambiguous, low modulation,
+                     residual and row-above inconsistency
+``status``           ``STATUS`` clear against a framing error swept over 16
+                     offsets, counter wrap
+``poweron_midframe`` first stack and a register read waiting through power-on
+                     reset, first row in mid-frame
+``precision``        thresholds and reference steps set so that the flags and
+                     disparities depend on the exact phase and modulation of
+                     every band
+``random``           two seeds of mixed stacks, framing errors, resets and writes
+==================== ===========================================================
+
+Every run that completes a row prints ``FIGURE latency_cycles`` and
+``FIGURE latency_spread_cycles``. The locked goals read them as
+``bench_row_cycles``, ``bench_max_latency_cycles`` and
+``bench_max_latency_spread_cycles``.
+
+Own checks
+----------
+
+============================ ==================================================================
+Target                       Check
+============================ ==================================================================
+``make scan-check``          traces the eight chains in the netlist and shifts a walking one
+                             and random bits through each
+``make reset-x``             four-state simulation from an unknown start: no control output
+                             is unknown after both resets, on the RTL and a netlist
+``make netlist-figures``     row period and latency of the testbench on each netlist, against
+                             the locked goals
+``make check-targets``       starting utilization, outline, pin sides, layers and placed
+                             cells against 32,000
+``make check-floorplan``     floorplan and scan targets of the placed design and the flow's
+                             settings
+============================ ==================================================================
+
+Each check was seen to fail on a broken input made by a script in
+``tests/cases/`` (``make checks-bad`` and ``make check-floorplan-bad``).
+
+Results
+-------
+
+The figures below come from the CI stages run on a clean clone of commit
+c692362 (``.ci/run``, 2 minutes 52 seconds).
+
+============================== ============================================
+Check                          Result
+============================== ============================================
+testbench, 12 runs             pass, 3.8 s of simulation in all
+row period (``workload``)      2,308 cycles
+latency                        1,054 cycles in every row, spread 0
+line coverage                  100 %, 761 of 761
+branch coverage                99.7 %, 297 of 298
+mutants, all modules           27 of 30 caught (bar 26)
+mutants, control logic         17 of 20 caught (bar 14)
+netlist figures                2,308, 1,054 and 0 on the synthesized and
+                               placed netlists
+============================== ============================================
+
+The uncovered branch is the saturation of the modulation at 4,095 in the
+phase front. With 10-bit steps the modulation peaks at about 2,383, so no
+input reaches it.
+
+Each mutant that survives the default draw changes no output that the
+interface defines:
+
+* the reset value of band 2's valid bit in the stack store sends one stray
+  pixel down band 2 after reset, and the unwrapper reads only band 0's valid,
+* the writer's stall terms and the sequencer's ``half_free`` matter only when
+  the writer needs a half that is still being decoded. A complete stack takes
+  2,308 beats and a decode 1,054 cycles, so this never happens,
+* a term of band 2's clock-gate enable only opens the gate more,
+* the correspondence unit's tail counter and the stack store's read sequence
+  keep reading after a row, into registers that the next decode start
+  overwrites.
+
+The stall logic of the writer is therefore a safeguard that no conforming
+source exercises.
+
+Engineering change tests
+------------------------
+
+ECO A is not built yet. Its testbench run must cover rows with two
+crossings on either side of the previous pixel's index, pixel 0 of a row,
+and a pixel that follows a saturated, inconsistent or crossing-free pixel
+(which must select ``j1``, not follow the previous index). ECO B's run must
+cover the sticky bit set by a modulated inconsistent pixel, its clear, and a
+clear that meets a new event in the same core cycle.
