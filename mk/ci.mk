@@ -21,6 +21,6 @@ SIGNOFF_OUT := build/signoff/sld_decoder
 signoff:
 	$(MAKE) --no-print-directory layout handoff
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
