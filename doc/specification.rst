@@ -265,6 +265,42 @@ total                                                          1,053
 The 7 spare cycles up to the limit of 1,060 are the whole margin for wire. A
 stage added later is paid for by removing one elsewhere.
 
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every budget below is at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation and 0.26 ns of setup uncertainty, and counts from the mean clock
+arrival at the block's registers.
+
+The SRAM read path is the tightest in the block. The macro's clock-to-output
+is 6.42 to 6.73 ns in its slow Liberty, 6.74 to 7.07 ns with the late derate,
+so of the 8.36 ns left after uncertainty about 1.3 ns remains for the half
+select, the wire to the hold register and its setup. Nothing else is put on
+that path. The clock tree reaches each SRAM 0.10 to 0.25 ns before its hold
+registers, which moves that much of the next stage's margin to the read. The
+first whole sign-off run measured +0.81 ns of setup slack on this path.
+
+================= ======== ======== ============ ================================
+Interface         Budget   Period   Inside       Structure at the port
+================= ======== ======== ============ ================================
+stack link in     3.5 ns   8.62 ns  4.86 ns      input buffer, then a register
+``stack_ready``   3.5 ns   8.62 ns  4.86 ns      register, then an output buffer
+depth stream out  3.9 ns   8.62 ns  4.46 ns      register, then an output buffer
+AXI4-Lite in, out 8.6 ns   17.24 ns 8.38 ns      buffer and a little decode,
+                                                 registered outputs
+``ctrl_rst_n``    8.6 ns   17.24 ns 8.38 ns      reset register
+south inputs      4.3 ns   8.62 ns  4.06 ns      register or clock gate
+================= ======== ======== ============ ================================
+
+"Inside" is the period less the budget and the uncertainty. Input minimum
+delays are 0 ns, so each input register needs more delay in front of it than
+the clock's insertion delay plus 50 ps of hold uncertainty at the fast
+corner. The flow adds that delay in front of the registers.
+
+The SRAMs need up to 0.85 ns of hold on their address, control and data
+inputs at the slow corner and less at the fast one, so the write bus and the
+read addresses carry hold buffers in front of each macro.
+
 Engineering changes
 -------------------
 
