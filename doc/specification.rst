@@ -297,8 +297,8 @@ delays are 0 ns, so each input register needs more delay in front of it than
 the clock's insertion delay plus 50 ps of hold uncertainty at the fast
 corner. The flow adds that delay in front of the registers.
 
-The SRAMs need up to 0.85 ns of hold on their address, control and data
-inputs at the slow corner and less at the fast one, so the write bus and the
+The SRAMs need up to 0.35 ns of hold on their address, control and data
+inputs at the fast corner (0.85 ns at the slow one), so the write bus and the
 read addresses carry hold buffers in front of each macro.
 
 Engineering changes
