@@ -12,7 +12,21 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
 
-ci: ci-function ci-place eqcheck-layout ci-early checks
+# each stage runs even when an earlier one fails, and the last line counts them
+CI_STAGES := ci-function ci-place eqcheck-layout ci-early checks
+
+ci:
+	@passed=0; failed=0; \
+	for stage in $(CI_STAGES); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$stage; then \
+			passed=$$((passed + 1)); echo "ci stage $$stage passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			failed=$$((failed + 1)); echo "ci stage $$stage FAILED after $$(( $$(date +%s) - start )) s"; \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # whole rebuild and sign-off, outside CI
 SIGNOFF_OUT := build/signoff/sld_decoder
