@@ -31,8 +31,8 @@ scan-check:
 	@$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_WORK)/netlist.v --cells $(CELL_VIEWS) --work $(SCAN_WORK) \
 		--simulate '$(call checks_simulate,scan_shift_tb,tb/scan_shift_tb.sv)'
 
-# no control output unknown after both resets, on the RTL and on a netlist
-RESET_NETLIST ?= $(SYNTH_NETLIST)
+# no control output unknown after both resets, on the RTL and on the last stitched netlist
+RESET_NETLIST ?= $(LAST_LAYOUT)
 RESET_RTL ?= $(DESIGN_FILES)
 RESET_WORK ?= $(CHECKS_DIR)/reset_x
 
