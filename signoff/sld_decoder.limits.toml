@@ -89,3 +89,9 @@ max = 1060
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 3,069.60 x 1,916.46 um, 1.6 to 1 at 46 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5882000
+max = 5883500
