@@ -27,7 +27,6 @@ module correspondence #(
   localparam int W = WINDOW_COLUMNS;
   localparam int INDEX_BITS = $clog2(W);
   localparam int GROUPS = (W + 7) / 8;
-  localparam int TAP_BITS = $clog2(W + 4);
 
   // the select runs three cycles after the compare, so the window keeps three
   // columns behind position 0 for it
@@ -119,27 +118,19 @@ module correspondence #(
         preload_count <= 5'd0;
         tail <= 2'd0;
       end else begin
-        case (state)
-          PRELOAD: begin
-            preload_count <= preload_count + 5'd1;
-            if (preload_done) begin
-              state <= READY;
-            end
-          end
-          READY: begin
-            if (in_valid & in_first) begin
-              state <= RUN;
-            end
-          end
-          RUN: begin
-            if (in_valid & in_last) begin
-              tail <= 2'd2;
-              state <= IDLE;
-            end
-          end
-          default: begin
-          end
-        endcase
+        if (state == PRELOAD) begin
+          preload_count <= preload_count + 5'd1;
+        end
+        if (preload_done) begin
+          state <= READY;
+        end
+        if (state == READY && in_valid && in_first) begin
+          state <= RUN;
+        end
+        if (state == RUN && in_valid && in_last) begin
+          tail <= 2'd2;
+          state <= IDLE;
+        end
         if (tail != 2'd0) begin
           tail <= tail - 2'd1;
         end
@@ -202,7 +193,14 @@ module correspondence #(
   for (genvar k = 0; k < 4; k++) begin : funnel_column
     logic signed [11:0] column;
 
-    assign funnel[k] = stream[funnel_start + 3'(k)];
+    always_comb begin
+      case (funnel_offset)
+        2'd0: funnel[k] = stream[k+1];
+        2'd1: funnel[k] = stream[k+2];
+        2'd2: funnel[k] = stream[k+3];
+        default: funnel[k] = stream[k+4];
+      endcase
+    end
     assign column = top_column + 12'(k + 1);
     assign funnel_inside[k] = column >= 12'sd0 && column <= 12'sd1023;
   end
@@ -381,7 +379,8 @@ module correspondence #(
 
   // operand select, after the window has slid LAG columns past the compare,
   // so column c(j1) is now at index j1
-  logic [TAP_BITS-1:0] tap;
+  logic [15:0] select_low;
+  logic [15:0] select_high;
   logic [15:0] operand_low;
   logic [15:0] operand_high;
   logic [15:0] operand_phase;
@@ -393,11 +392,19 @@ module correspondence #(
   logic        operand_first;
   logic        operand_last;
 
-  assign tap = TAP_BITS'(index_low);
+  // the index is below W for every pixel, and any other value selects zero
+  always_comb begin
+    select_low = '0;
+    select_high = '0;
+    for (int j = 0; j < W; j++) begin
+      select_low |= {16{index_low == INDEX_BITS'(j)}} & window_value[j];
+      select_high |= {16{index_low == INDEX_BITS'(j)}} & window_value[j+1];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    operand_low <= window_value[tap];
-    operand_high <= window_value[tap+TAP_BITS'(1)];
+    operand_low <= select_low;
+    operand_high <= select_high;
     operand_integer <= disparity_offset + 8'(index_low);
     operand_phase <= index_phase;
     operand_found <= index_found;
