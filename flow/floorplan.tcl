@@ -8,7 +8,10 @@ source $rc_script
 set_dont_use $dont_use_cells
 check_constraints $build/1_floorplan.setup.rpt
 
-# core from the netlist's area, scan flip-flops counted at their own size
+# outline from the block's settings, and the utilization that it gives this netlist, scan flip-flops counted at
+# their own size
+initialize_floorplan -site $site -die_area $die_box_um -core_area $core_box_um
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -29,24 +32,17 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# die at the given aspect, core inside fixed margins
-set a $die_aspect
-set b [expr {-2.0 * ($core_margin_x + $die_aspect * $core_margin_y)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $track_x_pitch) * $track_x_pitch}]
-set core [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
-set die [list 0 0 [expr {$core_width + 2.0 * $core_margin_x}] [expr {$core_height + 2.0 * $core_margin_y}]]
-initialize_floorplan -site $site -die_area $die -core_area $core
-
+lassign $die_box_um die_x0 die_y0 die_x1 die_y1
+lassign $core_box_um core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set sizes [open $build/1_floorplan.size.rpt w]
 puts $sizes [format "cells %.0f um2 with %d scan flip-flops, macros %.0f um2" $cell_area $flop_count $macro_area]
 puts $sizes [format "core %.2f x %.2f um, %.3f mm2, utilization %.2f %%" $core_width $core_height \
     [expr {$core_width * $core_height / 1e6}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $sizes [format "die %.2f x %.2f um, aspect %.3f" [lindex $die 2] [lindex $die 3] [expr {[lindex $die 2] / [lindex $die 3]}]]
+puts $sizes [format "die %.2f x %.2f um, aspect %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
 close $sizes
 
 # tracks

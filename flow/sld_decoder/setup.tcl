@@ -14,11 +14,11 @@ foreach macro $macros {
 # stack-store SRAMs by path, with their half and index
 set stack_sram_pattern {g_half\[(\d+)\].*g_macro\[(\d+)\]}
 
-# die and core
-set utilization 0.46
-set die_aspect 1.6
-set core_margin_x 19.2
-set core_margin_y 18.9
+# die and core, fixed at RTL freeze
+# Chosen for 46 % starting utilization at 1.6 to 1 from the netlist of that freeze, as derived in the floorplan
+# document. A later netlist keeps this outline and changes only the utilization.
+set die_box_um {0 0 3069.60 1916.46}
+set core_box_um {19.20 18.90 3050.40 1897.56}
 
 # supplies, the SRAMs' array and periphery on the one rail
 set supply_pins {
