@@ -149,3 +149,4 @@ ci-place:
 	echo "ci-place: $$(( $$(date +%s) - start )) s"
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk

@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+
+# the patched tree's design description, with its sources named from the project's root
+parser = argparse.ArgumentParser()
+parser.add_argument("--tree", required=True)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+tree = os.path.normpath(arguments.tree)
+design = json.load(open(os.path.join(tree, "design.json")))
+
+
+def moved(path):
+    copied = os.path.join(tree, path)
+    if not os.path.isfile(copied):
+        sys.exit(f"eco_design: {path} is not in {tree}")
+    return copied
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+json.dump(design, open(arguments.out, "w"), indent=2)
+open(arguments.out, "a").write("\n")
