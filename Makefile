@@ -138,8 +138,8 @@ check-floorplan-bad: place
 
 # picture of the routed design
 layout-png: finish
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=3.5 \
-		$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_png.log
+	$(PYTHON) scripts/layout_image.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --out doc/layout.png \
+		> $(FLOW_DIR)/layout_png.log
 
 # synthesis to a checked placement, for CI
 ci-place:

@@ -10,37 +10,42 @@ scan ports are on the south edge.
 
 .. figure:: layout.png
 
-   The routed design: signal wires on Metal2 to Metal5 over the macro
-   outlines. Made by ``make layout layout-png`` at commit 97263c5, which also
+   The routed design: the SRAMs by band, half and role, the standard cells
+   in grey, the TopMetal1 and Metal5 straps faintly, the pins on their edges
+   and the data flow from the stack link in the west to the depth stream in
+   the east. Made by ``make layout layout-png`` at commit 8db9693, which also
    gave the figures in the tables below.
 
 Die and core
 ------------
 
 Utilization is the area of the standard cells and the macros over the core
-area. The core is sized for 46 % from the synthesized netlist, in which every
-flip-flop is counted at the area of its scan twin, because the scan swap
-follows in the same step. The die keeps a margin of 40 sites (19.2 um) east
-and west and 5 rows (18.9 um) north and south. Its height h solves
+area. The outline was chosen at RTL freeze for 46 % from the synthesized
+netlist of that freeze, in which every flip-flop is counted at the area of its
+scan twin, because the scan swap follows in the same step. The die keeps a
+margin of 40 sites (19.2 um) east and west and 5 rows (18.9 um) north and
+south. Its height h solved
 
 ::
 
     (1.6 h - 2 * 19.2) (h - 2 * 18.9) = (cell area + macro area) / 0.46
 
-and the core height is then rounded to whole rows of 3.78 um, the core width
-to whole sites of 0.48 um.
+and the core height was then rounded to whole rows of 3.78 um, the core width
+to whole sites of 0.48 um. Since RTL freeze the die and core are fixed figures
+in the floorplan settings, so a later netlist changes only the utilization,
+which the floorplan report and ``make check-targets`` give.
 
 ================================= ==================================
 Quantity                          Value
 ================================= ==================================
-standard cells, with scan         482,527 um2
+standard cells, with scan         479,486 um2
 scan flip-flops                   4,176
 macros, 13 of 512x64, 2 of 256x64 2,137,692 um2
-core                              3,032.16 x 1,878.66 um (5.696 mm2)
-die                               3,070.56 x 1,916.46 um
+core                              3,031.20 x 1,878.66 um (5.695 mm2)
+die                               3,069.60 x 1,916.46 um
 aspect                            1.602
 starting utilization              46.0 %
-utilization after placement       46.5 %
+utilization after placement       46.4 %
 utilization after routing         46.9 %
 ================================= ==================================
 
@@ -90,8 +95,8 @@ Macro                                   Orient x (um)             y (um)     Ban
 ``store.g_half[1].g_macro[2]``, ``[3]`` MX     279.36, 1,103.52   684.18     1
 ``store.g_half[0].g_macro[4]``, ``[5]`` R0     279.36, 1,103.52   462.84     2
 ``store.g_half[1].g_macro[4]``, ``[5]`` MX     279.36, 1,103.52   131.88     2
-``match.reference[0].buffer``           R0     2,256.96           1,045.80   east
-``match.reference[1].buffer``           MX     2,256.96           727.02     east
+``match.reference[0].buffer``           R0     2,256.00           1,045.80   east
+``match.reference[1].buffer``           MX     2,256.00           727.02     east
 ``unwrap.previous_row``                 MX     2,048.16           395.64     east
 ======================================= ====== ================== ========== ======
 
