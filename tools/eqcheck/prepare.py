@@ -68,6 +68,9 @@ values = {
     "MODE": "replace" if open_values else "strict",
     "REGISTERS": "free" if open_values else "paired",
     "GOLDEN_X": "dont_care" if open_values else "free",
+    # The rule takes the next flip-flop's scan input for a reader of a register output that the RTL lacks, and
+    # stops the proof as a control hazard, though scan_en is held low.
+    "CONTROL_RULE": "off" if scan else "on",
     "THREADS": arguments.threads,
     "BUDGET": arguments.budget,
 }
