@@ -1,60 +1,161 @@
-# views of the routed block for chip integration
+# views of the routed block for chip integration, one folder for each revision
+# Each revision's layout folder holds the final database, DEF, netlist, GDS and extraction under the names that
+# the layout flow gives them. The base is built here by the flow; the ECO revisions are built apart, and a missing
+# one stops make handoff.
 
 HANDOFF_DIR := build/handoff
-STA ?= sta
+HANDOFF_REVISIONS := base a b
+HANDOFF_LAYOUT_base ?= $(FLOW_DIR)
+HANDOFF_LAYOUT_a ?= build/eco/a
+HANDOFF_LAYOUT_b ?= build/eco/b
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).pins $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
 
-export HANDOFF_DIR
+# Port slack of the timing view with the hand-off constraints may differ from that of the routed layout by this
+# much (ns), after the reconvergence credit that the layout gets against its reference register.
+HANDOFF_TOLERANCE ?= 0.020
+
+mode_sdc_func := constraints/$(DESIGN).sdc
+mode_sdc_shift := constraints/$(DESIGN)_shift.sdc
+spef_slow := final.slow.spef
+spef_typical := final.spef
+spef_fast := final.fast.spef
+LAYOUT_FILES := final.odb final.def final.v final.gds final.spef final.slow.spef final.fast.spef
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).pins $(DESIGN).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode)_$(corner).sdc))
+
 export HANDOFF_DESIGN := $(DESIGN)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-bad $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) \
+	handoff-check-$(revision))
+
+handoff_session = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit -log $(@D)/$*.log $(script_$*) > /dev/null
+
+# A revision's stages. The layout sum is written again only when a layout file changes, and a missing file stops
+# the revision.
+define revision_views
+views_$(1) := $(HANDOFF_DIR)/$(1)
+layout_$(1) := $(HANDOFF_LAYOUT_$(1))
+
+$$(views_$(1))/layout.sum: $(if $(filter $(FLOW_DIR),$(HANDOFF_LAYOUT_$(1))),$(FLOW_DIR)/10_gds.sum) FORCE
+	@mkdir -p $$(@D)
+	@for file in $(LAYOUT_FILES); do \
+		[ -f $$(layout_$(1))/$$$$file ] || { echo "revision $(1): no layout, $$(layout_$(1))/$$$$file is missing"; exit 1; }; \
+	done
+	@cd $$(layout_$(1)) && sha256sum $(LAYOUT_FILES) > $$(CURDIR)/$$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$(views_$(1))/%.sum: export FLOW_BUILD := $$(layout_$(1))
+$$(views_$(1))/%.sum: export HANDOFF_DIR := $$(views_$(1))
+$$(views_$(1))/%.sum: $$(views_$(1))/layout.sum FORCE
+	$$(run_stage)
 
 # copies of the final views, the netlist without fill
-inputs_copies := $(FLOW_DIR)/10_gds.sum $(FLOW_DIR)/9_finish.sum constraints/$(DESIGN).sdc constraints/$(DESIGN)_shift.sdc
-outputs_copies := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+$$(views_$(1))/copies.sum: private inputs_copies := $$(views_$(1))/layout.sum
+$$(views_$(1))/copies.sum: private outputs_copies := $$(addprefix $$(views_$(1))/,$(DESIGN).gds $(DESIGN).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef))
-command_copies := { cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds \
-	&& cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v \
-	&& cp constraints/$(DESIGN).sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
-	&& cp constraints/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-	&& cp $(FLOW_DIR)/final.slow.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
-	&& cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN)_typical.spef \
-	&& cp $(FLOW_DIR)/final.fast.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef; } > $(HANDOFF_DIR)/copies.log 2>&1
+$$(views_$(1))/copies.sum: private command_copies := { cp $$(layout_$(1))/final.gds $$(views_$(1))/$(DESIGN).gds \
+	&& cp $$(layout_$(1))/final.v $$(views_$(1))/$(DESIGN).v \
+	$(foreach corner,$(HANDOFF_CORNERS),&& cp $$(layout_$(1))/$(spef_$(corner)) $$(views_$(1))/$(DESIGN)_$(corner).spef); } \
+	> $$(views_$(1))/copies.log 2>&1
 
 # abstract and pin order
-inputs_abstract := $(FLOW_DIR)/9_finish.sum $(FLOW_COMMON) flow/handoff/abstract.tcl
-outputs_abstract := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).pins
-script_abstract := flow/handoff/abstract.tcl
+$$(views_$(1))/abstract.sum: private inputs_abstract := $$(views_$(1))/layout.sum $(FLOW_COMMON) flow/handoff/abstract.tcl
+$$(views_$(1))/abstract.sum: private outputs_abstract := $$(views_$(1))/$(DESIGN).lef $$(views_$(1))/$(DESIGN).pins
+$$(views_$(1))/abstract.sum: private script_abstract := flow/handoff/abstract.tcl
+$$(views_$(1))/abstract.sum: private command_abstract = $$(handoff_session)
 
 # One session a corner, because with several corners loaded the fast view takes the slow clock to output.
-define timing_view
-inputs_timing_$(1) := $(FLOW_DIR)/9_finish.sum $(FLOW_COMMON) flow/handoff/timing_view.tcl $(FLOW_SDC)
-outputs_timing_$(1) := $(HANDOFF_DIR)/$(DESIGN)_$(1).lib
-script_timing_$(1) := flow/handoff/timing_view.tcl
-$(HANDOFF_DIR)/timing_$(1).sum: export VIEW_CORNER := $(1)
+$(foreach corner,$(HANDOFF_CORNERS),
+$$(views_$(1))/timing_$(corner).sum: private export VIEW_CORNER := $(corner)
+$$(views_$(1))/timing_$(corner).sum: private inputs_timing_$(corner) := $$(views_$(1))/layout.sum $(FLOW_COMMON) \
+	flow/handoff/timing_view.tcl $(FLOW_SDC)
+$$(views_$(1))/timing_$(corner).sum: private outputs_timing_$(corner) := $$(views_$(1))/$(DESIGN)_$(corner).lib
+$$(views_$(1))/timing_$(corner).sum: private script_timing_$(corner) := flow/handoff/timing_view.tcl
+$$(views_$(1))/timing_$(corner).sum: private command_timing_$(corner) = $$(handoff_session))
+
+# constraints of each mode with the port budgets as figures, one file a corner
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private export VIEW_CORNER := $(corner)
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private export VIEW_MODE := $(mode)
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private export MODE_SDC := $(mode_sdc_$(mode))
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private inputs_sdc_$(mode)_$(corner) := $$(views_$(1))/layout.sum $(FLOW_COMMON) \
+	flow/handoff/plain_sdc.tcl $(mode_sdc_$(mode))
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private outputs_sdc_$(mode)_$(corner) := $$(views_$(1))/$(DESIGN)_$(mode)_$(corner).sdc
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private script_sdc_$(mode)_$(corner) := flow/handoff/plain_sdc.tcl
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private command_sdc_$(mode)_$(corner) = $$(handoff_session)))
+
+sums_$(1) := $$(addprefix $$(views_$(1))/,copies.sum abstract.sum $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner).sum \
+	$(foreach mode,$(HANDOFF_MODES),sdc_$(mode)_$(corner).sum)))
+
+handoff-$(1): $$(sums_$(1))
+	@cd $$(views_$(1)) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	@$(MAKE) --no-print-directory handoff-check-$(1)
+
+handoff-check-$(1): private export FLOW_BUILD := $$(layout_$(1))
+handoff-check-$(1): private export HANDOFF_DIR := $$(views_$(1))
+handoff-check-$(1):
+	@echo "revision $(1): views of $$(layout_$(1)) in $$(views_$(1))"
+	@$$(call handoff_checks,$$(views_$(1)))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(corner))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call revision_views,$(revision))))
 
-HANDOFF_SUMS := $(addprefix $(HANDOFF_DIR)/,copies.sum abstract.sum $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner).sum))
+# checks of one revision's views, each in a session of its own
+# The abstract is read back against the netlist and the die, every timing view against the netlist and the others,
+# and each port group's slack is taken from the layout with the project's constraints, from the layout with the
+# hand-off constraints and from the timing view with the hand-off constraints.
+define handoff_checks
+[ -f $(1)/SHA256SUMS ] || { echo "no views in $(1)"; exit 1; }; \
+(cd $(1) && sha256sum --quiet -c SHA256SUMS) || { echo "$(1): the views differ from SHA256SUMS"; exit 1; }; \
+echo "ok   $$(wc -l < $(1)/SHA256SUMS) files as in SHA256SUMS"; \
+mkdir -p $(1)/work; \
+TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef FINAL_DEF=$$FLOW_BUILD/final.def \
+	$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/check_abstract.tcl > $(1)/check_abstract.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL)|check:' $(1)/check_abstract.log || tail -5 $(1)/check_abstract.log; \
+	[ $$status -eq 0 ] || exit 1; \
+$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/check_views.tcl > $(1)/check_views.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL)|check:|^corner|^(slow|typical|fast) ' $(1)/check_views.log \
+	|| tail -5 $(1)/check_views.log; \
+	[ $$status -eq 0 ] || exit 1; \
+rm -f $(1)/work/ports_*.txt; \
+for corner in $(HANDOFF_CORNERS); do \
+	for run in database:func plain:func abstract:func database:shift plain:shift; do \
+		view=$${run%%:*}; mode=$${run#*:}; log=$(1)/work/ports_$${view}_$${mode}_$$corner.log; \
+		[ $$mode = func ] && sdc=$(mode_sdc_func) || sdc=$(mode_sdc_shift); \
+		PORT_VIEW=$$view VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=$$sdc \
+			$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/port_slack.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; echo "port slack: $$view $$mode $$corner failed, see $$log"; exit 1; }; \
+	done; \
+done; \
+$(PYTHON) flow/handoff/compare_ports.py --work $(1)/work --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) \
+	> $(1)/check_ports.log 2>&1; \
+	status=$$?; cat $(1)/check_ports.log; [ $$status -eq 0 ]
+endef
 
-$(HANDOFF_SUMS): $(FLOW_DIR)/10_gds.sum
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
-$(HANDOFF_DIR)/%.sum: FORCE
-	$(run_stage)
+handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-check-$(revision))
 
-handoff: $(HANDOFF_SUMS)
-	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
-	@$(MAKE) --no-print-directory handoff-check
+# the port check on hand-off constraints that count from the mean arrival, where it must fail
+HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
 
-# the abstract read back against the netlist and the die, and every timing view against the netlist and the others
-handoff-check:
-	@TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef FINAL_DEF=$(FLOW_DIR)/final.def \
-		$(OPENROAD) -no_splash -exit flow/handoff/check_abstract.tcl > $(HANDOFF_DIR)/check_abstract.log 2>&1; \
-		status=$$?; grep -E '^(ok|FAIL)|check:' $(HANDOFF_DIR)/check_abstract.log || tail -5 $(HANDOFF_DIR)/check_abstract.log; \
-		[ $$status -eq 0 ] || exit 1
-	@$(STA) -no_splash -exit flow/handoff/check_views.tcl > $(HANDOFF_DIR)/check_views.log 2>&1; \
-		status=$$?; grep -E '^(ok|FAIL)|check:|^corner|^(slow|typical|fast) ' $(HANDOFF_DIR)/check_views.log \
-		|| tail -5 $(HANDOFF_DIR)/check_views.log; \
-		[ $$status -eq 0 ] || exit 1
+handoff-check-bad: private export FLOW_BUILD := $(layout_base)
+handoff-check-bad: private export HANDOFF_DIR := $(HANDOFF_BAD_DIR)
+handoff-check-bad: $(sums_base)
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/work
+	@ln -s $(CURDIR)/$(views_base)/$(DESIGN).v $(CURDIR)/$(views_base)/$(DESIGN)_slow.lib $(HANDOFF_BAD_DIR)/
+	@$(PYTHON) tests/cases/handoff_bad_sdc.py $(views_base)/$(DESIGN)_func_slow.sdc $(HANDOFF_BAD_DIR)/$(DESIGN)_func_slow.sdc
+	@for view in database plain abstract; do \
+		log=$(HANDOFF_BAD_DIR)/work/ports_$${view}_func_slow.log; \
+		PORT_VIEW=$$view VIEW_MODE=func VIEW_CORNER=slow MODE_SDC=$(mode_sdc_func) \
+			$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/port_slack.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; echo "port slack: $$view failed, see $$log"; exit 1; }; \
+	done
+	@$(PYTHON) flow/handoff/compare_ports.py --work $(HANDOFF_BAD_DIR)/work --corners slow --modes func \
+		--tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BAD_DIR)/check_ports.log 2>&1 \
+		&& { echo "mean arrival: the port check passed, a failure was wanted"; exit 1; }; \
+	grep -q '^FAIL slow func stack_inputs setup' $(HANDOFF_BAD_DIR)/check_ports.log \
+		|| { echo "mean arrival: the port check failed without a stack input miss, see $(HANDOFF_BAD_DIR)/check_ports.log"; exit 1; }; \
+	echo "mean arrival: port check failed as it should"; grep '^FAIL' $(HANDOFF_BAD_DIR)/check_ports.log

@@ -1,3 +1,4 @@
+source flow/handoff/views_top.tcl
 set views $::env(HANDOFF_DIR)
 set design $::env(HANDOFF_DESIGN)
 set corners {slow typical fast}
@@ -11,31 +12,8 @@ proc verdict {ok what} {
 }
 
 # ports of the netlist, bit by bit, and a top that holds the block alone
-set in [open $views/$design.v]
-set netlist [read $in]
-close $in
-set ports {}
-set declarations {}
-set connections {}
-foreach {line direction range msb lsb name} [regexp -all -inline -line \
-        {^\s*(input|output)\s+(\[(\d+):(\d+)\])?\s*(\w+);} $netlist] {
-    lappend declarations "  $direction $range $name;"
-    lappend connections ".$name\($name\)"
-    if {$msb eq ""} {
-        lappend ports $name
-    } else {
-        for {set bit $lsb} {$bit <= $msb} {incr bit} {
-            lappend ports "$name\[$bit\]"
-        }
-    }
-}
 file mkdir $views/work
-set out [open $views/work/views_top.v w]
-puts $out "module views_top ([join [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}] {, }]);"
-puts $out [join $declarations \n]
-puts $out "  $design block ([join $connections {, }]);"
-puts $out "endmodule"
-close $out
+set ports [write_views_top $views/$design.v $design $views/work/views_top.v]
 
 # every view on its own corner, with every port and no other
 define_corners {*}$corners
@@ -67,8 +45,10 @@ foreach corner $corners {
 }
 
 # clock to output at each corner, the clock's tree included
-set in [open $views/${design}_func.sdc]
-regexp {create_clock -name core_clk -period ([0-9.]+)} [read $in] -> period
+set in [open $views/${design}_func_slow.sdc]
+if {![regexp {create_clock -name core_clk -period ([0-9.]+)} [read $in] -> period]} {
+    error "${design}_func_slow.sdc: no period for core_clk"
+}
 close $in
 read_verilog $views/work/views_top.v
 link_design views_top

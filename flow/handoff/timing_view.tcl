@@ -17,14 +17,15 @@ set ::env(FLOW_SDC) $views/work/$corner.sdc
 
 load_kit
 read_db $build/final.odb
-read_constraints
 
-# The typical corner takes the nominal extraction.
+# The typical corner takes the nominal extraction. It is read ahead of the constraints, whose port budgets take
+# their reference registers from the clock arrivals.
 if {$corner eq "typical"} {
     read_spef $build/final.spef
 } else {
     read_spef $build/final.$corner.spef
 }
+read_constraints
 report_stage_timing $views/work/$corner.timing.rpt
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
