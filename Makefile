@@ -7,7 +7,6 @@ DESIGN ?= sld_decoder
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 8
 FLOW_SDC ?= constraints/$(DESIGN).sdc
-OPENROAD ?= openroad
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 
 export FLOW_DESIGN := $(DESIGN)
@@ -127,14 +126,14 @@ place-report: place
 CHECK_DEFS = FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/placed.def
 
 check-floorplan: place
-	$(CHECK_DEFS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_DEFS) $(PNR) -no_splash -exit scripts/check_floorplan.tcl
 
 check-routed: finish
 	FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PLACED_DEF=$(FLOW_DIR)/final.def \
-		$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+		$(PNR) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-bad: place
-	tests/cases/floorplan_bad.sh $(FLOW_DIR) "$(OPENROAD)"
+	tests/cases/floorplan_bad.sh $(FLOW_DIR) "$(PNR)"
 
 # picture of the routed design
 layout-png: finish

@@ -74,7 +74,7 @@ check-targets:
 	@mkdir -p $(TARGETS_WORK)
 	@$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --floorplan-def $(TARGETS_FLOORPLAN_DEF) \
 		--planned-cells $(PLANNED_CELLS) --work $(TARGETS_WORK) \
-		--floorplan-check '$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl'
+		--floorplan-check '$(PNR) -no_splash -exit scripts/check_floorplan.tcl'
 
 # each check on inputs broken on purpose, where it must fail on the line given
 BAD_DIR := $(CHECKS_DIR)/bad

@@ -29,14 +29,15 @@ proc grow {box margin} {
 }
 
 proc load {def} {
-    set db [odb::dbDatabase_create]
+    ord::clear
     foreach lef [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
                      $::sram_lef_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                      $::sram_lef_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
-        odb::read_lef $db $lef
+        read_lef $lef
     }
-    set ::dbu [[$db getTech] getDbUnitsPerMicron]
-    return [[odb::read_def [$db getTech] $def] getBlock]
+    read_def $def
+    set ::dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    return [ord::get_db_block]
 }
 
 proc standard_cell_area {block} {

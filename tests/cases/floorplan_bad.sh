@@ -3,7 +3,7 @@
 # depth_valid pin moved to the west edge, and with an SRAM pushed off the grid onto its twin, each time on the
 # line that names the fault.
 flow=$1
-openroad=${2:-openroad}
+layout_tool=${2:?the layout tool}
 work=$flow/bad
 mkdir -p "$work"
 
@@ -19,7 +19,7 @@ for case in turned_macro:"macros in R0 or MX" moved_pin:"pins on their edges" st
     name=${case%%:*}
     line=${case#*:}
     cmp -s "$flow/placed.def" "$work/$name.def" && { echo "$name: the copy is unchanged"; status=1; continue; }
-    PLACED_DEF=$work/$name.def $openroad -no_splash -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
+    PLACED_DEF=$work/$name.def $layout_tool -no_splash -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
     result=$?
     if [ $result -ne 0 ] && grep -q "^FAIL.*$line" "$work/$name.log"; then
         echo "$name: check failed as it should"
