@@ -120,21 +120,40 @@ The uncovered branch is the saturation of the modulation at 4,095 in the
 phase front. With 10-bit steps the modulation peaks at about 2,383, so no
 input reaches it.
 
-Each mutant that survives the default draw changes no output that the
-interface defines:
+The same six mutants survive the default draw after the RTL change of the
+freeze note (CI function stage on commit 8db9693). Each was taken again: it
+was applied by hand to a copy of the RTL, and the copy was simulated beside
+the real RTL on the same legal traffic with every output compared in every
+cycle. The traffic had stacks back to back and with pauses at every beat
+boundary of a pattern row, long pauses before beat 2307 and beat 0, early
+and stray ``stack_first``, AXI4-Lite traffic, control resets and core resets
+of 1 to 4 cycles at many points after a last beat. In 144 such runs (about 23
+million cycles, 5,238 rows, 2,154 core resets) no output differed for any of
+the six, while a visible mutant of the writer, used as a control, differed
+after 11 cycles. That comparison was a one-off probe and is not kept as a
+test. The survivors stay listed, each with the reason that no port can see
+it:
 
 * the reset value of band 2's valid bit in the stack store sends one stray
-  pixel down band 2 after reset, and the unwrapper reads only band 0's valid,
-* the writer's stall terms and the sequencer's ``half_free`` matter only when
-  the writer needs a half that is still being decoded. A complete stack takes
-  2,308 beats and a decode 1,054 cycles, so this never happens,
-* a term of band 2's clock-gate enable only opens the gate more,
-* the correspondence unit's tail counter and the stack store's read sequence
-  keep reading after a row, into registers that the next decode start
-  overwrites.
-
-The stall logic of the writer is therefore a safeguard that no conforming
-source exercises.
+  valid down band 2 in the first cycle after reset. Every later stage takes
+  its valid and row markers from band 0, and band 2's registers are written
+  again long before the next row. Only the RTL's assertion that the bands
+  stay in step sees it, and the mutants check runs without assertions. The
+  four-state reset simulation stops on that assertion with the mutant, with
+  every control output known.
+* the writer's inverted ready term and the sequencer's ``half_free`` without
+  its decoding term matter only when the writer needs a half that is full or
+  still being decoded. Stacks complete at least 2,308 cycles apart, a decode
+  starts a few cycles after its stack completes and ends 1,054 cycles later,
+  so this never happens. The stall logic of the writer is a safeguard that no
+  conforming source exercises. This rests on that timing argument and on the
+  simulation above, not on a proof.
+* the inverted term of band 2's clock-gate enable keeps the gate always open,
+  which costs only power.
+* the correspondence unit's tail counter then runs on after a row, and the
+  stack store's read sequence keeps reading the half just decoded. The next
+  decode start clears both, and the preload rewrites every window position
+  and stream register before pixel 0.
 
 Engineering change tests
 ------------------------
