@@ -53,16 +53,18 @@ reset-x:
 # latency and row figures of the testbench on each netlist, against the sign-off goals
 FIGURE_NETLISTS ?= $(SYNTH_NETLIST) build/flow/5_dplace.odb $(filter-out build/flow/5_dplace.odb,$(LAST_LAYOUT))
 FIGURE_RUNS ?= +test=workload,+test=stalls +seed=2
+FIGURE_BENCH ?= $(BENCH_FILES)
+FIGURE_WORK ?= $(CHECKS_DIR)/figures
 
 netlist-figures:
-	@mkdir -p $(CHECKS_DIR)/figures
+	@mkdir -p $(FIGURE_WORK)
 	@for file in $(FIGURE_NETLISTS); do \
 		name=$$(basename $$(dirname $$file))_$$(basename $${file%.*}); \
-		$(call checks_netlist,$$file,$(CHECKS_DIR)/figures/$$name.v) || exit 1; \
-		netlists="$$netlists $(CHECKS_DIR)/figures/$$name.v"; \
+		$(call checks_netlist,$$file,$(FIGURE_WORK)/$$name.v) || exit 1; \
+		netlists="$$netlists $(FIGURE_WORK)/$$name.v"; \
 	done; \
 	$(PYTHON) scripts/netlist_figures.py $$netlists --runs '$(FIGURE_RUNS)' --limits signoff/sld_decoder.limits.toml \
-		--work $(CHECKS_DIR)/figures --simulate '$(call checks_simulate,$(BENCH_TOP),$(BENCH_FILES))'
+		--work $(FIGURE_WORK) --simulate '$(call checks_simulate,$(BENCH_TOP),$(FIGURE_BENCH))'
 
 # outline, utilization, pin sides, layers and cell count of a placed or final layout
 TARGETS_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/placed.def)
