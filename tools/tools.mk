@@ -37,6 +37,20 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/sld_decoder.sdc design.json $(DESI
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 	$(PYTHON) tools/synth_summary.py $(SYNTH_DIR)
 
+# a revision's patched tree, from the folder that make eco-sources writes (build/eco/a/synth/sld_decoder.v)
+# The revision takes the width that the base netlist was synthesized with.
+tree_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+
+%/synth/sld_decoder.v: %/sources.sum tools/synth.tcl constraints/sld_decoder.sdc
+	rm -rf $(@D)/stages $@
+	mkdir -p $(@D)
+	cat $(SYNTH_DIR)/window_columns > $(@D)/window_columns 2>/dev/null || echo > $(@D)/window_columns
+	SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS="$$(cat $(@D)/window_columns)" \
+		SYNTH_FILES="$$($(call tree_files,$*/design.json))" \
+		$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep 'FLOW-040' $(@D)/synth.log
+	$(PYTHON) tools/synth_summary.py $(@D)
+
 synth-sweep:
 	for columns in $(SWEEP_COLUMNS); do \
 		mkdir -p $(SYNTH_DIR)/sweep/w$$columns; rm -rf $(SYNTH_DIR)/sweep/w$$columns/stages; \
@@ -58,14 +72,17 @@ constraints-check:
 
 # equivalence of a netlist with the RTL
 # A netlist with scan flip-flops is compared with scan_en held low and scan_out removed on both sides.
+# EQCHECK_SYNTH names the synthesis run whose stages and width go with EQCHECK_SOURCES.
 EQCHECK_DIR := build/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 3600
+EQCHECK_SYNTH ?= $(SYNTH_DIR)
+EQCHECK_SOURCES ?= $(DESIGN_FILES)
 
 eqcheck:
 	mkdir -p $(EQCHECK_DIR)
-	$(PYTHON) tools/eqcheck/prepare.py --work $(EQCHECK_DIR) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
-		--liberty $(SLOW_LIBERTY) --sources $(DESIGN_FILES) --window-columns "$$(cat $(SYNTH_DIR)/window_columns)" \
+	$(PYTHON) tools/eqcheck/prepare.py --work $(EQCHECK_DIR) --netlist $(NETLIST) --stages $(EQCHECK_SYNTH)/stages \
+		--liberty $(SLOW_LIBERTY) --sources $(EQCHECK_SOURCES) --window-columns "$$(cat $(EQCHECK_SYNTH)/window_columns)" \
 		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
 	cd "$$(realpath $(EQCHECK_DIR))" && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
 		echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' run.log | tail -1; exit $$status
@@ -79,6 +96,16 @@ eqcheck-layout:
 	LAYOUT_DB=$(LAYOUT_DB) NETLIST_OUT=$(LAYOUT_NETLIST_OUT) $(PNR) -exit tools/write_netlist.tcl > $(dir $(LAYOUT_NETLIST_OUT))write.log 2>&1 \
 		|| { tail -5 $(dir $(LAYOUT_NETLIST_OUT))write.log; exit 1; }
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_NETLIST_OUT)
+
+# a revision against its patched RTL: eqcheck-eco-a for its synthesized netlist, eqcheck-eco-a-layout for the
+# final netlist of its ECO stage
+eqcheck-eco-%-layout:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_DIR)/$*/final.v EQCHECK_DIR=$(ECO_DIR)/$*/eqcheck/layout \
+		EQCHECK_SYNTH=$(ECO_DIR)/$*/synth EQCHECK_SOURCES="$$($(call tree_files,$(ECO_DIR)/$*/design.json))"
+
+eqcheck-eco-%:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_DIR)/$*/synth/sld_decoder.v EQCHECK_DIR=$(ECO_DIR)/$*/eqcheck/synth \
+		EQCHECK_SYNTH=$(ECO_DIR)/$*/synth EQCHECK_SOURCES="$$($(call tree_files,$(ECO_DIR)/$*/design.json))"
 
 # simulation
 # The macros and the clock gate run on the kit's models.
@@ -105,3 +132,13 @@ TEAM_TOOLS := gatesyn laypnr poppy eqcheck
 .PHONY: tool-check
 tool-check:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# neutral names that the rest of the project calls
+.PHONY: equivalence equivalence-placed equivalence-eco
+equivalence: eqcheck
+equivalence-placed: eqcheck-layout
+equivalence-eco:
+	@status=0; for revision in $(ECO_REVISIONS); do \
+		$(MAKE) --no-print-directory eqcheck-eco-$$revision eqcheck-eco-$$revision-layout || status=1; \
+	done; \
+	exit $$status
