@@ -24,9 +24,9 @@ First review
 3  polarity of ``ctrl_clk_phase`` medium   with the other polarity ``ctrl_clk`` rises on    the phase is high in the core cycle that ends    assertion in every run that
    not fixed                               the fabric's falling edges and the AXI4-Lite     with a control rising edge (interface document,  AXI4-Lite outputs change only
                                            inputs have no time inside the block.            Clocks).                                         after fabric rising edges
-4  ECO A compared a disparity     medium   W = 32, D0 = -16, previous index 18, crossings   the ECO keeps the previous window index and      ECO A testbench (not built
-   with window indices                     at 4 and 19: comparing 2 x 2 with 4 + 19 keeps   compares twice it with j1 + jH. At pixel 0 it    yet)
-                                           index 4, 15 columns from the right one.          keeps j1.
+4  ECO A compared a disparity     medium   W = 32, D0 = -16, previous index 18, crossings   the ECO keeps the previous window index and      ``eco_a_nearest``,
+   with window indices                     at 4 and 19: comparing 2 x 2 with 4 + 19 keeps   compares twice it with j1 + jH. At pixel 0 it    ``eco_a_edges``,
+                                           index 4, 15 columns from the right one.          keeps j1.                                        ``eco_a_pixel0`` (revision A)
 5  synchronous reset did not      medium   at power-on ``stack_valid`` is low, so the       the registered reset of each domain is ORed      four-state reset simulation,
    reach flip-flops behind a               writer's gate stays closed through reset and     into every functional clock gate's enable.       ``core_reset``
    closed clock gate                       its state leaves reset unknown.
@@ -51,7 +51,7 @@ Second review
    previous-row valid bit of the           error clears the bit under row r, and row r      following a break. The error itself does not
    row still being decoded                 then sets it again, so row r+2 is checked        touch the row being decoded.
                                            against row r.
-10 ECO A followed a previous      medium   pixel 99 is saturated and crosses at 28. Pixel   the previous index carries a valid bit, set      ECO A testbench (not built
-   pixel with no valid disparity           100 has j1 = 5 and jH = 25, and 2 x 28 > 30      only by a modulated, consistent pixel with a     yet)
-                                           selects 25, 20 columns off.                      crossing.
+10 ECO A followed a previous      medium   pixel 99 is saturated and crosses at 28. Pixel   the previous index carries a valid bit, set      ``eco_a_unusable``
+   pixel with no valid disparity           100 has j1 = 5 and jH = 25, and 2 x 28 > 30      only by a modulated, consistent pixel with a     (revision A), the case scaled
+                                           selects 25, 20 columns off.                      crossing.                                        to W = 20
 == ============================== ======== ================================================ ================================================ ==============================

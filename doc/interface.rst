@@ -231,7 +231,12 @@ Address     Register                 Access Reset        Contents
 The RW registers are in the control domain and reset by the control reset.
 ``STATUS`` and the counters are in the core domain, reset by the core reset
 only. Counters wrap. ``ROW_COUNT`` counts a row when its pixel 1023 is sent.
-``STATUS`` bit 1 is reserved and reads zero.
+In the base design and in revision A, ``STATUS`` bit 1 is reserved and
+reads zero. In revision B it is ``INCONSISTENT``, sticky and W1C like bit 0:
+it is set when a pixel is sent with ``depth_flags[0]`` low and
+``depth_flags[1]`` high (modulated but inconsistent), by no other flag
+pattern, and cleared by writing 1 to it with ``s_axil_wstrb[0]`` high. The
+core reset clears it and the control reset does not.
 
 Write strobes are honoured byte by byte, on RW registers and on ``STATUS``.
 
@@ -269,6 +274,9 @@ write of 1 to ``STATUS.FRAMING_ERROR``       the bit is cleared at exactly one c
                                              that accepts the write
 new framing error at that same core edge     the error wins, and the bit stays set
 new framing error at any later core edge     the bit is set again
+write of 1 to ``STATUS.INCONSISTENT``        as for ``FRAMING_ERROR``, with a
+(revision B)                                 modulated, inconsistent pixel as the
+                                             event that wins
 counter event in any core cycle              counted, whatever the control clock's
                                              phase
 threshold write during a row                 takes effect from the next row

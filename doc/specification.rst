@@ -314,8 +314,9 @@ is revision A with ECO B.
 ECO A, nearest crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When the window holds two or more crossings, the pixel takes the one nearest
-the previous pixel's selection instead of the lowest. A register keeps the
+When the window holds two or more crossings, the pixel takes the lowest or
+the highest of them, whichever lies nearer the previous pixel's selection,
+instead of always the lowest. A crossing between the two is never selected. A register keeps the
 window index ``k`` that the previous pixel selected, with a valid bit. The
 window moves with the pixel, so ``k`` stands for the same disparity at the
 current pixel.

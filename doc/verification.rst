@@ -158,9 +158,60 @@ it:
 Engineering change tests
 ------------------------
 
-ECO A is not built yet. Its testbench run must cover rows with two
-crossings on either side of the previous pixel's index, pixel 0 of a row,
-and a pixel that follows a saturated, inconsistent or crossing-free pixel
-(which must select ``j1``, not follow the previous index). ECO B's run must
-cover the sticky bit set by a modulated inconsistent pixel, its clear, and a
-clear that meets a new event in the same core cycle.
+Each revision's testbench is the base testbench with the patch of its
+engineering change applied (``eco/a`` for revision A, ``eco/a`` and then
+``eco/b`` for revision B), and the reference model follows the rules of the
+specification's section on engineering changes in the same patch. Every base
+run passes on each revision. The sign-off command allows at most twelve runs,
+so each directed run follows a base run in the same simulation (``+then=NAME``
+after the base run's ``+test``) and also runs alone as ``+test=NAME``. Each
+checks every pixel against the model and also asserts the disparity and flags
+of 24 to 76 pixels built by hand for a window of 20 columns.
+
+==================== ================ ===========================================
+Run                  After            Checks
+==================== ================ ===========================================
+``eco_a_nearest``    ``window``       previous index nearer jH, nearer j1,
+                                      exactly halfway (takes j1) and one either
+                                      side of halfway, nine ambiguous pixels
+                                      after a good one, three crossings, D0 of
+                                      -10 and -2
+``eco_a_pixel0``     ``core_reset``   pixel 0 after power-on, after a row whose
+                                      pixel 1023 selected index 19 (D0 changed
+                                      between rows) and after a core reset at
+                                      pixel 600
+``eco_a_unusable``   ``framing``      previous pixel saturated, failing the
+                                      residual check, without a crossing, or
+                                      failing only the row-above check; design
+                                      review finding 10 scaled to W = 20
+                                      (crossing at 16, then j1 = 5 and jH = 14
+                                      takes 5); recovery after a good pixel
+``eco_a_edges``      ``precision``    D0 = -16 with crossings at column 0,
+                                      window indices 0 and 19, pixel 1019
+                                      selecting index 19, pixels 1020 to 1023
+``eco_b_set``        ``registers``    the nine other flag patterns leave
+                                      ``STATUS`` bit 1 clear; set by residual
+                                      and row-above failures with and without a
+                                      crossing; writes without strobe, to bit 0
+                                      or of 0 do not clear it; bits 0 and 1
+                                      apart
+``eco_b_clear``      ``stalls``       clear swept against a pixel over 16 core
+                                      edges (the event wins at offset 0), and a
+                                      clear after 2,000 idle cycles
+``eco_b_resets``     ``ctrl_reset``   bit kept through control resets, cleared
+                                      by a core reset at pixel 400, an access in
+                                      the first cycle after each reset
+==================== ================ ===========================================
+
+Each directed run was seen to fail on the wrong RTL: the ECO A runs on the
+base RTL, and the ECO B runs on revision A's RTL. Ten deliberate faults of
+the ECO A model (the modulation or consistency test left out, >= for >, the
+index carried across rows, and others) were each caught by a built pixel.
+Faults of the ECO B logic other than a bit that is never set were not tried
+on a faulty RTL.
+
+The testbench runs on each revision's RTL and netlists in its sign-off
+configuration (bench and gate-level simulation), and ``make checks-eco``
+measures the row period and latency on each revision's synthesized and final
+netlists, shifts through every chain with the new flip-flops and runs the
+four-state reset check.
