@@ -4,16 +4,26 @@ CI_DIR := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/sld_decoder.toml
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-function-eco ci-early
+
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+# the same checks on both revisions' patched sources, so that a change to a patch is tested when it lands
+ci-function-eco: eco-sources
+	@status=0; for revision in $(ECO_REVISIONS); do \
+		$(SIGNOFF) run signoff/$(DESIGN)_eco_$$revision.toml --only $(CI_FUNCTION_CHECKS) \
+			--out $(CI_DIR)/function_eco_$$revision || status=1; \
+	done; \
+	exit $$status
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
 
 # each stage runs even when an earlier one fails, and the last line counts them
-CI_STAGES := ci-function ci-place eqcheck-layout ci-early checks
+CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks
 
 ci:
 	@passed=0; failed=0; \
@@ -28,13 +38,36 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# whole rebuild and sign-off, outside CI
-SIGNOFF_OUT := build/signoff/sld_decoder
+# whole rebuild and sign-off of the base and both revisions, outside CI
+# The three configurations are judged side by side, then the project's own checks run, then the release runs
+# judge each configuration again with the release bars, which take every check.
+SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision))
+SIGNOFF_DIR := build/signoff
+RELEASE_DIR := build/release
 
-.PHONY: signoff
+# signoff_all(flags, folder): every configuration at once, each with its own folder and log, then its verdict
+define signoff_all
+	@mkdir -p $(2); \
+	pids=""; for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml $(1) --out $(2)/$$config > $(2)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 $(2)/$$config.log)"; done; \
+	exit $$status
+endef
+
+.PHONY: signoff signoff-runs release
+
+signoff-runs:
+	$(call signoff_all,$(SIGNOFF_FLAGS),$(SIGNOFF_DIR))
+
+release:
+	$(call signoff_all,--release,$(RELEASE_DIR))
+
 signoff:
-	$(MAKE) --no-print-directory layout handoff
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory layout eco handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory checks checks-eco equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory release || status=1; \
 	exit $$status

@@ -10,8 +10,9 @@ gds = "build/eco/a/final.gds"
 # ECO A is a script on the frozen base's routed database
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "macros, pins, outline and the clock tree are frozen after netlist freeze"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["match.previous_index[0]$_DFF_P_", "match.previous_index[1]$_DFF_P_", "match.previous_index[2]$_DFF_P_", "match.previous_index[3]$_DFF_P_", "match.previous_index[4]$_DFF_P_", "match.previous_usable$_DFF_P_"]
+reason = "macros, pins, outline, the placed cells and the clock tree are frozen after netlist freeze. The ECO's new flip-flops join existing clock leaves, which adds sinks to the tree but no tree cell."
 
 # item 8 of the requirements: at most 200 cells added and 1 % of the frozen placed cells moved
 [[goal]]
