@@ -24,6 +24,7 @@ scan-chain-ends         final        +0.694 so  0      +0.094 so     0        0 
 scan-chain-ends         final        +0.893 so  0      +0.055 so     0        0     536,023 so  67854bc
 signoff-1               final        +0.806 sf  0      +0.052 sf     0        0     534,105 sf  97263c5
 signoff-2               final        +0.893 sf  0      +0.055 sf     0        0     536,023 sf  01a8fd9
+signoff-3               final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  f15f12a, freeze
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
