@@ -270,3 +270,80 @@ router violations               0
 =============================== ====================================
 
 The checks of drc, lvs, power, ir and the rest were not run on this layout.
+
+Engineering changes
+-------------------
+
+After netlist freeze the base database is not built again in any other way.
+Each engineering change is a stage of its own on the routed database of the
+revision before it: ECO A on the base's ``build/flow/final.odb``, ECO B on
+revision A's ``build/eco/a/final.odb``. ``make eco-a`` and ``make eco-b``
+(``make eco`` for both) run it with the same content sums as the base
+stages, and write the same final views into ``build/eco/a`` and
+``build/eco/b``.
+
+The RTL of a change is a patch in ``eco/``, applied by ``make eco-sources``
+to a copy of the frozen sources. The copy is synthesized with the base
+settings, and ``scripts/eco_cone.tcl`` takes from that netlist the fan-in
+cone of every register that the change alters or adds, back to register
+outputs, ports, macro outputs and constants. The registers that a change
+alters or adds are named in its settings file
+(``flow/sld_decoder/eco_a.tcl``, ``eco_b.tcl``). The script stops when the
+patched netlist's registers differ from those of the revision before it by
+anything but the new ones, or when a new register feeds logic outside the
+listed cones, and the equivalence proof of the final netlist shows that the
+list is complete.
+
+``flow/eco.tcl`` then edits the routed database:
+
+#. The fill is removed, and an incremental global route is opened.
+#. The cone's gates are added, their inputs joined to the Q net of the
+   register of the same name or to the port's buffer, the altered
+   registers' data pins rewired, and the gates that the old cones leave
+   without a load removed.
+#. Each new flip-flop is a scan flip-flop of the base's kind, clocked from
+   the nearest leaf with fewer than 8 sinks of the branch that clocks its
+   reference register (the correspondence unit's gated clock for ECO A, an
+   ungated ``core_clk`` leaf for the sticky bit of ECO B, the control clock's
+   leaf of ``STATUS``'s clear for its clear register). Its scan enable comes
+   from the nearest ``scan_en`` repeater net with fewer than 8 loads, and it
+   joins the scan chain of the nearest flip-flop, between that flip-flop and
+   its successor. Constant pins share the nearest tie within 40 um that has
+   fewer than 8 loads.
+#. The new cells are placed at the centre of their connections and
+   legalized with every other instance locked. The stage stops if a start
+   cell moved.
+#. The touched nets lose their wires, and the incremental global route and
+   a detailed route join them. Repair may change only the patch's cells and
+   nets, and another incremental route follows it.
+#. The stage stops on a router violation or on more than 200 added cells,
+   and then fills, connects the supplies and writes the views.
+
+Macros, pins, outline and every cell of the clock tree stay where they
+are. ``eco.changes.rpt`` gives the cells added, removed and resized, the
+nets routed again, each new flip-flop's clock leaf, enable net and chain
+neighbours, and ``eco.scan.rpt`` the order of every chain. The sign-off
+command's frozen check gives the official figures.
+
+======================= =================== ===================
+Figure                  ECO A               ECO B
+======================= =================== ===================
+copied cone             69 gates            97 gates
+new flip-flops          6                   3
+cells added             81                  105
+cells removed           0                   9
+cells moved             0                   0
+nets routed again       140                 230
+patch setup, before     +6.592 ns           +4.987 ns
+patch setup, after      +3.299 ns           +1.928 ns
+patch hold, before      +0.256 ns           +0.276 ns
+patch hold, after       +0.188 ns           +0.151 ns
+stage time, 4 threads   13 s                12 s
+======================= =================== ===================
+
+The figures come from ``make eco`` at commit 65b70d1 and the frozen check
+of its sign-off configurations. The patch's slack is the worst to or through
+the new and altered cells at either corner, from the stage's own
+extraction. ECO B's cone is larger than ECO A's because the read select of
+``s_axil_rdata[1]`` is copied whole from the patched netlist and the old one
+removed.

@@ -5,10 +5,12 @@ Integration
 beside the frame-fetch engine so that its west stack link abuts it. The block
 is 3,069.60 um by 1,916.46 um, with its long side east to west. Its signal
 pins lie on the four edges on Metal2 and Metal3, its supply pins are TopMetal1
-straps over the whole core, and it uses no layer above TopMetal1. The
-figures below come from ``make handoff`` at commit a9babbb, and from ``make
-layout``, ``make ir`` and the sign-off run of the layout flow document on the
-layout of commit 67854bc, which the hand-off was made from.
+straps over the whole core, and it uses no layer above TopMetal1. Three revisions ship: the base design, revision A (the base with ECO A)
+and revision B (revision A with ECO B). They share the outline, the pins, the
+macros and the clock tree, and differ only in the logic of their engineering
+changes. The figures below come from ``make handoff`` on the layouts of
+commit 65b70d1, whose base database is that of netlist freeze, and from the
+sign-off run of netlist freeze (run record ``runs/signoff-3.rst``).
 
 Clocks and resets
 -----------------
@@ -20,35 +22,44 @@ register, high in the core cycle that ends with a rising edge of the
 fabric's control clock, as the waveform in the interface specification
 (section Clocks) shows. The fabric's control clock must be divided from the
 same core clock and balanced with the block's control clock, whose
-registers see it 0.01 ns after the core clock's registers at the slow corner.
+registers see it 0.045 ns before the core clock's registers at the slow
+corner (mean arrivals of 1.838 and 1.883 ns).
 
 Both resets are synchronous and active low. ``core_rst_n`` must be driven
 from the ``core_clk`` domain and ``ctrl_rst_n`` from the control clock's
 domain. Each is registered once inside the block, and either may be
 asserted alone.
 
-The port budgets count from the mean clock arrival at the block's own
+The port budgets count from the clock arrival at the block's own
 registers, not from the ``core_clk`` pin. The chip's clock tree must
 therefore reach ``core_clk`` early by the block's insertion delay, so that the
 block's registers and the chip's registers that talk to it are clocked
-together. The timing views carry that delay as clock tree arcs, here for an
-ideal edge at ``core_clk``.
+together. The timing views carry that delay as clock tree arcs. The arrivals
+below are those of the base at its port reference register, with the 5 %
+derate, as the hand-off constraints give them. Revision A's lie within 1 ps
+of them, revision B's within 2 ps for ``core_clk`` and 9 ps for
+``ctrl_clk``.
 
-======== ====================== =========================
-Corner   Insertion, least (ns)  Insertion, most (ns)
-======== ====================== =========================
-slow     1.62                   1.95
-typical  1.01                   1.21
-fast     0.67                   0.80
-======== ====================== =========================
+======== ======== ========== =========== ==========
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
+======== ======== ========== =========== ==========
+slow     core_clk 1.883      1.789       1.977
+slow     ctrl_clk 1.838      1.749       1.933
+typical  core_clk 1.173      1.114       1.231
+typical  ctrl_clk 1.158      1.102       1.218
+fast     core_clk 0.767      0.729       0.805
+fast     ctrl_clk 0.768      0.730       0.807
+======== ======== ========== =========== ==========
 
 Port budgets
 ------------
 
 The block was closed against the budgets of its sign-off limits
 (``signoff/sld_decoder.limits.toml``). The chip must keep the other side of
-each budget. Every input and output delay is a maximum counted from the mean
-register clock arrival, with a minimum of 0 ns. Setup uncertainty is 0.26
+each budget. Every input and output delay is a maximum counted from the
+clock arrival at the port registers, with a minimum of 0 ns. In the hand-off
+constraints a maximum input delay and a minimum output delay count from the
+late arrival above, the others from the early one. Setup uncertainty is 0.26
 ns, hold uncertainty 0.05 ns, and every delay is derated by 5 % either way.
 
 ================================================ ===== ======== ======== ========== =========== ======
@@ -63,19 +74,25 @@ every port                                       shift core_clk 40 ns    10.0   
 ================================================ ===== ======== ======== ========== =========== ======
 
 Every input is driven by ``sg13g2_buf_4`` in these budgets. The port
-registers of each clock lie within 0.094 ns of its mean arrival, where at
+registers of each clock lie within 0.081 ns of its mean arrival, where at
 most 0.5 ns is allowed.
 
 The views give each port's arcs with the block's own clock tree included.
 Clock to output over all outputs:
 
-======== ============== ==============
-Corner   Earliest (ns)  Latest (ns)
-======== ============== ==============
-slow     2.322          3.905
-typical  1.441          2.325
-fast     0.945          1.456
-======== ============== ==============
+======== ============= ============= ============= ============= ============= =============
+Corner   Base, first   Base, last    A, first      A, last       B, first      B, last
+======== ============= ============= ============= ============= ============= =============
+slow     2.221         3.770         2.221         3.770         2.229         3.773
+typical  1.394         2.277         1.394         2.277         1.399         2.279
+fast     0.923         1.428         0.923         1.428         0.926         1.429
+======== ============= ============= ============= ============= ============= =============
+
+The figures are in ns. A timing view carries no on-chip derate in its clock
+to output arcs, while its setup and hold arcs include it. A top must derate
+the block's cell delays by 5 % either way, as the hand-off constraints do.
+Without that derate the outputs read 0.12 to 0.16 ns optimistic at the slow
+corner.
 
 Supplies
 --------
@@ -96,13 +113,18 @@ at 1.2 V) to this single level, and the block was judged with its TopMetal1
 pins as ideal sources. The drop of the chip's grid from its pads down to
 these pins is not included and must be budgeted by the chip on top of the
 block's. At the typical corner with 10 % activity (92 mW, of which the SRAMs
-draw 61 mW) the block drops 0.33 % on VDD and 0.29 % on VSS (``make ir``).
+draw 61 mW) the block drops 0.21 % on VDD and 0.14 % on VSS (``make ir``).
+The sign-off command's drop on its workload (33.4 mW) is 0.031 % and
+0.034 %.
 
 Scan
 ----
 
-The block holds 8 scan chains of 522 flip-flops each, 4,176 in all, and every
-flip-flop is on a chain. Chain i runs from ``scan_in[i]`` to
+The base holds 8 scan chains of 522 flip-flops each, 4,176 in all, and every
+flip-flop is on a chain. Each engineering change puts its new flip-flops into
+the chain nearest them, so revision A has 4,182 flip-flops with chains 3 and
+5 at 523 and 527, and revision B 4,185 with chains 3, 5 and 7 at 523, 528
+and 524. The order of every chain of a revision is in its ECO report. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]`` without inversion. With ``scan_en`` high, every flip-flop
 shifts on ``core_clk`` at 25 MHz and every clock gate is forced open,
 the control clock gate included. ``scan_en`` must be low in functional mode.
@@ -116,51 +138,109 @@ Shift timing at the chip follows the shift budgets above.
 Hand-off files
 --------------
 
-``make handoff`` writes the files below into ``build/handoff/`` from the
-final database, with ``SHA256SUMS`` beside them, and then checks them. Each
-part is rebuilt only when the content of its inputs changes. ``make
-handoff-check`` runs the checks alone.
+``make handoff`` writes the views of every revision into a folder of its
+own, ``build/handoff/base``, ``build/handoff/a`` and ``build/handoff/b``,
+from the base layout (``build/flow``) and the two ECO layouts
+(``build/eco/a``, ``build/eco/b``), and checks them. A revision whose layout
+is missing stops ``make handoff``. ``make handoff-base``, ``handoff-a`` and
+``handoff-b`` build one revision, and ``make handoff-check`` runs the checks
+alone. Each part is rebuilt only when the content of its inputs changes.
+Every folder holds the files below, with ``SHA256SUMS`` beside them.
 
-================================= ==========================================================
-File                              Contents
-================================= ==========================================================
-``sld_decoder.gds``               the layout, with the cells' and SRAMs' own layouts merged
-``sld_decoder.lef``               abstract: outline, 219 signal pins with their antenna
-                                  figures, ``VDD`` and ``VSS`` on TopMetal1, Metal1 to
-                                  TopMetal1 blocked over the outline
-``sld_decoder_slow.lib``          timing view at 1.08 V, 125 C
-``sld_decoder_typical.lib``       timing view at 1.20 V, 25 C
-``sld_decoder_fast.lib``          timing view at 1.32 V, -40 C (SRAMs at -55 C)
-``sld_decoder.v``                 final netlist with the scan chains, without fill cells
-``sld_decoder_slow.spef``         extracted wires, capacitance scaled by 1.12
-``sld_decoder_typical.spef``      extracted wires at nominal capacitance
-``sld_decoder_fast.spef``         extracted wires, capacitance scaled by 0.88
-``sld_decoder_func.sdc``          functional constraints of the block
-``sld_decoder_shift.sdc``         scan shift constraints of the block
-``sld_decoder.pins``              pin order: edge, order from the west or south end, pin,
-                                  layer and position along the edge (um)
-================================= ==========================================================
+===================================== ==========================================================
+File                                  Contents
+===================================== ==========================================================
+``sld_decoder.gds``                   the layout, with the cells' and SRAMs' own layouts merged
+``sld_decoder.lef``                   abstract: outline, 219 signal pins with their antenna
+                                      figures, ``VDD`` and ``VSS`` on TopMetal1, Metal1 to
+                                      TopMetal1 blocked over the outline
+``sld_decoder.pins``                  pin order: edge, order from the west or south end, pin,
+                                      layer and position along the edge (um)
+``sld_decoder.v``                     final netlist with the scan chains, without fill cells
+``sld_decoder_<corner>.lib``          timing view of the functional mode at the slow (1.08 V,
+                                      125 C), typical (1.20 V, 25 C) or fast corner (1.32 V,
+                                      -40 C, SRAMs at -55 C)
+``sld_decoder_<corner>.spef``         extracted wires, capacitance scaled by 1.12 (slow), 1.00
+                                      (typical) or 0.88 (fast)
+``sld_decoder_func_<corner>.sdc``     functional constraints with the port budgets as figures
+``sld_decoder_shift_<corner>.sdc``    scan shift constraints with the port budgets as figures
+===================================== ==========================================================
 
 Each timing view is written in a session that loads only its own corner,
 from the functional constraints without their ``set_driving_cell`` lines.
 With several corners loaded a fast view can take the slow corner's clock to
 output, and a driving cell on the clock port would be counted into every
-arc. The constraints take their port budgets from the sign-off command's
-helper for the mean clock arrival, which they source. The SPEF of the slow
-and fast corners carry their scaling in the capacitance unit.
+arc.
 
-================================================== ======================
-Check                                              Result
-================================================== ======================
-abstract read back in OpenROAD, outline            3,069.60 x 1,916.46 um,
-                                                   equal to the die
+The project's own constraints take their port budgets from the sign-off
+command's helper, which names a reference register at the mean clock arrival.
+The hand-off constraints give the same budgets as plain figures against the
+clock, so that they read in any timing tool. A script writes them from the
+routed layout with each corner's extraction, one file for each mode and
+corner, with the reference register and its arrivals in a comment. Budgets on
+``ctrl_clk`` carry ``-source_latency_included``, because the control clock is
+generated at a clock gate inside the block and the figures already hold the
+insertion up to that gate. The control clock is found through its gate by
+query, so these files read against the block's netlist, not its timing view.
+
+================================================== ==========================================
+Check                                              Result, each revision
+================================================== ==========================================
+files against ``SHA256SUMS``                       16 of 16
+abstract read back, outline                        3,069.60 x 1,916.46 um, equal to the die
 signal pins of the abstract against the netlist    219 of 219
-``VDD`` and ``VSS`` pin shapes                     80 and 84, TopMetal1
-                                                   alone
+``VDD`` and ``VSS`` pin shapes                     80 and 84, TopMetal1 alone
 pins of the pin order file against the abstract    219 of 219
-each view read in OpenSTA, ports                   219 of 219, each corner
+each timing view, ports                            219 of 219, each corner
 clock to output, fast under typical under slow     yes, earliest and latest
-================================================== ======================
+worst port slack, hand-off files against layout    within 6 ps, tolerance 20 ps
+================================================== ==========================================
 
-The views were not compared with flat timing of the block inside a chip,
-and no chip-level DRC or LVS was run with the abstract.
+The port check takes the worst setup and hold slack of each port group
+(stack inputs, ``stack_ready``, depth outputs, AXI4-Lite inputs and outputs,
+south inputs, scan outputs) at each corner and mode three ways: from the
+routed layout with its extraction and the project's constraints, as sign-off
+times it; from the same layout with the hand-off constraints; and from the
+timing view in a top of its own with the hand-off constraints, in which the
+control clock is defined at the clock port with the gate's edges. The scan
+shift mode has no timing view, so only the layout with the hand-off
+constraints is compared there. With a register as reference, sign-off also
+credits the clock path that a launching register shares with the reference
+register, which a plain figure cannot carry. The hand-off files are
+therefore compared with the layout's slack less that credit, and read the
+outputs more pessimistically than sign-off by it, at most 0.166 ns on
+``s_axil_*`` at the slow corner. The check fails on a slow SDC written with
+the mean arrival in every budget (``make handoff-check-bad``), 85 to 98 ps
+off in each of the 14 groups.
+
+============== ===== ====== ====== ====== ======
+Ports          Check Layout Credit Plain  View
+============== ===== ====== ====== ====== ======
+stack inputs   setup 0.949  0.000  0.949  0.952
+stack inputs   hold  0.613  0.000  0.613  0.610
+stack_ready    setup 3.607  0.061  3.546  3.543
+stack_ready    hold  0.767  0.061  0.707  0.710
+depth outputs  setup 2.965  0.061  2.904  2.901
+depth outputs  hold  0.398  0.061  0.338  0.341
+AXI inputs     setup 4.882  0.000  4.882  4.882
+AXI inputs     hold  0.352  0.000  0.352  0.348
+AXI outputs    setup 7.523  0.151  7.372  7.367
+AXI outputs    hold  0.450  0.166  0.285  0.288
+south inputs   setup 1.236  0.000  1.236  1.239
+south inputs   hold  0.445  0.000  0.445  0.441
+scan outputs   setup 1.817  0.061  1.756  1.750
+scan outputs   hold  0.975  0.061  0.914  0.917
+============== ===== ====== ====== ====== ======
+
+The table gives the base at the slow corner in the functional mode, in ns.
+The largest distance from the layout's slack less its credit, over all
+groups, is 5, 4 and 3 ps at the slow, typical and fast corners for the base,
+6, 3 and 3 ps for revision A and 5, 4 and 3 ps for revision B. Each
+``check_ports.log`` in the hand-off folders holds every table.
+
+OpenSTA 3.1.0, run by hand on the slow hand-off SDC, gave the same slack on
+the ``core_clk`` ports and in the shift mode, and 0.135 ns more on the
+``ctrl_clk`` ports, since it credits the shared clock path up to the
+control clock's gate even with ``-source_latency_included``. The views were
+not compared with flat timing of the block inside a chip, and no chip-level
+DRC or LVS was run with the abstract.
