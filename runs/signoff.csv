@@ -14,3 +14,33 @@ sld_decoder,setup_slack_ns,0.898868
 sld_decoder,synth_cells,26568
 sld_decoder,timed_endpoints,19078
 sld_decoder,wire_length_um,2.35491e+06
+sld_decoder_eco_a,bench_latency_cycles,1054
+sld_decoder_eco_a,bench_latency_spread_cycles,0
+sld_decoder_eco_a,bench_row_cycles,2308
+sld_decoder_eco_a,cell_area_um2,533566
+sld_decoder_eco_a,core_area_um2,5.69459e+06
+sld_decoder_eco_a,die_area_um2,5.88277e+06
+sld_decoder_eco_a,excepted_endpoints,0
+sld_decoder_eco_a,exceptions,2
+sld_decoder_eco_a,hold_slack_ns,0.089526
+sld_decoder_eco_a,period_ns,8.62
+sld_decoder_eco_a,power_mw,33.386
+sld_decoder_eco_a,setup_slack_ns,0.898868
+sld_decoder_eco_a,synth_cells,26747
+sld_decoder_eco_a,timed_endpoints,19102
+sld_decoder_eco_a,wire_length_um,2.36151e+06
+sld_decoder_eco_b,bench_latency_cycles,1054
+sld_decoder_eco_b,bench_latency_spread_cycles,0
+sld_decoder_eco_b,bench_row_cycles,2308
+sld_decoder_eco_b,cell_area_um2,534533
+sld_decoder_eco_b,core_area_um2,5.69459e+06
+sld_decoder_eco_b,die_area_um2,5.88277e+06
+sld_decoder_eco_b,excepted_endpoints,0
+sld_decoder_eco_b,exceptions,2
+sld_decoder_eco_b,hold_slack_ns,0.088342
+sld_decoder_eco_b,period_ns,8.62
+sld_decoder_eco_b,power_mw,33.4071
+sld_decoder_eco_b,setup_slack_ns,0.903501
+sld_decoder_eco_b,synth_cells,26744
+sld_decoder_eco_b,timed_endpoints,19114
+sld_decoder_eco_b,wire_length_um,2.3738e+06
