@@ -341,8 +341,8 @@ patch hold, after       +0.188 ns           +0.151 ns
 stage time, 4 threads   13 s                12 s
 ======================= =================== ===================
 
-The figures come from ``make eco`` at commit 65b70d1 and the frozen check
-of its sign-off configurations. The patch's slack is the worst to or through
+The figures come from the release run, ``make signoff`` on a clean checkout
+of commit 2b81fb3, and the frozen check of its sign-off configurations. The patch's slack is the worst to or through
 the new and altered cells at either corner, from the stage's own
 extraction. ECO B's cone is larger than ECO A's because the read select of
 ``s_axil_rdata[1]`` is copied whole from the patched netlist and the old one

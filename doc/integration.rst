@@ -8,9 +8,9 @@ pins lie on the four edges on Metal2 and Metal3, its supply pins are TopMetal1
 straps over the whole core, and it uses no layer above TopMetal1. Three revisions ship: the base design, revision A (the base with ECO A)
 and revision B (revision A with ECO B). They share the outline, the pins, the
 macros and the clock tree, and differ only in the logic of their engineering
-changes. The figures below come from ``make handoff`` on the layouts of
-commit 65b70d1, whose base database is that of netlist freeze, and from the
-sign-off run of netlist freeze (run record ``runs/signoff-3.rst``).
+changes. The figures below come from the release run, ``make signoff`` on a
+clean checkout of commit 2b81fb3, whose base database is that of netlist
+freeze (run records ``runs/release-1.0.rst`` and ``runs/signoff-3.rst``).
 
 Clocks and resets
 -----------------
