@@ -25,6 +25,9 @@ scan-chain-ends         final        +0.893 so  0      +0.055 so     0        0 
 signoff-1               final        +0.806 sf  0      +0.052 sf     0        0     534,105 sf  97263c5
 signoff-2               final        +0.893 sf  0      +0.055 sf     0        0     536,023 sf  01a8fd9
 signoff-3               final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  f15f12a, freeze
+release-1.0             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  2b81fb3, base
+eco-a                   final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  2b81fb3, revision A
+eco-b                   final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  2b81fb3, revision B
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
