@@ -99,22 +99,28 @@ Each check was seen to fail on a broken input made by a script in
 Results
 -------
 
-The figures below come from the CI stages run on a clean clone of commit
-c692362 (``.ci/run``, 2 minutes 52 seconds).
+The figures below come from the release run, ``make signoff`` on a clean
+checkout of commit 2b81fb3, for the base and both revisions.
 
-============================== ============================================
-Check                          Result
-============================== ============================================
-testbench, 12 runs             pass, 3.8 s of simulation in all
-row period (``workload``)      2,308 cycles
-latency                        1,054 cycles in every row, spread 0
-line coverage                  100 %, 761 of 761
-branch coverage                99.7 %, 297 of 298
-mutants, all modules           27 of 30 caught (bar 26)
-mutants, control logic         17 of 20 caught (bar 14)
-netlist figures                2,308, 1,054 and 0 on the synthesized and
-                               placed netlists
-============================== ============================================
+============================== =============== =============== ===============
+Check                          Base            Revision A      Revision B
+============================== =============== =============== ===============
+testbench, 12 runs             pass            pass            pass
+RTL simulation, all runs       4.9 s           6.2 s           7.4 s
+row period (``workload``)      2,308 cycles    2,308 cycles    2,308 cycles
+latency, every row             1,054, spread 0 1,054, spread 0 1,054, spread 0
+line coverage                  770 of 770      774 of 774      785 of 785
+branch coverage                299 of 300      301 of 302      305 of 306
+mutants, all modules (bar 26)  27 of 30        27 of 30        27 of 30
+mutants, control (bar 14)      17 of 20        17 of 20        17 of 20
+gate-level runs                pass            pass            pass
+netlist figures                2,308, 1,054    2,308, 1,054    2,308, 1,054
+                               and 0           and 0           and 0
+============================== =============== =============== ===============
+
+The netlist figures are the row period, latency and spread of ``make
+checks`` on the base's synthesized, placed and final netlists and of ``make
+checks-eco`` on each revision's synthesized and final netlists.
 
 The uncovered branch is the saturation of the modulation at 4,095 in the
 phase front. With 10-bit steps the modulation peaks at about 2,383, so no
