@@ -35,7 +35,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/sld_decoder.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 foreach clock [all_clocks] {
     if {![llength [get_property $clock sources]]} {
         error "clock [get_name $clock] reaches nothing; see the SDC-002 warnings above"

@@ -32,7 +32,7 @@ $(SYNTH_DIR)/window_columns: FORCE
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/sld_decoder.sdc design.json $(DESIGN_FILES) $(SYNTH_DIR)/window_columns
 	rm -rf $(SYNTH_DIR)/stages $@
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS='$(WINDOW_COLUMNS)' SYNTH_FILES='$(DESIGN_FILES)' \
+	SYNTH_SDC=constraints/sld_decoder.sdc SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS='$(WINDOW_COLUMNS)' SYNTH_FILES='$(DESIGN_FILES)' \
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 	$(PYTHON) tools/synth_summary.py $(SYNTH_DIR)
@@ -45,7 +45,7 @@ tree_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.a
 	rm -rf $(@D)/stages $@
 	mkdir -p $(@D)
 	cat $(SYNTH_DIR)/window_columns > $(@D)/window_columns 2>/dev/null || echo > $(@D)/window_columns
-	SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS="$$(cat $(@D)/window_columns)" \
+	SYNTH_SDC=constraints/sld_decoder.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS="$$(cat $(@D)/window_columns)" \
 		SYNTH_FILES="$$($(call tree_files,$*/design.json))" \
 		$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep 'FLOW-040' $(@D)/synth.log
@@ -54,7 +54,7 @@ tree_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.a
 synth-sweep:
 	for columns in $(SWEEP_COLUMNS); do \
 		mkdir -p $(SYNTH_DIR)/sweep/w$$columns; rm -rf $(SYNTH_DIR)/sweep/w$$columns/stages; \
-		SYNTH_OUT=$(SYNTH_DIR)/sweep/w$$columns SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS=$$columns SYNTH_FILES='$(DESIGN_FILES)' \
+		SYNTH_SDC=constraints/sld_decoder.sdc SYNTH_OUT=$(SYNTH_DIR)/sweep/w$$columns SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS=$$columns SYNTH_FILES='$(DESIGN_FILES)' \
 			$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/sweep/w$$columns/synth.log 2>&1 || exit 1; \
 		echo "WINDOW_COLUMNS=$$columns"; $(PYTHON) tools/synth_summary.py $(SYNTH_DIR)/sweep/w$$columns; \
 	done
