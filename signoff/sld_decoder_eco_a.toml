@@ -7,6 +7,15 @@ synth = "build/eco/a/synth/sld_decoder.v"
 def = "build/eco/a/final.def"
 gds = "build/eco/a/final.gds"
 
+# the 116 MHz constraints; the shift file sets its own clocks
+[[mode]]
+name = "func"
+sdc = ["constraints/sld_decoder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sld_decoder_shift.sdc"]
+
 # ECO A is a script on the frozen base's routed database
 [frozen]
 start = "build/flow/final.def"

@@ -7,6 +7,15 @@ synth = "build/eco/b/synth/sld_decoder.v"
 def = "build/eco/b/final.def"
 gds = "build/eco/b/final.gds"
 
+# the 116 MHz constraints; the shift file sets its own clocks
+[[mode]]
+name = "func"
+sdc = ["constraints/sld_decoder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sld_decoder_shift.sdc"]
+
 # ECO B is a script on revision A's routed database
 [frozen]
 start = "build/eco/a/final.def"
