@@ -38,14 +38,16 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/sld_decoder.sdc design.json $(DESI
 	$(PYTHON) tools/synth_summary.py $(SYNTH_DIR)
 
 # a revision's patched tree, from the folder that make eco-sources writes (build/eco/a/synth/sld_decoder.v)
-# The revision takes the width that the base netlist was synthesized with.
+# The revision takes the width that the base netlist was synthesized with, and a speed grade sets TREE_SDC to
+# its own constraints.
 tree_files = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+TREE_SDC ?= constraints/sld_decoder.sdc
 
-%/synth/sld_decoder.v: %/sources.sum tools/synth.tcl constraints/sld_decoder.sdc
+%/synth/sld_decoder.v: %/sources.sum tools/synth.tcl $(TREE_SDC)
 	rm -rf $(@D)/stages $@
 	mkdir -p $(@D)
 	cat $(SYNTH_DIR)/window_columns > $(@D)/window_columns 2>/dev/null || echo > $(@D)/window_columns
-	SYNTH_SDC=constraints/sld_decoder.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS="$$(cat $(@D)/window_columns)" \
+	SYNTH_SDC=$(TREE_SDC) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_COLUMNS="$$(cat $(@D)/window_columns)" \
 		SYNTH_FILES="$$($(call tree_files,$*/design.json))" \
 		$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep 'FLOW-040' $(@D)/synth.log
