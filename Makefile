@@ -149,3 +149,4 @@ ci-place:
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/grade.mk

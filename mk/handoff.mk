@@ -4,10 +4,11 @@
 # one stops make handoff.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_REVISIONS := base a b
+HANDOFF_REVISIONS := base a b g133
 HANDOFF_LAYOUT_base ?= $(FLOW_DIR)
 HANDOFF_LAYOUT_a ?= build/eco/a
 HANDOFF_LAYOUT_b ?= build/eco/b
+HANDOFF_LAYOUT_g133 ?= build/g133/flow
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -16,8 +17,11 @@ HANDOFF_THREADS ?= 4
 # much (ns), after the reconvergence credit that the layout gets against its reference register.
 HANDOFF_TOLERANCE ?= 0.020
 
+# the 116 MHz constraints, and the speed grade's functional ones
 mode_sdc_func := constraints/$(DESIGN).sdc
 mode_sdc_shift := constraints/$(DESIGN)_shift.sdc
+mode_sdc_func_g133 := constraints/$(DESIGN)_133.sdc
+revision_sdc = $(or $(mode_sdc_$(2)_$(1)),$(mode_sdc_$(2)))
 spef_slow := final.slow.spef
 spef_typical := final.spef
 spef_fast := final.fast.spef
@@ -49,6 +53,7 @@ $$(views_$(1))/layout.sum: $(if $(filter $(FLOW_DIR),$(HANDOFF_LAYOUT_$(1))),$(F
 
 $$(views_$(1))/%.sum: export FLOW_BUILD := $$(layout_$(1))
 $$(views_$(1))/%.sum: export HANDOFF_DIR := $$(views_$(1))
+$$(views_$(1))/%.sum: export FLOW_SDC := $(call revision_sdc,$(1),func)
 $$(views_$(1))/%.sum: $$(views_$(1))/layout.sum FORCE
 	$$(run_stage)
 
@@ -71,7 +76,7 @@ $$(views_$(1))/abstract.sum: private command_abstract = $$(handoff_session)
 $(foreach corner,$(HANDOFF_CORNERS),
 $$(views_$(1))/timing_$(corner).sum: private export VIEW_CORNER := $(corner)
 $$(views_$(1))/timing_$(corner).sum: private inputs_timing_$(corner) := $$(views_$(1))/layout.sum $(FLOW_COMMON) \
-	flow/handoff/timing_view.tcl $(FLOW_SDC)
+	flow/handoff/timing_view.tcl $(call revision_sdc,$(1),func)
 $$(views_$(1))/timing_$(corner).sum: private outputs_timing_$(corner) := $$(views_$(1))/$(DESIGN)_$(corner).lib
 $$(views_$(1))/timing_$(corner).sum: private script_timing_$(corner) := flow/handoff/timing_view.tcl
 $$(views_$(1))/timing_$(corner).sum: private command_timing_$(corner) = $$(handoff_session))
@@ -80,9 +85,9 @@ $$(views_$(1))/timing_$(corner).sum: private command_timing_$(corner) = $$(hando
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private export VIEW_CORNER := $(corner)
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private export VIEW_MODE := $(mode)
-$$(views_$(1))/sdc_$(mode)_$(corner).sum: private export MODE_SDC := $(mode_sdc_$(mode))
+$$(views_$(1))/sdc_$(mode)_$(corner).sum: private export MODE_SDC := $(call revision_sdc,$(1),$(mode))
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private inputs_sdc_$(mode)_$(corner) := $$(views_$(1))/layout.sum $(FLOW_COMMON) \
-	flow/handoff/plain_sdc.tcl $(mode_sdc_$(mode))
+	flow/handoff/plain_sdc.tcl $(call revision_sdc,$(1),$(mode))
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private outputs_sdc_$(mode)_$(corner) := $$(views_$(1))/$(DESIGN)_$(mode)_$(corner).sdc
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private script_sdc_$(mode)_$(corner) := flow/handoff/plain_sdc.tcl
 $$(views_$(1))/sdc_$(mode)_$(corner).sum: private command_sdc_$(mode)_$(corner) = $$(handoff_session)))
@@ -96,9 +101,10 @@ handoff-$(1): $$(sums_$(1))
 
 handoff-check-$(1): private export FLOW_BUILD := $$(layout_$(1))
 handoff-check-$(1): private export HANDOFF_DIR := $$(views_$(1))
+handoff-check-$(1): private export FLOW_SDC := $(call revision_sdc,$(1),func)
 handoff-check-$(1):
 	@echo "revision $(1): views of $$(layout_$(1)) in $$(views_$(1))"
-	@$$(call handoff_checks,$$(views_$(1)))
+	@$$(call handoff_checks,$$(views_$(1)),$(call revision_sdc,$(1),func),$(call revision_sdc,$(1),shift))
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call revision_views,$(revision))))
 
@@ -123,7 +129,7 @@ rm -f $(1)/work/ports_*.txt; \
 for corner in $(HANDOFF_CORNERS); do \
 	for run in database:func plain:func abstract:func database:shift plain:shift; do \
 		view=$${run%%:*}; mode=$${run#*:}; log=$(1)/work/ports_$${view}_$${mode}_$$corner.log; \
-		[ $$mode = func ] && sdc=$(mode_sdc_func) || sdc=$(mode_sdc_shift); \
+		[ $$mode = func ] && sdc=$(2) || sdc=$(3); \
 		PORT_VIEW=$$view VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=$$sdc \
 			$(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/port_slack.tcl > $$log 2>&1 \
 			|| { tail -5 $$log; echo "port slack: $$view $$mode $$corner failed, see $$log"; exit 1; }; \

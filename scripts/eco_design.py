@@ -8,6 +8,9 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--tree", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                    help="a clock's period for a speed grade")
+parser.add_argument("--sdc", nargs="+", help="the grade's layout constraints")
 arguments = parser.parse_args()
 
 tree = os.path.normpath(arguments.tree)
@@ -24,5 +27,13 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+for setting in arguments.period:
+    port, period = setting.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        sys.exit(f"eco_design: no clock on port {port}")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+if arguments.sdc:
+    design["flow"]["sdc"] = arguments.sdc
 json.dump(design, open(arguments.out, "w"), indent=2)
 open(arguments.out, "a").write("\n")
