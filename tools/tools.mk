@@ -109,6 +109,21 @@ eqcheck-eco-%:
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_DIR)/$*/synth/sld_decoder.v EQCHECK_DIR=$(ECO_DIR)/$*/eqcheck/synth \
 		EQCHECK_SYNTH=$(ECO_DIR)/$*/synth EQCHECK_SOURCES="$$($(call tree_files,$(ECO_DIR)/$*/design.json))"
 
+# the speed grade against its sources: its synthesized, placed and final netlists
+grade_sources = $$($(call tree_files,$(GRADE_DIR)/design.json))
+
+eqcheck-grade:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(GRADE_NETLIST) EQCHECK_DIR=$(GRADE_DIR)/eqcheck/synth \
+		EQCHECK_SYNTH=$(GRADE_DIR)/synth EQCHECK_SOURCES="$(grade_sources)"
+
+eqcheck-grade-placed:
+	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_DB=$(GRADE_FLOW)/5_dplace.odb EQCHECK_DIR=$(GRADE_DIR)/eqcheck/placed \
+		EQCHECK_SYNTH=$(GRADE_DIR)/synth EQCHECK_SOURCES="$(grade_sources)"
+
+eqcheck-grade-layout:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(GRADE_FLOW)/final.v EQCHECK_DIR=$(GRADE_DIR)/eqcheck/layout \
+		EQCHECK_SYNTH=$(GRADE_DIR)/synth EQCHECK_SOURCES="$(grade_sources)"
+
 # simulation
 # The macros and the clock gate run on the kit's models.
 SIM := $(POPPY) sim
@@ -136,9 +151,14 @@ tool-check:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # neutral names that the rest of the project calls
-.PHONY: equivalence equivalence-placed equivalence-eco
+.PHONY: equivalence equivalence-placed equivalence-eco equivalence-grade equivalence-grade-placed
 equivalence: eqcheck
 equivalence-placed: eqcheck-layout
+equivalence-grade-placed: eqcheck-grade-placed
+equivalence-grade:
+	@status=0; $(MAKE) --no-print-directory eqcheck-grade || status=1; \
+	$(MAKE) --no-print-directory eqcheck-grade-layout || status=1; \
+	exit $$status
 equivalence-eco:
 	@status=0; for revision in $(ECO_REVISIONS); do \
 		$(MAKE) --no-print-directory eqcheck-eco-$$revision eqcheck-eco-$$revision-layout || status=1; \
