@@ -55,6 +55,8 @@ FIGURE_NETLISTS ?= $(SYNTH_NETLIST) build/flow/5_dplace.odb $(filter-out build/f
 FIGURE_RUNS ?= +test=workload,+test=stalls +seed=2
 FIGURE_BENCH ?= $(BENCH_FILES)
 FIGURE_WORK ?= $(CHECKS_DIR)/figures
+FIGURE_LIMITS ?= signoff/sld_decoder.limits.toml
+FIGURE_DESIGN ?= design.json
 
 netlist-figures:
 	@mkdir -p $(FIGURE_WORK)
@@ -63,7 +65,7 @@ netlist-figures:
 		$(call checks_netlist,$$file,$(FIGURE_WORK)/$$name.v) || exit 1; \
 		netlists="$$netlists $(FIGURE_WORK)/$$name.v"; \
 	done; \
-	$(PYTHON) scripts/netlist_figures.py $$netlists --runs '$(FIGURE_RUNS)' --limits signoff/sld_decoder.limits.toml \
+	$(PYTHON) scripts/netlist_figures.py $$netlists --runs '$(FIGURE_RUNS)' --limits $(FIGURE_LIMITS) --design $(FIGURE_DESIGN) \
 		--work $(FIGURE_WORK) --simulate '$(call checks_simulate,$(BENCH_TOP),$(FIGURE_BENCH))'
 
 # outline, utilization, pin sides, layers and cell count of a placed or final layout

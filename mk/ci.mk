@@ -22,8 +22,24 @@ ci-function-eco: eco-sources
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
 
+# the 133 MHz grade: its testbench at 7.50 ns, its flow through placement with the floorplan check, the proof of
+# its placed netlist and the early sign-off run on the placed DEF
+.PHONY: ci-grade-function ci-grade-place ci-grade-early
+
+ci-grade-function: grade-sources
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml --only lock,design,bench --out $(CI_DIR)/grade_function
+
+ci-grade-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory grade-place grade-check-floorplan && \
+	echo "ci-grade-place: $$(( $$(date +%s) - start )) s"
+
+ci-grade-early: grade-place
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml --early $(GRADE_FLOW)/placed.def --out $(CI_DIR)/grade_early
+
 # each stage runs even when an earlier one fails, and the last line counts them
-CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks
+CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
+	equivalence-grade-placed ci-grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -38,10 +54,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# whole rebuild and sign-off of the base and both revisions, outside CI
-# The three configurations are judged side by side, then the project's own checks run, then the release runs
+# whole rebuild and sign-off of the base, both revisions and the 133 MHz grade, outside CI
+# The four configurations are judged side by side, then the project's own checks run, then the release runs
 # judge each configuration again with the release bars, which take every check.
-SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision))
+SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME)
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
@@ -65,9 +81,9 @@ release:
 	$(call signoff_all,--release,$(RELEASE_DIR))
 
 signoff:
-	$(MAKE) --no-print-directory layout eco handoff
+	$(MAKE) --no-print-directory layout eco grade handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory checks checks-eco equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade || status=1; \
 	$(MAKE) --no-print-directory release || status=1; \
 	exit $$status

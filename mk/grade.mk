@@ -16,7 +16,7 @@ GRADE_THREADS ?= 8
 grade_patches := $(eco_patches_b) $(sort $(wildcard grade/$(GRADE)/*.patch))
 
 .PHONY: grade grade-sources grade-synth grade-place grade-groute grade-ir grade-paths grade-check-floorplan \
-	grade-checks
+	checks-grade
 
 # sources
 $(GRADE_DIR)/sources.sum: FORCE
@@ -110,3 +110,21 @@ grade: $(GRADE_FLOW)/10_gds.sum grade-ir
 grade-check-floorplan: $(GRADE_FLOW)/5_dplace.sum
 	FLOORPLAN_DEF=$(GRADE_FLOW)/1_floorplan.def PLACED_DEF=$(GRADE_FLOW)/placed.def \
 		$(PNR) -no_splash -exit scripts/check_floorplan.tcl
+
+# the project's own checks on the grade: scan shift through every chain, reset from an unknown start on its
+# sources and final netlist, the testbench's figures at 7.50 ns on its synthesized, placed and final netlists, and
+# the layout targets
+grade_rtl = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
+grade_bench = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["bench"]["files"]))')
+
+checks-grade: grade
+	@status=0; work=$(CHECKS_DIR)/grade_$(GRADE); \
+	$(CHECKS_MAKE) scan-check SCAN_LAYOUT=$(GRADE_FLOW)/final.v SCAN_WORK=$$work/scan || status=1; \
+	$(CHECKS_MAKE) reset-x RESET_NETLIST=$(GRADE_FLOW)/final.v RESET_RTL="$(grade_rtl)" RESET_WORK=$$work/reset_x \
+		|| status=1; \
+	$(CHECKS_MAKE) netlist-figures FIGURE_NETLISTS="$(GRADE_NETLIST) $(GRADE_FLOW)/5_dplace.odb $(GRADE_FLOW)/final.v" \
+		FIGURE_BENCH="$(grade_bench)" FIGURE_LIMITS=signoff/$(GRADE_NAME).limits.toml FIGURE_DESIGN=$(GRADE_DIR)/design.json \
+		FIGURE_WORK=$$work/figures || status=1; \
+	$(CHECKS_MAKE) check-targets TARGETS_DEF=$(GRADE_FLOW)/final.def TARGETS_FLOORPLAN_DEF=$(GRADE_FLOW)/1_floorplan.def \
+		TARGETS_WORK=$$work/targets || status=1; \
+	exit $$status
