@@ -28,6 +28,9 @@ signoff-3               final        +0.899 sf  0      +0.089 sf     0        0 
 release-1.0             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  2b81fb3, base
 eco-a                   final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  2b81fb3, revision A
 eco-b                   final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  2b81fb3, revision B
+g133-first-placed       final        -0.08      -4.89  +0.09         0        0     544,821     a50bb1a, 1.0 flow
+g133-sram-branch        clock tree   -0.04      -0.58  +0.10         not run  -     not noted   upper nets, not kept
+g133-sram-branch        final        +0.424 so  0      +0.088 so     0        0     543,279     5a473e5, branches
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
