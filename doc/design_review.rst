@@ -55,3 +55,41 @@ Second review
    pixel with no valid disparity           100 has j1 = 5 and jH = 25, and 2 x 28 > 30      only by a modulated, consistent pixel with a     (revision A), the case scaled
                                            selects 25, 20 columns off.                      crossing.                                        to W = 20
 == ============================== ======== ================================================ ================================================ ==============================
+
+133 MHz grade
+-------------
+
+The clock plan of the 133 MHz grade (specification, section 133 MHz grade)
+was reviewed before its layout was kept, by one reviewer who had no part in
+it and got only the requirements and the change. No case made the SRAM
+clock advance fail. Row 11 holds only if some port path touches an SRAM.
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+11 an SRAM on a port path would   medium   a port path from or to an SRAM pin at 1.22 to    none needed: every port has a register behind    sign-off ``clocks`` (port
+   break the port skew limit      if such  1.33 ns, 0.64 to 0.75 ns off the mean of 1.97    or in front of it, so no port path touches an    skew 0.158 ns), ``make
+                                  a path   ns, beyond 500 ps, and 0.7 ns lost from its      SRAM. Stated in the section.                     grade-paths`` (ports class)
+                                  exists   budget.
+12 advance quoted without the     low      the SRAM at 1.33 ns launches at 1.40 ns late,    the section gives the derated credit of 0.53     sign-off ``slack``
+   derate                                  and its register at 2.03 ns captures at 1.93 ns  to 0.62 ns, against the 0.39 ns needed.
+                                           early, a credit of 0.53 ns, not 0.70.
+13 SRAM input setup called        low      ``A_WEN`` and ``A_MEN`` need up to 0.97 ns of    the section names the pins with negative setup   sign-off ``slack``, ``make
+   negative on every pin                   setup at the slow corner and ``A_REN`` 0.65 ns.  and the enables' own.                            grade-paths`` (SRAM inputs)
+14 budgets said to be rounded to  low      3.5 x 7.50 / 8.62 is 3.045 ns, and the others    "rounded up to the next 50 ps", which leaves     sign-off ``sdc``
+   5 ps                                    3.395, 7.480 and 3.740 ns, while the limits      the block the smaller share.
+                                           give 3.05, 3.40, 7.5 and 3.75 ns.
+15 insertion delay not that of    low      an SoC balanced for revision B sees the grade's  the integration notes give the grade's own       hand-off port check
+   revision B                              registers about 70 ps later at every port, more  arrivals at each corner, and its hand-off files  (``make handoff-g133``)
+                                           than the 50 ps of hold uncertainty.              count from them.
+== ============================== ======== ================================================ ================================================ ==============================
+
+The reviewer also worked these cases without a failure: the pixel rate
+(800 Mpixel/s at six pixels a beat is 7.50 ns), the budget shares and the
+time inside each, the SRAM's clock-to-output from its Liberty, the hold
+register's setup and the half select, the read path with the new branch
+(about +0.35 ns expected), hold into the SRAMs at both corners, read-data
+hold (clock-to-output of at least 2.32 ns at the fast corner), the
+reference SRAMs' read at 7.50 ns, the SRAMs' minimum pulse width, and the
+cycle behaviour, which no clock change can alter. The static drop rises
+with the clock by about 15 %, and was left to the layout's own check.

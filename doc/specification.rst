@@ -342,3 +342,92 @@ modulated but inconsistent (``depth_flags[0]`` low and ``depth_flags[1]``
 high), and cleared by writing 1 to it, with the rules of ``STATUS`` bit 0. Its
 flip-flop sits on an ungated ``core_clk`` leaf, because a gated clock would
 miss a clear that arrives while the gate is closed.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade serves a sensor of 800 Mpixel/s, which at six pixels per
+beat needs a core clock of 133.3 MHz. It is revision B, cycle for cycle, laid
+out again at the shorter period. It drops into the same place of the SoC, so
+its ports, pin positions, pin order, outline, signal and supply layers and
+drop limit are those of revision B. The row period stays 2,308 cycles and
+the latency 1,054 cycles, because the delay line that carries the conveyor
+count around the block is fixed in the SoC.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+============ ========= ===================================================
+Clock        Period    Source
+============ ========= ===================================================
+``core_clk`` 7.50 ns   port
+``ctrl_clk`` 15.00 ns  clock gate on ``core_clk``, divided by two as before
+scan shift   40 ns     ``core_clk`` port, as in the 116 MHz grade
+============ ========= ===================================================
+
+Setup uncertainty stays 0.26 ns and hold uncertainty 50 ps, with 5% on-chip
+variation, setup at the slow corner and hold at the fast one. Each port
+budget keeps its share of the period of the 116 MHz grade, rounded up to the
+next 50 ps, which leaves the block the smaller share. The shift budgets are
+unchanged.
+
+================= ========= ======= ======== ======== =====================
+Interface         116 MHz   Share   133 MHz  Period   Inside
+================= ========= ======= ======== ======== =====================
+stack link        3.5 ns    40.6 %  3.05 ns  7.50 ns  4.19 ns
+depth stream out  3.9 ns    45.2 %  3.40 ns  7.50 ns  3.84 ns
+AXI4-Lite in, out 8.6 ns    49.9 %  7.5 ns   15.00 ns 7.24 ns
+``ctrl_rst_n``    8.6 ns    49.9 %  7.5 ns   15.00 ns 7.24 ns
+south inputs      4.3 ns    49.9 %  3.75 ns  7.50 ns  3.49 ns
+================= ========= ======= ======== ======== =====================
+
+"Inside" is the period less the budget and the setup uncertainty, as in the
+Timing budgets section. Every structure at the ports is that of revision B.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+At 7.50 ns the SRAM read path cannot close on the register tree alone. The
+clock-to-output of 6.74 to 7.07 ns with the late derate leaves 0.17 to
+0.50 ns of the 7.24 ns after uncertainty, while the half select takes about
+0.2 ns and the scan flip-flop of the hold register needs 0.35 ns of setup.
+With the tree of the 116 MHz flow, which clocks each SRAM 0.13 to 0.26 ns
+ahead of its hold registers, the first layout at 7.50 ns missed this path
+by 0.085 ns on the extracted wires and met every other path class. No port
+path starts or ends at an SRAM, since every port has a register behind or in
+front of it (Timing budgets), so the SRAM clocks do not enter the port
+skew.
+
+The grade therefore clocks its SRAMs from branches of their own. The
+register tree is built without the SRAMs, and each group of SRAMs on one
+source clock then gets a branch off the output of that tree's root buffer,
+built by the tree builder for the SRAMs alone. The branch is four to five
+levels shorter than the register tree. The twelve stack-store SRAMs and the
+previous-row SRAM, on the ungated ``core_clk``, are then clocked 0.70 to
+0.78 ns ahead of the registers that capture their read data at the slow
+corner, and 0.29 to 0.31 ns ahead at the fast corner. With the late derate
+on the SRAM's clock path and the early one on the register's, the setup
+credit is 0.53 to 0.62 ns, against about 0.39 ns that the read needs beyond
+the first layout's slack. The two reference-row
+SRAMs stay on the correspondence unit's gated clock, so their branch starts
+at that gate's tree root and is 0.26 ns ahead. Their read data goes to
+registers with margin at either period.
+
+The advance moves margin from the SRAM inputs to the read. The addresses,
+write data and enables are launched by registers of the register tree and
+captured one period later by an SRAM edge that is now earlier by the
+advance. At the first layout they had 1.38 ns of setup slack. The SRAM's
+own setup is negative on ``A_ADDR`` and ``A_DIN`` (down to -0.94 ns on the
+data pins) and up to 0.97 ns on ``A_WEN`` and ``A_MEN`` and 0.65 ns on
+``A_REN``, all of which the 1.38 ns already includes. Hold into the SRAMs
+gains the advance, and the read data reaches its registers no earlier than
+the SRAM's clock-to-output after the SRAM edge (at least 2.32 ns at the fast
+corner), far beyond the registers' hold time. The clock gates, the control clock and every flip-flop
+stay on the register tree, so the port budgets and the skew at the port
+registers are those of a single balanced tree. That tree's mean arrival is
+not that of revision B, so the chip's clock tree must be balanced to the
+grade's own insertion delay, which the integration notes give.
+
+The grade has no RTL change of its own. Its sources are revision B's patched
+sources, so the equivalence proofs and the testbench judge the same design
+at the shorter period.
