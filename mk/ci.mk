@@ -72,7 +72,7 @@ define signoff_all
 	exit $$status
 endef
 
-.PHONY: signoff signoff-runs release
+.PHONY: signoff signoff-runs release release-figures
 
 signoff-runs:
 	$(call signoff_all,$(SIGNOFF_FLAGS),$(SIGNOFF_DIR))
@@ -86,4 +86,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade || status=1; \
 	$(MAKE) --no-print-directory release || status=1; \
+	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
+
+# the main figures of each configuration's first run, side by side
+release-figures:
+	@$(PYTHON) scripts/release_figures.py $(foreach config,$(SIGNOFF_CONFIGS),$(config)=$(SIGNOFF_DIR)/$(config))

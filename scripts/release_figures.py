@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+from pathlib import Path
+
+# figures of each configuration's sign-off report, side by side, for the release record
+ROWS = [
+    ("verdict", None, "{}"),
+    ("core clock period", "period_ns", "{:.2f} ns"),
+    ("setup slack, slow", "setup_slack_ns", "{:+.3f} ns"),
+    ("hold slack", "hold_slack_ns", "{:+.3f} ns"),
+    ("port skew", "port_skew_ns", "{:.3f} ns"),
+    ("clock skew", "clock_skew_ns", "{:.3f} ns"),
+    ("clock latency", "clock_latency_ns", "{:.3f} ns"),
+    ("workload power", "power_mw", "{:.2f} mW"),
+    ("  clock", "clock_power_mw", "{:.2f} mW"),
+    ("  SRAMs", "macro_power_mw", "{:.2f} mW"),
+    ("  leakage", "leakage_power_mw", "{:.3f} mW"),
+    ("workload time", "workload_ns", "{:,.0f} ns"),
+    ("workload energy", "workload_energy_nj", "{:,.1f} nJ"),
+    ("static drop", "ir_drop_pct", "{:.3f} %"),
+    ("placed cells", "placed_cells", "{:,.0f}"),
+    ("cell area", "cell_area_um2", "{:,.0f} um2"),
+    ("die area", "die_area_um2", "{:,.0f} um2"),
+    ("row period", "bench_row_cycles", "{:,.0f}"),
+    ("latency", "bench_latency_cycles", "{:,.0f}"),
+    ("latency spread", "bench_latency_spread_cycles", "{:,.0f}"),
+    ("lines, branches", ("lines_percent", "branches_percent"), "{:.1f} %, {:.1f} %"),
+    ("mutants, control", ("mutants_percent", "control_mutants_percent"), "{:.0f} %, {:.0f} %"),
+    ("cells added, moved", ("cells_added", "cells_moved"), "{:.0f}, {:.0f}"),
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("reports", nargs="+", help="NAME=FOLDER of a sign-off run")
+args = parser.parse_args()
+
+columns = []
+for entry in args.reports:
+    name, folder = entry.split("=", 1)
+    path = Path(folder) / "report.json"
+    if not path.is_file():
+        sys.exit(f"release_figures: no report at {path}")
+    columns.append((name, json.load(open(path))))
+
+
+def cell(report, keys, form):
+    if keys is None:
+        return report["verdict"]
+    keys = keys if isinstance(keys, tuple) else (keys,)
+    values = [report["figures"].get(key) for key in keys]
+    if any(value is None for value in values):
+        return "-"
+    return form.format(*values)
+
+
+width = max(len(name) for name, _ in columns) + 2
+width = max(width, 16)
+print(f"{'figure':<20}" + "".join(f"{name:>{width}}" for name, _ in columns))
+for label, keys, form in ROWS:
+    print(f"{label:<20}" + "".join(f"{cell(report, keys, form):>{width}}" for _, report in columns))
