@@ -347,3 +347,47 @@ the new and altered cells at either corner, from the stage's own
 extraction. ECO B's cone is larger than ECO A's because the read select of
 ``s_axil_rdata[1]`` is copied whole from the patched netlist and the old one
 removed.
+
+133 MHz grade
+-------------
+
+``make grade`` builds the 133 MHz grade in ``build/g133``. Revision B's
+patched sources are copied to ``build/g133/src`` with the grade's design
+description, which gives ``core_clk`` 7.50 ns, and are synthesized with the
+grade's constraints (``constraints/sld_decoder_133.sdc``). The layout then
+runs the base flow's stages in ``build/g133/flow``, with the same floorplan,
+pins, grid, placement, scan and routing settings, so the outline, the pin
+positions and the pin order come out as those of revision B by construction.
+Each stage's inputs are the base stage's with the grade's netlist,
+constraints and folder, and a stage runs again when their content changes,
+as in the base flow. The base and ECO databases are not touched.
+
+Only the clock tree stage differs (``flow/sld_decoder_133/cts.tcl``). The
+SRAM clock pins are taken off their nets before the register tree is built,
+and each group of SRAMs on one source clock then gets a branch of its own,
+off the output of that clock's root buffer, built by a second run of the
+tree builder for the branch nets alone. The thirteen SRAMs on ``core_clk``
+share one branch, and the two reference-row SRAMs take one off the root of
+the correspondence unit's gated clock. Constraints, repair and the other
+settings of the stage are those of the base.
+
+=========================== ============ ========== ========= ==========
+Point                       Placed cells Setup WNS  Setup TNS Hold WNS
+=========================== ============ ========== ========= ==========
+detailed placement          31,876       -0.12 ns   -47.30    ideal
+after the tree and repair   33,056       +0.37 ns   0         +0.10 ns
+global route, before repair 33,056       +0.42 ns   0         +0.04 ns
+global route, repaired      33,398       +0.42 ns   0         +0.10 ns
+detailed route, extracted   33,398       +0.38 ns   0         +0.05 ns
+final, extracted            33,483       +0.38 ns   0         +0.10 ns
+=========================== ============ ========== ========= ==========
+
+At placement the clocks are ideal, so the SRAM read fails there as it did
+without the branches. The final 33,483 cells are 19,457 logic cells, 4,622
+inverters, 4,754 buffers, 4,191 registers and clock gates and 459 ties,
+1,002 more than the base, mostly from repair at the shorter period. The
+router left 0 violations and 0 antenna violations. ``make grade-paths``
+gives the worst path of each class at placement, global route and on the
+extracted layout (run records ``g133-first-placed`` and
+``g133-sram-branch``). The figures come from ``make grade`` at commit
+5a473e5.
