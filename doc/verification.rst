@@ -185,7 +185,9 @@ Run                  After            Checks
 ``eco_a_pixel0``     ``core_reset``   pixel 0 after power-on, after a row whose
                                       pixel 1023 selected index 19 (D0 changed
                                       between rows) and after a core reset at
-                                      pixel 600
+                                      pixel 600. The pixels in flight at that
+                                      reset would each steer the next pixel 0
+                                      (crossings at 0 and 10) to index 10
 ``eco_a_unusable``   ``framing``      previous pixel saturated, failing the
                                       residual check, without a crossing, or
                                       failing only the row-above check; design
@@ -199,8 +201,10 @@ Run                  After            Checks
                                       ``STATUS`` bit 1 clear; set by residual
                                       and row-above failures with and without a
                                       crossing; writes without strobe, to bit 0
-                                      or of 0 do not clear it; bits 0 and 1
-                                      apart
+                                      or of 0 do not clear it, nor do writes
+                                      with bit 1 set to ``DISPARITY_OFFSET``,
+                                      ``ROW_COUNT`` and an unlisted address;
+                                      bits 0 and 1 apart
 ``eco_b_clear``      ``stalls``       clear swept against a pixel over 16 core
                                       edges (the event wins at offset 0), and a
                                       clear after 2,000 idle cycles
@@ -213,11 +217,74 @@ Each directed run was seen to fail on the wrong RTL: the ECO A runs on the
 base RTL, and the ECO B runs on revision A's RTL. Ten deliberate faults of
 the ECO A model (the modulation or consistency test left out, >= for >, the
 index carried across rows, and others) were each caught by a built pixel.
-Faults of the ECO B logic other than a bit that is never set were not tried
-on a faulty RTL.
+Faults of both changes planted in the RTL are listed below.
 
 The testbench runs on each revision's RTL and netlists in its sign-off
 configuration (bench and gate-level simulation), and ``make checks-eco``
 measures the row period and latency on each revision's synthesized and final
 netlists, shifts through every chain with the new flip-flops and runs the
 four-state reset check.
+
+Faults of the engineering changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plausible design mistake of the two changes is a patch in
+``tests/cases/faults/`` and a fault of its revision's sign-off configuration.
+The sign-off command plants the patch in a copy of the project and its build
+and requires a failing testbench run. A patch edits the revision's patched
+copy of the RTL under ``build/eco/``, because that copy is what the
+revision's design description names and the change exists only there. ECO A
+faults go into revision A's copy and ECO B faults into revision B's. Every
+fault was also run by hand on the plain testbench, which passed on the clean
+copies, and the table gives every run that failed. A simulation that holds a
+base run and a directed run is named after the part in which it first failed.
+
+=========================== ============================================ ========================================
+Fault                       Mistake                                      Runs that fail
+=========================== ============================================ ========================================
+``eco_a_tie_high``          >= for >, so a previous index exactly        ``window``, ``eco_a_edges``
+                            halfway takes jH
+``eco_a_index_lowest``      k takes j1 instead of the selected j         ``eco_a_unusable``, ``eco_a_pixel0``,
+                                                                         ``window``, ``eco_a_edges``
+``eco_a_sum_lowest``        2k is compared with 2 j1 instead of j1 + jH  ``eco_a_unusable``, ``eco_a_pixel0``,
+                                                                         ``window``, ``status``, ``eco_a_edges``
+``eco_a_unusable_updates``  a pixel with a crossing steers the next one  ``eco_a_unusable``, ``window``
+                            whatever its modulation and consistency
+``eco_a_unusable_kept``     an unusable pixel keeps the index and valid  ``eco_a_unusable``, ``eco_a_pixel0``,
+                            bit of the last usable one                   ``window``, ``status``, ``eco_a_edges``
+``eco_a_pixel0``            the row start is left out of the select      ``eco_a_pixel0``
+``eco_b_unqualified_set``   set by any inconsistent pixel, the           ``eco_b_resets``, ``eco_b_set``
+                            modulation flag left out
+``eco_b_consistent_set``    set by a modulated consistent pixel          ``eco_b_clear``, ``eco_a_pixel0``,
+                                                                         ``eco_b_resets``, ``eco_b_set``,
+                                                                         ``eco_a_nearest``, ``eco_a_edges``
+``eco_b_clear_wins``        the clear is tested ahead of the event       ``eco_b_clear``
+``eco_b_not_sticky``        the bit falls in every cycle without an      ``workload``, ``stalls``, ``framing``,
+                            event                                        ``ctrl_reset``, ``registers``,
+                                                                         ``status``, ``poweron_midframe``,
+                                                                         ``random`` (both seeds)
+``eco_b_clear_bit0``        cleared by a write of 1 to bit 0             ``eco_b_clear``, ``framing``,
+                                                                         ``eco_b_resets``, ``eco_b_set``
+``eco_b_clear_strobe``      the clear takes byte strobe 1                ``eco_b_set``
+``eco_b_clear_any_address`` a write of bit 1 to any address clears it    ``eco_b_set``
+``eco_b_no_reset``          the core reset leaves the bit                ``core_reset``, ``ctrl_reset``,
+                                                                         ``eco_b_set``, ``eco_a_nearest``,
+                                                                         ``eco_a_edges``
+=========================== ============================================ ========================================
+
+Two faults first passed every run. With the address term left out of the
+clear, no run wrote bit 1 at another address while the bit was set, so
+``eco_b_set`` now writes ``DISPARITY_OFFSET``, ``ROW_COUNT`` and an unlisted
+address with bit 1 set. Without the row start in the select, pixel 0 follows
+the value that reaches the window just ahead of it. A probe of the rows of
+``eco_a_pixel0`` showed that value flagged inconsistent after power-on and
+after every complete row, so it never steered. After a core reset it is one
+of the pixels that were in flight, which the old run left as filler, and
+``eco_a_pixel0`` now puts those pixels at a crossing that steers a following
+pixel 0 to its highest crossing.
+
+With the two changed runs, coverage and mutants of both revisions were run
+again and gave the figures of the release run: lines 774 of 774 and 785 of
+785, branches 301 of 302 and 305 of 306, mutants 27 of 30 and 17 of 20 in
+each revision. All runs together took 6.2 s in revision A and 8.1 s in
+revision B. The changed runs have not yet been simulated on the netlists.

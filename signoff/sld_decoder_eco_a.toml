@@ -31,3 +31,28 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 324
+
+# faults of the ECO logic, planted in the patched copy that the bench reads
+[[fault]]
+patch = "tests/cases/faults/eco_a_tie_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_a_index_lowest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_a_sum_lowest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_a_unusable_updates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_a_unusable_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_a_pixel0.patch"
+fails = "bench"

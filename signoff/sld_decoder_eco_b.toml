@@ -31,3 +31,36 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 324
+
+# faults of the ECO logic, planted in the patched copy that the bench reads
+[[fault]]
+patch = "tests/cases/faults/eco_b_unqualified_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_consistent_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_clear_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_clear_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_b_no_reset.patch"
+fails = "bench"

@@ -106,7 +106,7 @@
        default: fail($sformatf("bench: no test %s", test_name));
      endcase
    end
-@@ -2438,5 +2440,510 @@
+@@ -2438,5 +2440,539 @@
        finish_run();
      end
    end
@@ -439,6 +439,14 @@
 +    $display("%0d directed pixels as expected", checks_passed);
 +  endtask
 +
++  function automatic void drop_checks_after(input int column);
++    pixel_check_t kept [$];
++    foreach (pixel_checks[i])
++      if (pixel_checks[i].row != directed_rows - 1 || pixel_checks[i].column <= column)
++        kept.push_back(pixel_checks[i]);
++    pixel_checks = kept;
++  endfunction
++
 +  // ECO A, nearest crossing
 +  task automatic run_eco_a_nearest();
 +    directed_begin();
@@ -469,6 +477,18 @@
 +    directed_end();
 +  endtask
 +
++  // pixels between sawtooth levels 6 and 7 of period 10, each with crossings at index and index + 10
++  function automatic string level_six_run(input int first, input int count);
++    string text;
++    int index;
++    text = "";
++    for (int c = first; c < first + count; c++) begin
++      index = wrap(6 - c, 10);
++      text = {text, c == first ? "" : ", ", $sformatf("%0d %0d %0d", index, index + 10, index)};
++    end
++    return text;
++  endfunction
++
 +  // pixel 0 follows no pixel: not the last of the row before, nor one cut off by a core reset
 +  task automatic run_eco_a_pixel0();
 +    directed_begin();
@@ -477,11 +497,20 @@
 +      directed_start(row == 1 ? -20 : 0);
 +      if (row == 1)
 +        scenario_at(1019, 24, "19 19 19, 19 19 19, 19 19 19, 19 19 19, 19 19 19");
++      else if (row == 4)
++        scenario_at(0, 10, "0 10 0, 9 19 9");
 +      else
 +        scenario_at(0, 12, "2 14 2, 1 13 1, 11 11 11, 0 12 12");
-+      if (row == 3)
++
++      // The pixels still in flight at the core reset pass the window just ahead of the next row's pixel 0. Each
++      // is usable there with crossings at 6 and 16, so a pixel 0 that followed one would take index 10, not 0.
++      if (row == 3) begin
 +        scenario_at(596, 12, "11 11 11, 0 12 12, 11 11 11");
++        scenario_at(619, 10, level_six_run(619, 40));
++      end
 +      build_directed(source_beats);
++      if (row == 3)
++        drop_checks_after(601);
 +      send_directed(row == 0);
 +
 +      // core reset while pixel 600 leaves

@@ -143,7 +143,7 @@
        default: fail($sformatf("bench: no test %s", test_name));
      endcase
    end
-@@ -2883,6 +2925,9 @@
+@@ -2912,6 +2954,9 @@
        "eco_a_pixel0": directed_request = 2;
        "eco_a_unusable": directed_request = 3;
        "eco_a_edges": directed_request = 4;
@@ -153,7 +153,7 @@
        default: fail($sformatf("bench: no directed run %s", name));
      endcase
      wait (directed_request == 0);
-@@ -2946,4 +2991,321 @@
+@@ -2975,4 +3020,321 @@
      end
    end
  
@@ -174,14 +174,6 @@
 +  // a pixel that is modulated but fails the fringe-order check
 +  function automatic void inconsistent_at(input int column);
 +    scenario_at(column, 12, "11 11 11 skewed");
-+  endfunction
-+
-+  function automatic void drop_checks_after(input int column);
-+    pixel_check_t kept [$];
-+    foreach (pixel_checks[i])
-+      if (pixel_checks[i].row != directed_rows - 1 || pixel_checks[i].column <= column)
-+        kept.push_back(pixel_checks[i]);
-+    pixel_checks = kept;
 +  endfunction
 +
 +  task automatic run_eco_b_set();
@@ -215,6 +207,14 @@
 +    expect_inconsistent(1, "after a clear of bit 0");
 +    axi_write(ADDR_STATUS, 32'hFFFF_FFFD);
 +    expect_inconsistent(1, "after a write of 0 to it");
++
++    // bit 1 written elsewhere, D0 again with its value of -10
++    axi_write(ADDR_DISPARITY_OFFSET, 32'h0000_00F6);
++    expect_inconsistent(1, "after a write of DISPARITY_OFFSET");
++    axi_write(ADDR_ROW_COUNT, 32'hFFFF_FFFF);
++    expect_inconsistent(1, "after a write of ROW_COUNT");
++    axi_write(12'h024, 32'hFFFF_FFFF);
++    expect_inconsistent(1, "after a write to an unlisted address");
 +    axi_write(ADDR_STATUS, 32'h0000_0002);
 +    expect_inconsistent(0, "after a clear");
 +  endtask
