@@ -14,7 +14,8 @@ Ports
 =================== ===== ===== ========== ===========================================
 Port                Dir   Width Clock      Function
 =================== ===== ===== ========== ===========================================
-``core_clk``        in    1     \-         core clock, 116 MHz
+``core_clk``        in    1     \-         core clock, 116 MHz (133.3 MHz in the
+                                           133 MHz grade)
 ``ctrl_clk_phase``  in    1     core_clk   phase of the control clock, see below
 ``core_rst_n``      in    1     core_clk   synchronous reset of the core domain, low
 ``ctrl_rst_n``      in    1     ctrl_clk   synchronous reset of the control domain, low
@@ -65,6 +66,10 @@ Clocks
 in the core cycle that ends with a rising edge of the fabric's control clock,
 and low in the other core cycle. The AXI4-Lite ports are therefore sampled and
 launched on the same rising edges as the fabric's control clock.
+
+The 133 MHz grade runs ``core_clk`` at 133.3 MHz (7.50 ns) and ``ctrl_clk``
+at 66.7 MHz, with the same waveform. Everything else in this document holds
+for it unchanged, cycle for cycle.
 
 ::
 

@@ -288,3 +288,16 @@ again and gave the figures of the release run: lines 774 of 774 and 785 of
 785, branches 301 of 302 and 305 of 306, mutants 27 of 30 and 17 of 20 in
 each revision. All runs together took 6.2 s in revision A and 8.1 s in
 revision B. The changed runs have not yet been simulated on the netlists.
+
+133 MHz grade
+-------------
+
+The grade's sign-off configuration runs revision B's patched testbench on the
+grade's sources, with ``+period_ns=7.50`` from its design description, on its
+RTL and on its synthesized and final netlists, and measures coverage and
+mutants there. ``make checks-grade`` runs the project's own checks on the
+grade: the scan shift through its eight chains, the four-state reset check
+on its sources and final netlist, and the row period and latency of the
+testbench at 7.50 ns on its synthesized, placed and final netlists. The
+grade has no RTL change of its own, so no directed run or fault is added
+for it.
