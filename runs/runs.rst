@@ -34,7 +34,8 @@ g133-sram-branch        final        +0.424 so  0      +0.088 so     0        0 
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
-clocks, placement, macros, grid, routing and antenna, and "sf" one of a
-whole sign-off run. The scan enable chain
+clocks, placement, macros, grid, routing and antenna (for the rows of the
+133 MHz grade, slack, electrical, clocks, sdc, constrained, exceptions and
+frozen), and "sf" one of a whole sign-off run. The scan enable chain
 (record ``scan-enable-chain``) was found in the run of the regions and has
 no row of its own.
