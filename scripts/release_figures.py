@@ -44,10 +44,19 @@ for entry in args.reports:
     columns.append((name, json.load(open(path))))
 
 
+# The frozen check computes cells added and moved for every configuration with a start database, but only an
+# engineering change has goals on them, so a layout built anew shows none.
+def judged(report, key):
+    goals = report["checks"].get("goals", {}).get("items", [])
+    return key not in ("cells_added", "cells_moved") or any(item["name"] == key for item in goals)
+
+
 def cell(report, keys, form):
     if keys is None:
         return report["verdict"]
     keys = keys if isinstance(keys, tuple) else (keys,)
+    if not all(judged(report, key) for key in keys):
+        return "-"
     values = [report["figures"].get(key) for key in keys]
     if any(value is None for value in values):
         return "-"
