@@ -8,7 +8,8 @@ pins lie on the four edges on Metal2 and Metal3, its supply pins are TopMetal1
 straps over the whole core, and it uses no layer above TopMetal1. Three revisions ship: the base design, revision A (the base with ECO A)
 and revision B (revision A with ECO B). They share the outline, the pins, the
 macros and the clock tree, and differ only in the logic of their engineering
-changes. The figures below come from the release run, ``make signoff`` on a
+changes. Release 1.1 adds a 133 MHz grade of revision B in the same outline,
+described in its own section below. The figures below come from the release run, ``make signoff`` on a
 clean checkout of commit 2b81fb3, whose base database is that of netlist
 freeze (run records ``runs/release-1.0.rst`` and ``runs/signoff-3.rst``).
 
@@ -244,3 +245,55 @@ the ``core_clk`` ports and in the shift mode, and 0.135 ns more on the
 control clock's gate even with ``-source_latency_included``. The views were
 not compared with flat timing of the block inside a chip, and no chip-level
 DRC or LVS was run with the abstract.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade is revision B laid out again for a ``core_clk`` of 7.50 ns
+and a control clock of 15.00 ns. It has the same outline, pins, pin order,
+supply pins, layers and scan hookup as revision B, so it takes revision B's
+place in the SoC unchanged, and its function is revision B's cycle for
+cycle, with the same latency of 1,054 cycles. Its cells, clock tree and
+wires are its own, so its views differ from revision B's and must be used
+with it. ``make handoff-g133`` writes them to ``build/handoff/g133`` from
+the grade's layout (``build/g133/flow``), with the same files and checks as
+the other revisions. The figures below come from the release run of release
+1.1, ``make signoff`` on a clean checkout of commit ef1a713 (run record
+``runs/release-1.1.rst``).
+
+The grade's clock insertion is longer than revision B's, so the chip's
+clock tree must be balanced to these arrivals at the grade's port reference
+registers, taken from its hand-off constraints with the 5 % derate:
+
+======== ======== ========== =========== ==========
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
+======== ======== ========== =========== ==========
+slow     core_clk 1.970      1.872       2.069
+slow     ctrl_clk 1.952      1.854       2.049
+typical  core_clk 1.237      1.175       1.299
+typical  ctrl_clk 1.233      1.172       1.295
+fast     core_clk 0.824      0.783       0.865
+fast     ctrl_clk 0.827      0.786       0.869
+======== ======== ========== =========== ==========
+
+================================================ ===== ======== ======== ========== =========== ======
+Ports                                            Mode  Clock    Period   Input (ns) Output (ns) Load
+================================================ ===== ======== ======== ========== =========== ======
+``stack_*``                                      func  core_clk 7.50 ns  3.05       3.05        10 fF
+``depth_*``                                      func  core_clk 7.50 ns  \-         3.40        10 fF
+``s_axil_*``                                     func  ctrl_clk 15.00 ns 7.5        7.5         20 fF
+``ctrl_rst_n``                                   func  ctrl_clk 15.00 ns 7.5        \-          \-
+``core_rst_n``, ``ctrl_clk_phase``, ``scan_*``   func  core_clk 7.50 ns  3.75       3.75        10 fF
+every port                                       shift core_clk 40 ns    10.0       10.0        10 fF
+================================================ ===== ======== ======== ========== =========== ======
+
+The budgets are those of the grade's sign-off limits
+(``signoff/sld_decoder_133.limits.toml``), counted as for the other
+revisions. The SRAMs are clocked from branches of their own, ahead of the
+registers, but no port path touches an SRAM, so the port skew is that of the
+register tree. Clock to output over all outputs is 2.359 to 3.746 ns at the
+slow corner, 1.485 to 2.269 ns at the typical one and 0.993 to 1.442 ns at
+the fast one. The hand-off files' port slack lies within 3, 2 and 2 ps of the
+layout's at the slow, typical and fast corners, against the tolerance of
+20 ps. The scan chains hold 4,185 flip-flops, seven of 523 and chain 7 of
+524, in an order of their own.

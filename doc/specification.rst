@@ -388,15 +388,14 @@ SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
 At 7.50 ns the SRAM read path cannot close on the register tree alone. The
-clock-to-output of 6.74 to 7.07 ns with the late derate leaves 0.17 to
-0.50 ns of the 7.24 ns after uncertainty, while the half select takes about
-0.2 ns and the scan flip-flop of the hold register needs 0.35 ns of setup.
-With the tree of the 116 MHz flow, which clocks each SRAM 0.13 to 0.26 ns
-ahead of its hold registers, the first layout at 7.50 ns missed this path
-by 0.085 ns on the extracted wires and met every other path class. No port
-path starts or ends at an SRAM, since every port has a register behind or in
-front of it (Timing budgets), so the SRAM clocks do not enter the port
-skew.
+clock-to-output of 6.74 to 7.07 ns with the late derate leaves 0.17 to 0.50
+ns of the 7.24 ns after uncertainty, while the half select takes about 0.2
+ns and the scan flip-flop of the hold register needs 0.35 ns of setup. With
+the tree of the 116 MHz flow, which clocks each SRAM 0.13 to 0.26 ns ahead
+of its hold registers, the first layout at 7.50 ns missed this path by 0.085
+ns on the extracted wires and met every other path class. No port path
+starts or ends at an SRAM, since every port has a register behind or in
+front of it (Timing budgets), so the SRAM clocks do not enter the port skew.
 
 The grade therefore clocks its SRAMs from branches of their own. The
 register tree is built without the SRAMs, and each group of SRAMs on one
@@ -408,25 +407,25 @@ previous-row SRAM, on the ungated ``core_clk``, are then clocked 0.70 to
 corner, and 0.29 to 0.31 ns ahead at the fast corner. With the late derate
 on the SRAM's clock path and the early one on the register's, the setup
 credit is 0.53 to 0.62 ns, against about 0.39 ns that the read needs beyond
-the first layout's slack. The two reference-row
-SRAMs stay on the correspondence unit's gated clock, so their branch starts
-at that gate's tree root and is 0.26 ns ahead. Their read data goes to
-registers with margin at either period.
+the first layout's slack. The two reference-row SRAMs stay on the
+correspondence unit's gated clock, so their branch starts at that gate's
+tree root and is 0.26 ns ahead. Their read data goes to registers with
+margin at either period.
 
 The advance moves margin from the SRAM inputs to the read. The addresses,
 write data and enables are launched by registers of the register tree and
 captured one period later by an SRAM edge that is now earlier by the
-advance. At the first layout they had 1.38 ns of setup slack. The SRAM's
-own setup is negative on ``A_ADDR`` and ``A_DIN`` (down to -0.94 ns on the
-data pins) and up to 0.97 ns on ``A_WEN`` and ``A_MEN`` and 0.65 ns on
-``A_REN``, all of which the 1.38 ns already includes. Hold into the SRAMs
-gains the advance, and the read data reaches its registers no earlier than
-the SRAM's clock-to-output after the SRAM edge (at least 2.32 ns at the fast
-corner), far beyond the registers' hold time. The clock gates, the control clock and every flip-flop
-stay on the register tree, so the port budgets and the skew at the port
-registers are those of a single balanced tree. That tree's mean arrival is
-not that of revision B, so the chip's clock tree must be balanced to the
-grade's own insertion delay, which the integration notes give.
+advance. At the first layout they had 1.38 ns of setup slack. The SRAM's own
+setup is negative on ``A_ADDR`` and ``A_DIN`` (down to -0.94 ns on the data
+pins) and up to 0.97 ns on ``A_WEN`` and ``A_MEN`` and 0.65 ns on ``A_REN``,
+all of which the 1.38 ns already includes. Hold into the SRAMs gains the
+advance, and the read data reaches its registers no earlier than the SRAM's
+clock-to-output after the SRAM edge (at least 2.32 ns at the fast corner),
+far beyond the registers' hold time. The clock gates, the control clock and
+every flip-flop stay on the register tree, so the port budgets and the skew
+at the port registers are those of a single balanced tree. That tree's mean
+arrival is not that of revision B, so the chip's clock tree must be balanced
+to the grade's own insertion delay, which the integration notes give.
 
 The grade has no RTL change of its own. Its sources are revision B's patched
 sources, so the equivalence proofs and the testbench judge the same design
