@@ -61,15 +61,18 @@ SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
-# signoff_all(flags, folder): every configuration at once, each with its own folder and log, then its verdict
+# signoff_all(flags, folder): every configuration, each with its own folder and log, then its verdict
+# At most SIGNOFF_JOBS run side by side, because four whole runs at once ran out of the machine's 48 GB in DRC and
+# two of them were killed.
+SIGNOFF_JOBS ?= 3
+
 define signoff_all
 	@mkdir -p $(2); \
-	pids=""; for config in $(SIGNOFF_CONFIGS); do \
-		$(SIGNOFF) run signoff/$$config.toml $(1) --out $(2)/$$config > $(2)/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+		sh -c '$(SIGNOFF) run signoff/CONFIG.toml $(1) --out $(2)/CONFIG > $(2)/CONFIG.log 2>&1'; \
+	status=$$?; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 $(2)/$$config.log)"; done; \
-	exit $$status
+	[ $$status -eq 0 ]
 endef
 
 .PHONY: signoff signoff-runs release release-figures
