@@ -287,7 +287,10 @@ With the two changed runs, coverage and mutants of both revisions were run
 again and gave the figures of the release run: lines 774 of 774 and 785 of
 785, branches 301 of 302 and 305 of 306, mutants 27 of 30 and 17 of 20 in
 each revision. All runs together took 6.2 s in revision A and 8.1 s in
-revision B. The changed runs have not yet been simulated on the netlists.
+revision B. The changed runs passed on both revisions' synthesized and final
+netlists in the gate-level simulation of the release run of release 1.1
+(run record ``runs/release-1.1.rst``), and the fault check caught all six
+and all eight faults there.
 
 133 MHz grade
 -------------

@@ -31,6 +31,11 @@ eco-b                   final        +0.904 sf  0      +0.088 sf     0        0 
 g133-first-placed       final        -0.08      -4.89  +0.09         0        0     544,821     a50bb1a, 1.0 flow
 g133-sram-branch        clock tree   -0.04      -0.58  +0.10         not run  -     not noted   upper nets, not kept
 g133-sram-branch        final        +0.424 so  0      +0.088 so     0        0     543,279     5a473e5, branches
+release-1.1, try 1      sign-off     not noted  -      not noted     -        -     -           ef1a713, two runs killed
+release-1.1             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  cadbc29, base
+release-1.1             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  cadbc29, revision A
+release-1.1             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  cadbc29, revision B
+release-1.1             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  cadbc29, 133 MHz grade
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,

@@ -14,6 +14,21 @@ sld_decoder,setup_slack_ns,0.898868
 sld_decoder,synth_cells,26568
 sld_decoder,timed_endpoints,19078
 sld_decoder,wire_length_um,2.35491e+06
+sld_decoder_133,bench_latency_cycles,1054
+sld_decoder_133,bench_latency_spread_cycles,0
+sld_decoder_133,bench_row_cycles,2308
+sld_decoder_133,cell_area_um2,543279
+sld_decoder_133,core_area_um2,5.69459e+06
+sld_decoder_133,die_area_um2,5.88277e+06
+sld_decoder_133,excepted_endpoints,0
+sld_decoder_133,exceptions,2
+sld_decoder_133,hold_slack_ns,0.087632
+sld_decoder_133,period_ns,7.5
+sld_decoder_133,power_mw,39.346
+sld_decoder_133,setup_slack_ns,0.424213
+sld_decoder_133,synth_cells,27812
+sld_decoder_133,timed_endpoints,19114
+sld_decoder_133,wire_length_um,2.4278e+06
 sld_decoder_eco_a,bench_latency_cycles,1054
 sld_decoder_eco_a,bench_latency_spread_cycles,0
 sld_decoder_eco_a,bench_row_cycles,2308
