@@ -390,5 +390,5 @@ router left 0 violations and 0 antenna violations. ``make grade-paths``
 gives the worst path of each class at placement, global route and on the
 extracted layout (run records ``g133-first-placed`` and
 ``g133-sram-branch``). The figures come from ``make grade`` at commit
-5a473e5, whose layout the release run of release 1.1 (commit ef1a713)
+5a473e5, whose layout the release run of release 1.1 (commit cadbc29)
 rebuilt byte for byte.

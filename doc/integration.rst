@@ -258,7 +258,7 @@ wires are its own, so its views differ from revision B's and must be used
 with it. ``make handoff-g133`` writes them to ``build/handoff/g133`` from
 the grade's layout (``build/g133/flow``), with the same files and checks as
 the other revisions. The figures below come from the release run of release
-1.1, ``make signoff`` on a clean checkout of commit ef1a713 (run record
+1.1, ``make signoff`` on a clean checkout of commit cadbc29 (run record
 ``runs/release-1.1.rst``).
 
 The grade's clock insertion is longer than revision B's, so the chip's
