@@ -39,7 +39,8 @@ inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/
 	$(wildcard flow/$(DESIGN)/anchors.tcl)
 inputs_4_repair := $(FLOW_DIR)/3_gplace.sum $(FLOW_COMMON) $(script_4_repair) flow/$(DESIGN)/place.tcl
 inputs_5_dplace := $(FLOW_DIR)/4_repair.sum $(FLOW_COMMON) $(script_5_dplace)
-inputs_6_cts := $(FLOW_DIR)/5_dplace.sum $(FLOW_COMMON) $(script_6_cts) flow/$(DESIGN)/clock.tcl scripts/clock_report.tcl
+inputs_6_cts := $(FLOW_DIR)/5_dplace.sum $(FLOW_COMMON) $(script_6_cts) flow/cts_gates.tcl flow/cts_repair.tcl \
+	flow/$(DESIGN)/clock.tcl scripts/clock_report.tcl
 inputs_7_groute := $(FLOW_DIR)/6_cts.sum $(FLOW_COMMON) $(script_7_groute) flow/$(DESIGN)/route.tcl
 inputs_8_droute := $(FLOW_DIR)/7_groute.sum $(FLOW_COMMON) $(script_8_droute) flow/$(DESIGN)/route.tcl
 inputs_9_finish := $(FLOW_DIR)/8_droute.sum $(FLOW_COMMON) $(script_9_finish) flow/$(DESIGN)/route.tcl scripts/clock_report.tcl

@@ -369,7 +369,9 @@ off the output of that clock's root buffer, built by a second run of the
 tree builder for the branch nets alone. The thirteen SRAMs on ``core_clk``
 share one branch, and the two reference-row SRAMs take one off the root of
 the correspondence unit's gated clock. Constraints, repair and the other
-settings of the stage are those of the base.
+settings of the stage are those of the base. The clock-gate placement and
+the repair part are kept once, in ``flow/cts_gates.tcl`` and
+``flow/cts_repair.tcl``, and both clock stage scripts source them.
 
 =========================== ============ ========== ========= ==========
 Point                       Placed cells Setup WNS  Setup TNS Hold WNS

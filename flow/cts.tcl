@@ -7,26 +7,7 @@ source flow/$design/clock.tcl
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set block [ord::get_db_block]
 
-# clock gates at the centre of their registers
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-        continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
-            incr count
-        }
-    }
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-}
-detailed_placement
-estimate_parasitics -placement
+source flow/cts_gates.tcl
 
 # tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
@@ -65,24 +46,4 @@ if {$sram_clock_ahead} {
 }
 detailed_placement
 
-# constraints again, with port budgets taken from the built tree
-set ::clock_tree_built 1
-read_constraints
-unset_case_analysis [get_ports $scan_enable_port]
-estimate_parasitics -placement
-source scripts/clock_report.tcl
-report_clocks $build/6_cts.clock_tree.rpt $flow_corners
-
-# repair at both corners
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-connect_supplies
-save_stage 6_cts
-estimate_parasitics -placement
-report_clocks $build/6_cts.clock.rpt $flow_corners
-report_stage_timing $build/6_cts.timing.rpt
-report_cell_count $build/6_cts.cells.rpt
+source flow/cts_repair.tcl

@@ -70,7 +70,8 @@ $(GRADE_FLOW)/10_gds.sum: $(GRADE_FLOW)/9_finish.sum
 # the grade's clock tree: SRAM branches off the root
 $(GRADE_FLOW)/6_cts.sum: private script_6_cts := $(GRADE_SETTINGS)/cts.tcl
 $(GRADE_FLOW)/6_cts.sum: private inputs_6_cts := $(GRADE_FLOW)/5_dplace.sum $(FLOW_COMMON) $(GRADE_SETTINGS)/cts.tcl \
-	flow/$(DESIGN)/place.tcl flow/$(DESIGN)/clock.tcl $(GRADE_SETTINGS)/clock.tcl scripts/clock_report.tcl
+	flow/cts_gates.tcl flow/cts_repair.tcl flow/$(DESIGN)/place.tcl flow/$(DESIGN)/clock.tcl $(GRADE_SETTINGS)/clock.tcl \
+	scripts/clock_report.tcl
 
 $(GRADE_FLOW)/10_gds.sum: private inputs_10_gds := $(GRADE_FLOW)/9_finish.sum flow/stream_gds.py
 $(GRADE_FLOW)/10_gds.sum: private outputs_10_gds := $(GRADE_FLOW)/final.gds
