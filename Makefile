@@ -33,7 +33,8 @@ script_7_groute := flow/global_route.tcl
 script_8_droute := flow/detail_route.tcl
 script_9_finish := flow/finish.tcl
 
-inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/$(DESIGN)/floorplan.tcl
+inputs_1_floorplan := $(LAYOUT_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(script_1_floorplan) flow/macro_field.tcl \
+	flow/$(DESIGN)/floorplan.tcl
 inputs_2_pdn := $(FLOW_DIR)/1_floorplan.sum $(FLOW_COMMON) $(script_2_pdn) flow/$(DESIGN)/pdn.tcl
 inputs_3_gplace := $(FLOW_DIR)/2_pdn.sum $(FLOW_COMMON) $(script_3_gplace) flow/$(DESIGN)/place.tcl \
 	$(wildcard flow/$(DESIGN)/anchors.tcl)

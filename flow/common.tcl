@@ -54,8 +54,27 @@ proc read_constraints {} {
     }
 }
 
+# A spare flip-flop has its clock pin tied low, so it is the one kind of unclocked register that may stand. Its
+# lines are taken out of the report, and only when every listed pin is on a tie net.
 proc check_constraints {report} {
     check_setup -verbose > $report
+    set lines [split [string trimright [read [open $report]]] "\n"]
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]} {
+        set tied 0
+        foreach line [lrange $lines 1 $count] {
+            set iterm [[ord::get_db_block] findITerm [string trim $line]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [constant_of [$iterm getNet]] ne ""} {
+                incr tied
+            }
+        }
+        if {$tied == $count} {
+            puts "timing setup: $count register clock pins tied low"
+            set lines [lrange $lines [expr {$count + 1}] end]
+            set out [open $report w]
+            puts -nonewline $out [join $lines "\n"]
+            close $out
+        }
+    }
     if {[file size $report] > 0} {
         puts [read [open $report]]
         error "timing setup is incomplete, see $report"

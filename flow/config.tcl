@@ -44,4 +44,13 @@ set scan_twins {
 source flow/common.tcl
 source flow/scan.tcl
 source flow/ties.tcl
-source flow/$design/setup.tcl
+# A derivative keeps its own settings in a folder of its own, in which a file takes the place of the design's file
+# of the same name.
+set settings_dir [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/$design"}]
+proc settings_file {name} {
+    if {[file exists $::settings_dir/$name]} {
+        return $::settings_dir/$name
+    }
+    return flow/$::design/$name
+}
+source [settings_file setup.tcl]

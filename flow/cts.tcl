@@ -2,8 +2,8 @@ source flow/config.tcl
 set flow_corners {slow fast}
 
 load_stage 5_dplace
-source flow/$design/place.tcl
-source flow/$design/clock.tcl
+source [settings_file place.tcl]
+source [settings_file clock.tcl]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set block [ord::get_db_block]
 

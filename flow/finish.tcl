@@ -3,7 +3,7 @@ set flow_corners {slow fast}
 set ::clock_tree_built 1
 
 load_stage 8_droute
-source flow/$design/route.tcl
+source [settings_file route.tcl]
 connect_supplies
 check_placement -verbose
 foreach net [list $power_net $ground_net] {

@@ -53,7 +53,7 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # macros, keep-outs and pins
-source flow/$design/floorplan.tcl
+source [settings_file floorplan.tcl]
 
 # scan flip-flops
 # The swap comes before the power grid, because swapping cells under a built grid has crashed on this kit.

@@ -1,7 +1,7 @@
 source flow/config.tcl
 
 load_stage 2_pdn
-source flow/$design/place.tcl
+source [settings_file place.tcl]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 
 # room for the later ECOs beside the cells that they touch
@@ -16,8 +16,8 @@ foreach pattern $eco_cells {
 puts "placement: $padded cells padded for ECO room"
 
 share_macro_ties $tie_group_size $tie_group_span $macro_halo
-if {[file exists flow/$design/anchors.tcl]} {
-    source flow/$design/anchors.tcl
+if {[file exists [settings_file anchors.tcl]]} {
+    source [settings_file anchors.tcl]
 }
 
 global_placement -timing_driven -density $place_density
@@ -25,5 +25,10 @@ release_firm_cells
 
 stitch_scan_chains $scan_chain_count $scan_strip_height $scan_enable_port $scan_in_pattern $scan_out_pattern \
     $scan_out_buffer $scan_reset_port
+
+# spare cells, after the chains are stitched so that no spare joins one
+if {[file exists [settings_file spares.tcl]]} {
+    source [settings_file spares.tcl]
+}
 connect_supplies
 save_stage 3_gplace

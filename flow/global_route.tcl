@@ -3,9 +3,9 @@ set flow_corners {slow fast}
 set ::clock_tree_built 1
 
 load_stage 6_cts
-source flow/$design/place.tcl
-source flow/$design/clock.tcl
-source flow/$design/route.tcl
+source [settings_file place.tcl]
+source [settings_file clock.tcl]
+source [settings_file route.tcl]
 unset_case_analysis [get_ports $scan_enable_port]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 

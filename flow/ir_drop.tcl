@@ -3,7 +3,7 @@ set flow_corners {typical}
 set ::clock_tree_built 1
 
 load_stage 9_finish
-source flow/$design/route.tcl
+source [settings_file route.tcl]
 read_spef $build/final.spef
 
 # static drop at the typical corner, each rail fed over its block pins

@@ -3,7 +3,7 @@ source flow/config.tcl
 load_stage 1_floorplan
 set block [ord::get_db_block]
 
-source flow/$design/pdn.tcl
+source [settings_file pdn.tcl]
 pdngen
 
 connect_supplies

@@ -1,7 +1,7 @@
 source flow/config.tcl
 
 load_stage 3_gplace
-source flow/$design/place.tcl
+source [settings_file place.tcl]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 estimate_parasitics -placement
 

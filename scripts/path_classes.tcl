@@ -7,8 +7,8 @@ set ::clock_tree_built [expr {[scan $stage %d] >= 6}]
 set report $::env(PATH_REPORT)
 
 load_stage $stage
-source flow/$design/place.tcl
-source flow/$design/route.tcl
+source [settings_file place.tcl]
+source [settings_file route.tcl]
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 if {[file exists $build/final.slow.spef] && $stage eq "9_finish"} {

@@ -12,7 +12,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The grid's halo is half the keep-out, so that the rails of the first row beside a macro keep their vias.
 set sram_metal5_width 2.0
 set sram_metal5_pitch 20.0
-define_pdn_grid -name sram -macro -cells $macros -voltage_domains Core -halo [expr {$macro_halo / 2}]
+define_pdn_grid -name sram -macro -cells $macros -orient {R0 R180 MX MY} -voltage_domains Core \
+    -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width -pitch $sram_metal5_pitch \
     -offset [expr {$sram_metal5_pitch / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
