@@ -172,6 +172,7 @@ for layer, width, x0, y0, x1, y1 in stripes:
 
 tick = 30 * micron
 half_width = round(1.5 * micron)
+grouped_pins = []
 for name, x, y in pins:
     if name.startswith("stack_"):
         group = "stack"
@@ -181,6 +182,7 @@ for name, x, y in pins:
         group = "axil"
     else:
         group = "south"
+    grouped_pins.append((name, x, y, group))
     if x <= 0.01 * die_x1:
         mark = db.Box(-tick, y - half_width, 0, y + half_width)
     elif x >= 0.99 * die_x1:
@@ -232,7 +234,10 @@ def unit_centre(prefix):
 
 
 for role, text, outline in macros:
-    label(text, outline.center(), min(46, outline.height() / micron / 3))
+    if outline.height() > outline.width():
+        label(text, outline.center(), min(46, outline.width() / micron / 3), rotate=True)
+    else:
+        label(text, outline.center(), min(46, outline.height() / micron / 3))
 
 field_x0 = min(outline.left for role, text, outline in macros)
 field_x1 = max(outline.right for role, text, outline in macros if role.startswith("band"))
@@ -248,13 +253,24 @@ correspondence = label("correspondence", unit_centre("match."), 42)
 arrow(db.Point(unwrapper.center().x, unwrapper.top + 20 * micron),
       db.Point(unwrapper.center().x, correspondence.center().y),
       db.Point(correspondence.left - 20 * micron, correspondence.center().y))
-arrow(db.Point(correspondence.right + 20 * micron, correspondence.center().y),
-      db.Point(die_x1 - 10 * micron, correspondence.center().y))
 
-label("stack link in", db.Point(-tick - 40 * micron, die_y1 // 2), 48, rotate=True)
-label("depth stream out", db.Point(die_x1 + tick + 40 * micron, die_y1 // 2), 48, rotate=True)
-label("AXI4-Lite", db.Point(die_x1 // 2, die_y1 + tick + 40 * micron), 48)
-label("clock, reset, scan", db.Point(die_x1 // 2, -tick - 40 * micron), 48)
+# The depth stream leaves at its pins, which need not face the correspondence unit.
+pin_centre = {}
+for group in pin_colors:
+    points = [(x, y) for name, x, y, pin_group in grouped_pins if pin_group == group]
+    pin_centre[group] = db.Point(statistics.mean(x for x, y in points), statistics.mean(y for x, y in points))
+depth_y = pin_centre["depth"].y
+if correspondence.bottom <= depth_y <= correspondence.top:
+    arrow(db.Point(correspondence.right + 20 * micron, depth_y), db.Point(die_x1 - 10 * micron, depth_y))
+else:
+    start_y = correspondence.bottom - 20 * micron if depth_y < correspondence.bottom else correspondence.top + 20 * micron
+    arrow(db.Point(correspondence.center().x, start_y), db.Point(correspondence.center().x, depth_y),
+          db.Point(die_x1 - 10 * micron, depth_y))
+
+label("stack link in", db.Point(-tick - 40 * micron, pin_centre["stack"].y), 48, rotate=True)
+label("depth stream out", db.Point(die_x1 + tick + 40 * micron, depth_y), 48, rotate=True)
+label("AXI4-Lite", db.Point(pin_centre["axil"].x, die_y1 + tick + 40 * micron), 48)
+label("clock, reset, scan", db.Point(pin_centre["south"].x, -tick - 40 * micron), 48)
 
 # render
 view = lay.LayoutView()
