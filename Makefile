@@ -152,3 +152,4 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/compact.mk
