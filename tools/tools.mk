@@ -124,6 +124,17 @@ eqcheck-grade-layout:
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(GRADE_FLOW)/final.v EQCHECK_DIR=$(GRADE_DIR)/eqcheck/layout \
 		EQCHECK_SYNTH=$(GRADE_DIR)/synth EQCHECK_SOURCES="$(grade_sources)"
 
+# the compact derivative against revision B's sources: its placed and final netlists
+compact_sources = $$($(call tree_files,$(ECO_DIR)/b/design.json))
+
+eqcheck-compact-placed:
+	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_DB=$(COMPACT_FLOW)/5_dplace.odb EQCHECK_DIR=$(COMPACT_DIR)/eqcheck/placed \
+		EQCHECK_SYNTH=$(ECO_DIR)/b/synth EQCHECK_SOURCES="$(compact_sources)"
+
+eqcheck-compact-layout:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(COMPACT_FLOW)/final.v EQCHECK_DIR=$(COMPACT_DIR)/eqcheck/layout \
+		EQCHECK_SYNTH=$(ECO_DIR)/b/synth EQCHECK_SOURCES="$(compact_sources)"
+
 # simulation
 # The macros and the clock gate run on the kit's models.
 SIM := $(POPPY) sim
@@ -151,7 +162,8 @@ tool-check:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # neutral names that the rest of the project calls
-.PHONY: equivalence equivalence-placed equivalence-eco equivalence-grade equivalence-grade-placed
+.PHONY: equivalence equivalence-placed equivalence-eco equivalence-grade equivalence-grade-placed \
+	equivalence-compact equivalence-compact-placed
 equivalence: eqcheck
 equivalence-placed: eqcheck-layout
 equivalence-grade-placed: eqcheck-grade-placed
@@ -159,6 +171,8 @@ equivalence-grade:
 	@status=0; $(MAKE) --no-print-directory eqcheck-grade || status=1; \
 	$(MAKE) --no-print-directory eqcheck-grade-layout || status=1; \
 	exit $$status
+equivalence-compact-placed: eqcheck-compact-placed
+equivalence-compact: eqcheck-compact-layout
 equivalence-eco:
 	@status=0; for revision in $(ECO_REVISIONS); do \
 		$(MAKE) --no-print-directory eqcheck-eco-$$revision eqcheck-eco-$$revision-layout || status=1; \
