@@ -1,14 +1,16 @@
 # views of the routed block for chip integration, one folder for each revision
 # Each revision's layout folder holds the final database, DEF, netlist, GDS and extraction under the names that
 # the layout flow gives them. The base is built here by the flow; the ECO revisions are built apart, and a missing
-# one stops make handoff.
+# one stops make handoff. The compact derivative's sessions read its own settings folder.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_REVISIONS := base a b g133
+HANDOFF_REVISIONS := base a b g133 compact
 HANDOFF_LAYOUT_base ?= $(FLOW_DIR)
 HANDOFF_LAYOUT_a ?= build/eco/a
 HANDOFF_LAYOUT_b ?= build/eco/b
 HANDOFF_LAYOUT_g133 ?= build/g133/flow
+HANDOFF_LAYOUT_compact ?= build/compact/flow
+settings_compact := flow/$(DESIGN)_compact
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -54,6 +56,7 @@ $$(views_$(1))/layout.sum: $(if $(filter $(FLOW_DIR),$(HANDOFF_LAYOUT_$(1))),$(F
 $$(views_$(1))/%.sum: export FLOW_BUILD := $$(layout_$(1))
 $$(views_$(1))/%.sum: export HANDOFF_DIR := $$(views_$(1))
 $$(views_$(1))/%.sum: export FLOW_SDC := $(call revision_sdc,$(1),func)
+$$(views_$(1))/%.sum: export FLOW_SETTINGS := $(or $(settings_$(1)),flow/$(DESIGN))
 $$(views_$(1))/%.sum: $$(views_$(1))/layout.sum FORCE
 	$$(run_stage)
 
@@ -102,6 +105,7 @@ handoff-$(1): $$(sums_$(1))
 handoff-check-$(1): private export FLOW_BUILD := $$(layout_$(1))
 handoff-check-$(1): private export HANDOFF_DIR := $$(views_$(1))
 handoff-check-$(1): private export FLOW_SDC := $(call revision_sdc,$(1),func)
+handoff-check-$(1): private export FLOW_SETTINGS := $(or $(settings_$(1)),flow/$(DESIGN))
 handoff-check-$(1):
 	@echo "revision $(1): views of $$(layout_$(1)) in $$(views_$(1))"
 	@$$(call handoff_checks,$$(views_$(1)),$(call revision_sdc,$(1),func),$(call revision_sdc,$(1),shift))
