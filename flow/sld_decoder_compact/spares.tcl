@@ -16,9 +16,12 @@ set spare_targets {
 set spare_groups_near 4
 set spare_group_pitch 12.0
 
-# one group at each point of a grid over the core, on the standard cell nearest to that point
+# one group at each point of a grid, on the standard cell nearest to that point
+# The grid's first column stands in the middle of the west strip, west of the westmost macro, and its last one
+# 60 um inside the core's east edge, so that the writer's strip gets spares as well.
 set spare_grid_columns 6
 set spare_grid_rows 3
+set spare_grid_east_inset 60.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -118,9 +121,17 @@ dict for {target patterns} $spare_targets {
 
 # over the core
 set core [$block getCoreArea]
+set field_west [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set field_west [expr {min($field_west, [[$inst getBBox] xMin] - [ord::microns_to_dbu $macro_halo])}]
+    }
+}
+set grid_west [expr {([$core xMin] + $field_west) / 2}]
+set grid_east [expr {[$core xMax] - [ord::microns_to_dbu $spare_grid_east_inset]}]
 for {set column 0} {$column < $spare_grid_columns} {incr column} {
     for {set row 0} {$row < $spare_grid_rows} {incr row} {
-        set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $spare_grid_columns}]
+        set x [expr {$grid_west + $column * ($grid_east - $grid_west) / ($spare_grid_columns - 1)}]
         set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $spare_grid_rows}]
         lassign [nearest_cell $x $y] x y
         add_spare_group grid [expr {int($x)}] [expr {int($y)}]
