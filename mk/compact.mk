@@ -11,7 +11,7 @@ COMPACT_SDC := constraints/$(DESIGN).sdc
 COMPACT_THREADS ?= 8
 
 .PHONY: compact compact-place compact-groute compact-ir compact-paths compact-check-floorplan \
-	compact-check-routed compact-check-floorplan-bad compact-layout-png compact-congestion-png checks-compact
+	compact-check-routed compact-check-floorplan-bad compact-grid-bad compact-checks-bad compact-layout-png compact-congestion-png checks-compact
 
 # layout stages, each with the base stage's inputs moved to the derivative's netlist and folder, and with the
 # derivative's own settings that the stage reads
@@ -82,6 +82,10 @@ compact-paths:
 		cat $(COMPACT_FLOW)/$$stage.classes.rpt; \
 	done
 
+# the grid stage's own check on a copy of the settings that leaves one turned SRAM out of its grid
+compact-grid-bad: $(COMPACT_FLOW)/1_floorplan.sum
+	@FLOW_SDC=$(COMPACT_SDC) tests/cases/grid_bad.sh $(COMPACT_FLOW) $(COMPACT_SETTINGS) "$(PNR)"
+
 # pictures: the routed layout, and the first global route's usage of each signal layer after the clock tree
 compact-layout-png: $(COMPACT_FLOW)/9_finish.sum
 	$(PYTHON) scripts/layout_image.py --def $(COMPACT_FLOW)/final.def --lef $(GDS_LEFS) --out doc/compact_layout.png \
@@ -95,7 +99,48 @@ compact-congestion-png: $(COMPACT_FLOW)/6_cts.sum
 	$(PYTHON) scripts/congestion_image.py --map $(COMPACT_FLOW)/6_cts.congestion.map --out doc/compact_congestion.png \
 		| tee $(COMPACT_FLOW)/6_cts.congestion.rpt
 
+# the project's own checks on the derivative: scan shift through every chain, reset from an unknown start on
+# revision B's sources and the final netlist, the testbench's figures on the placed and final netlists, and the
+# floorplan and spare targets on the routed layout
+compact_rtl = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/b/design.json"))["files"]))')
+compact_bench = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/b/design.json"))["bench"]["files"]))')
+
+checks-compact: compact
+	@status=0; work=$(CHECKS_DIR)/compact; \
+	$(CHECKS_MAKE) scan-check SCAN_LAYOUT=$(COMPACT_FLOW)/final.v SCAN_WORK=$$work/scan || status=1; \
+	$(CHECKS_MAKE) reset-x RESET_NETLIST=$(COMPACT_FLOW)/final.v RESET_RTL="$(compact_rtl)" RESET_WORK=$$work/reset_x \
+		|| status=1; \
+	$(CHECKS_MAKE) netlist-figures FIGURE_NETLISTS="$(COMPACT_FLOW)/5_dplace.odb $(COMPACT_FLOW)/final.v" \
+		FIGURE_BENCH="$(compact_bench)" FIGURE_LIMITS=signoff/$(COMPACT_NAME).limits.toml FIGURE_WORK=$$work/figures \
+		|| status=1; \
+	$(MAKE) --no-print-directory compact-check-routed compact-checks-bad || status=1; \
+	exit $$status
+
+# the scan check on a copy of the placed netlist whose first spare flip-flop is clocked by the register tree
+compact-checks-bad: $(COMPACT_FLOW)/5_dplace.sum
+	@mkdir -p $(BAD_DIR)
+	@$(call checks_netlist,$(COMPACT_FLOW)/5_dplace.odb,$(BAD_DIR)/compact_placed.v)
+	@$(PYTHON) tests/cases/scan_bad_spare.py $(BAD_DIR)/compact_placed.v $(BAD_DIR)/clocked_spare.v
+	@$(call expect_failure,clocked_spare,$(CHECKS_MAKE) scan-check SCAN_LAYOUT=$(BAD_DIR)/clocked_spare.v \
+		SCAN_WORK=$(BAD_DIR)/clocked_spare,FAIL 1 scan flip-flops in no chain)
+
 # the whole derivative, from revision B's netlist to the GDS and the drop
 compact: $(COMPACT_FLOW)/10_gds.sum compact-ir
 	@grep -v '^ *$$' $(COMPACT_FLOW)/9_finish.cells.rpt | head -1
 	@sed -n '1,5p' $(COMPACT_FLOW)/9_finish.timing.rpt
+
+# floorplan and scan check of the derivative, on the placed and the routed layout, and on copies broken on purpose
+# The spares' dont_touch is read from the database, since the DEF does not carry it.
+COMPACT_CHECK = FLOORPLAN_PLAN=compact FLOORPLAN_DEF=$(COMPACT_FLOW)/1_floorplan.def
+COMPACT_BAD_DIR ?= $(COMPACT_FLOW)/bad
+
+compact-check-floorplan: $(COMPACT_FLOW)/5_dplace.sum
+	$(COMPACT_CHECK) PLACED_DEF=$(COMPACT_FLOW)/placed.def PLACED_DB=$(COMPACT_FLOW)/5_dplace.odb \
+		$(PNR) -no_splash -exit scripts/check_floorplan.tcl
+
+compact-check-routed: $(COMPACT_FLOW)/9_finish.sum
+	$(COMPACT_CHECK) PLACED_DEF=$(COMPACT_FLOW)/final.def PLACED_DB=$(COMPACT_FLOW)/final.odb \
+		$(PNR) -no_splash -exit scripts/check_floorplan.tcl
+
+compact-check-floorplan-bad: $(COMPACT_FLOW)/5_dplace.sum
+	tests/cases/floorplan_bad_compact.sh $(COMPACT_FLOW) "$(PNR)" "$(PYTHON)" $(COMPACT_BAD_DIR)

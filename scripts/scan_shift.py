@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import Netlist, cell_outputs
+from netlist import Netlist, cell_outputs, statements
 
 REPEATERS = {"sg13g2_buf_": ("X", 0), "sg13g2_dlygate": ("X", 0), "sg13g2_inv_": ("Y", 1), "assign": ("X", 0)}
 
@@ -76,6 +76,46 @@ def trace(netlist):
     return chains, flops - used
 
 
+def cell_inputs(paths):
+    inputs = {}
+    for path in paths:
+        cell = None
+        for statement in statements(path):
+            header = re.search(r"\bmodule\s+(\w+)", statement)
+            if header:
+                cell = header.group(1)
+                inputs[cell] = set()
+                statement = ""
+            words = statement.replace(",", " ").split()
+            if cell and words and words[0] == "input":
+                inputs[cell].update(word for word in words[1:] if not word.startswith("["))
+    return inputs
+
+
+# A spare flip-flop is on no chain by design. It is left out of the chains' count only when its structure shows
+# it: every input, the clock included, on a net that one tie cell of the spares drives and that loads spares
+# alone, and no output connected.
+def spare_flops(netlist, inputs, outputs):
+    def spare(name):
+        return name.startswith("spare_")
+
+    def spare_tie_net(net):
+        drivers = netlist.drivers.get(net, [])
+        return (net not in netlist.ports and len(drivers) == 1 and spare(drivers[0][0])
+                and netlist.cells[drivers[0][0]] in ("sg13g2_tielo", "sg13g2_tiehi")
+                and all(spare(name) for name, _ in netlist.loads.get(net, [])))
+
+    found = set()
+    for name, pins in netlist.pins.items():
+        cell = netlist.cells[name]
+        if not spare(name) or "SCD" not in pins or "CLK" not in inputs.get(cell, ()):
+            continue
+        tied = all(pin in pins and spare_tie_net(pins[pin]) for pin in inputs[cell])
+        if tied and not any(pin in pins for pin in outputs[cell]):
+            found.add(name)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -91,8 +131,11 @@ def main():
 
     # chains by the netlist
     start = time.time()
-    netlist = Netlist(args.netlist, cell_outputs(args.cells))
+    outputs = cell_outputs(args.cells)
+    netlist = Netlist(args.netlist, outputs)
     chains, loose = trace(netlist)
+    spares = spare_flops(netlist, cell_inputs(args.cells), outputs) & loose
+    loose -= spares
     if len(chains) != len(netlist.bus("scan_out")) or not chains:
         failures.append(f"{len(chains)} scan inputs and {len(netlist.bus('scan_out'))} scan outputs")
     for index, chain in enumerate(chains):
@@ -101,7 +144,8 @@ def main():
     if loose:
         failures.append(f"{len(loose)} scan flip-flops in no chain, such as {sorted(loose)[0]}")
     print(f"trace: {len(chains)} chains, {sum(chain['length'] for chain in chains)} of "
-          f"{sum(chain['length'] for chain in chains) + len(loose)} scan flip-flops, {time.time() - start:.1f} s")
+          f"{sum(chain['length'] for chain in chains) + len(loose)} scan flip-flops, {len(spares)} verified spare "
+          f"flip-flops left out, {time.time() - start:.1f} s")
 
     # shift simulation
     plusargs = [f"+seed={args.seed}"]

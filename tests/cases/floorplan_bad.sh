@@ -19,7 +19,8 @@ for case in turned_macro:"macros in R0 or MX" moved_pin:"pins on their edges" st
     name=${case%%:*}
     line=${case#*:}
     cmp -s "$flow/placed.def" "$work/$name.def" && { echo "$name: the copy is unchanged"; status=1; continue; }
-    PLACED_DEF=$work/$name.def $layout_tool -no_splash -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
+    FLOORPLAN_DEF=$flow/1_floorplan.def PLACED_DEF=$work/$name.def \
+        $layout_tool -no_splash -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
     result=$?
     if [ $result -ne 0 ] && grep -q "^FAIL.*$line" "$work/$name.log"; then
         echo "$name: check failed as it should"
