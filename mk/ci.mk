@@ -37,9 +37,25 @@ ci-grade-place:
 ci-grade-early: grade-place
 	$(SIGNOFF) run signoff/$(GRADE_NAME).toml --early $(GRADE_FLOW)/placed.def --out $(CI_DIR)/grade_early
 
+# the compact derivative: its lock, design and testbench on revision B's sources, its flow through placement with
+# the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run on the placed DEF
+.PHONY: ci-compact-function ci-compact-place ci-compact-early
+
+ci-compact-function: eco-sources
+	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --only lock,design,bench --out $(CI_DIR)/compact_function
+
+ci-compact-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory compact-place compact-check-floorplan compact-check-floorplan-bad compact-grid-bad \
+		compact-checks-bad && \
+	echo "ci-compact-place: $$(( $$(date +%s) - start )) s"
+
+ci-compact-early: compact-place
+	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW)/placed.def --out $(CI_DIR)/compact_early
+
 # each stage runs even when an earlier one fails, and the last line counts them
 CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
-	equivalence-grade-placed ci-grade-early
+	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -54,10 +70,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# whole rebuild and sign-off of the base, both revisions and the 133 MHz grade, outside CI
-# The four configurations are judged side by side, then the project's own checks run, then the release runs
+# whole rebuild and sign-off of the base, both revisions, the 133 MHz grade and the compact derivative, outside CI
+# The five configurations are judged side by side, then the project's own checks run, then the release runs
 # judge each configuration again with the release bars, which take every check.
-SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME)
+SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME)
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
@@ -84,10 +100,11 @@ release:
 	$(call signoff_all,--release,$(RELEASE_DIR))
 
 signoff:
-	$(MAKE) --no-print-directory layout eco grade handoff
+	$(MAKE) --no-print-directory layout eco grade compact handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade || status=1; \
+	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
+		equivalence-compact || status=1; \
 	$(MAKE) --no-print-directory release || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
