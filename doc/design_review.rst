@@ -93,3 +93,49 @@ hold (clock-to-output of at least 2.32 ns at the fast corner), the
 reference SRAMs' read at 7.50 ns, the SRAMs' minimum pulse width, and the
 cycle behaviour, which no clock change can alter. The static drop rises
 with the clock by about 15 %, and was left to the layout's own check.
+
+Compact derivative
+------------------
+
+The floorplan document's section on the compact derivative got the same
+review, by one reviewer who had only the requirements and that section.
+Every fault below is fixed in that section or in the flow.
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+16 static drop not worked out     medium   the same netlist in a core of 4.010 mm2 against  the section scales the base's drop by 1.42 to   sign-off ``ir``, ``make
+   again for the denser core               5.695 mm2 draws 1.42 times the current per unit  about 0.5 % and gives the routed layout's 0.26  compact-ir``
+                                           area and strap, and the plan gives no figure.    and 0.12 %. The limits give this level the
+                                                                                            whole 3 %.
+17 turned SRAMs' supply pins      medium   a 38.8 um pin band is crossed wholly by a 4 um   the grid stage counts the via stacks to Metal4   ``make compact-grid-bad``,
+   reached only by where the               strap at a 37.8 um pitch only if it is 41.8 um   on each turned SRAM for each net and stops when  sign-off ``grid``, ``ir``
+   straps fall                             long, so for 3 um of every 37.8 um of offset one one has none (208 and 204 in this layout).
+                                           net gets partial crossings only.
+18 clockless spare flip-flops     medium   30 ``sg13g2_sdfrbpq_1`` with the clock tied low  the flow's timing setup check lets unclocked     sign-off ``constrained``,
+   against the timing and scan             are unclocked registers on no chain, which the   register pins stand only on tie nets, and the    ``make checks-compact``,
+   checks                                  setup check, the chain targets and CI's          scan and floorplan checks count verified spares  ``make
+                                           unconstrained endpoints flag.                    apart from the chains.                           compact-check-floorplan``
+19 spare grid misses the west     low      centred grid points at x = 231 to 2,351 um leave the grid's first column stands in the middle of ``make
+   strip                                   the west strip (x < 130 um) without a group.     the west strip, and the floorplan check counts   compact-check-floorplan``
+                                                                                            groups in each logic region.
+20 source netlist not named       low      revision B exists as an ECO on the routed base,  the section names revision B's synthesized       sign-off ``equiv``, ``rtl``,
+                                           so its area could come from a synthesis of its   netlist, the one that revision B's database is   ``make equivalence-compact``
+                                           patched RTL or from its database.                proved against.
+21 figures off the macro table    low      placed channels 136.26, 135.84 and 135.84 um,    the section gives the placed values and why the  ``make
+                                           gaps 10.26 and 9.84 um, column gaps 40.16 um,    north pins sit over the logic column.            compact-check-floorplan``
+                                           0.32 points above 65 % before the spares, and
+                                           the north edge also open over the west strip and
+                                           the correspondence channel.
+== ============================== ======== ================================================ ================================================ ==============================
+
+The reviewer also worked these cases without a failure: the macro area, the
+core of 417 rows and 5,300 sites, the starting utilization with and without
+spares, the die area and aspect and the 418-row alternative, the macro
+positions (none overlapping, all inside the core), the pin edges of R90 and
+R270, the spans of the north and south pin rows against the logic column
+and the column gap, and the spare count, ties and share beside the three
+targets. Two doubts were left unshown for want of data: pin access on the
+turned SRAMs, which the router's 0 violations and LVS answer, and traffic
+that crossed release 1.0's north and south strips, which the congestion
+map of the first placed runs answers.

@@ -247,3 +247,232 @@ their balance, the scan enable, the ECO room, the routing layers and the
 supply layers and pins. ``make check-floorplan-bad`` shows it failing on
 copies with one SRAM turned, with a depth pin on the west edge, and with an
 SRAM pushed off the grid onto its twin.
+
+Compact derivative
+------------------
+
+The compact derivative is revision B laid out again for a second SoC whose
+slot is much smaller. Its netlist is revision B's synthesized netlist
+(``build/eco/b/synth/sld_decoder.v``, revision B's patched sources
+synthesized with the base script and constraints), the one that revision
+B's final database is proved against, and not that database itself. Its
+constraints, clocks, port budgets and layers are those of revision B, and the order of the pins along each edge
+is revision B's. The outline, the macro arrangement, the pin positions, the
+grid over the turned macros and the spare cells are its own, in the settings
+folder ``flow/sld_decoder_compact``. Every other stage is the base flow's.
+
+Outline
+~~~~~~~
+
+The derivative must reach a starting utilization of at least 65 % at 1.6 to
+1 within a die of at most 4,190,000 um2. With revision B's synthesized cells
+at their scan twins' area, the spare cells and the macros, 65 % allows a core
+of at most
+
+::
+
+    (481,533 + 5,225 + 2,137,692) um2 / 0.65 = 4,037,600 um2
+
+The die keeps the base's margins of 19.2 um east and west and 18.9 um north
+and south, which cost about 158,000 um2 at this size, so the largest core that
+fits the die limit is close to the largest that the utilization allows. A core
+of 417 rows and 5,300 sites was chosen, which leaves 0.32 points above the
+utilization floor without the spares and 0.45 with them, and 22,000 um2
+under the area limit. 418 rows would also
+fit, at 65.1 % and within 2,000 um2 of the limit.
+
+================================= ================== ==================
+Quantity                          Compact            Revision B
+================================= ================== ==================
+standard cells, with scan         481,533 um2        481,533 um2
+spare cells and their ties        5,225 um2          \-
+core                              2,544.00 x         3,031.20 x
+                                  1,576.26 um        1,878.66 um
+die                               2,582.40 x         3,069.60 x
+                                  1,614.06 um        1,916.46 um
+die area                          4,168,149 um2      5,882,766 um2
+aspect                            1.600              1.602
+starting utilization              65.32 %            46.0 %
+with the spare cells              65.45 %            \-
+================================= ================== ==================
+
+The starting utilization without spares is the floorplan report's figure
+(``build/compact/flow/1_floorplan.size.rpt``), and the spares' area follows
+from the LEF sizes of the group below.
+
+Macro field
+~~~~~~~~~~~
+
+The six rows of stack-store SRAMs take 1,148.04 um of the 1,576.26 um core
+height, which leaves 428.22 um. The field keeps the band order, halves and
+orientations of the base, and the rows fill the core height, so the top row
+lies on the core's north edge and the bottom row on its south edge, with no
+strip above or below. The back-to-back gaps between bands shrink from 30 um
+to 10 um, one halo wide, so that the halos of the two rows overlap, because
+no pin faces them. The three channels then get 136.07 um each, against 140
+um in release 1.0, whose tightest global-route spot in the middle channel
+stood at 86 %. The same traffic in a 3 % narrower channel would stand at
+about 89 %. Snapped to the track grid, the placed channels are 136.26,
+135.84 and 135.84 um from north to south, the gaps 10.26 and 9.84 um and the
+column gaps 40.16 um. The column
+gap stays at 40 um, since it remains the way north and south across the field
+for the clock, reset and scan enable trees.
+
+============================== ============ ==========================================
+Dimension                      Value        Reason
+============================== ============ ==========================================
+field width                    1,628.96 um  as in release 1.0
+east region                    804.48 um    one SRAM width and two halos
+west strip                     110.56 um    core width less the field and east region
+band channel                   136.07 um    (428.22 - 2 x 10) / 3
+gap between bands              10 um        two halos, no pins
+north and south strips         none         the rows lie on the core edges
+============================== ============ ==========================================
+
+The west strip keeps the stack link registers, the writer and the write-bus
+registers that feed several bands, 30 um from the field as in the base. In
+release 1.0 it held about 13,400 um2 of cells besides the bus branches, so
+110 um leave room for the branches to the outer bands on Metal2 and Metal4.
+
+East region
+~~~~~~~~~~~
+
+In release 1.0 the east region was 1,153 um wide, and a logic column of about
+360 um between the field and the reference SRAMs carried all traffic north and
+south beside the band channels' east mouths: the three band outputs to the
+unwrapper, the read sequencing and the row thresholds. Here the east region
+is one SRAM wide. Upright, the reference and previous-row SRAMs span it
+whole, and the only ways north and south past them are the 20 um between the
+field's halo and theirs and the 10 um halo on the core's east edge. The first
+placed run of the derivative, with the reference SRAMs upright across a 200
+um channel (run record ``compact-first-placed``), showed the result: the
+correspondence unit was split over the channel and the regions north and
+south of it, and global routing overflowed by 4,723 tracks in those two
+gaps and in the column gap.
+
+The reference SRAMs are therefore turned and stand on the core's north-east
+corner, the west one in R90 with its pins facing east and the east one in
+R270 with its pins facing west, across an upright correspondence channel of
+200 um between their halos. Turned, each is 118.78 um wide, so a logic column
+of 326.92 um stays open from the north edge to the previous-row SRAM, beside
+the mouths of all three band channels. The correspondence unit fills the
+channel between the reference SRAMs and the north of the logic column. The
+previous-row SRAM lies upright in MX on the core's south edge with its pins
+facing north, and the unwrapper sits in the 580 um between it and the turned
+SRAMs, where the south band's channel and the logic column open onto it.
+
+======================================= ====== ================== ========== ======
+Macro                                   Orient x (um)             y (um)     Band
+======================================= ====== ================== ========== ======
+``store.g_half[0].g_macro[0]``, ``[1]`` R0     139.68, 964.32     1,403.64   0
+``store.g_half[1].g_macro[0]``, ``[1]`` MX     139.68, 964.32     1,076.46   0
+``store.g_half[0].g_macro[2]``, ``[3]`` R0     139.68, 964.32     874.86     1
+``store.g_half[1].g_macro[2]``, ``[3]`` MX     139.68, 964.32     547.68     1
+``store.g_half[0].g_macro[4]``, ``[5]`` R0     139.68, 964.32     346.50     2
+``store.g_half[1].g_macro[4]``, ``[5]`` MX     139.68, 964.32     18.90      2
+``match.reference[0].buffer``           R90    2,095.68           810.60     east
+``match.reference[1].buffer``           R270   2,434.56           810.60     east
+``unwrap.previous_row``                 MX     1,768.80           18.90      east
+======================================= ====== ================== ========== ======
+
+Positions are the lower left corners of the macros' outlines, from the
+floorplan DEF. Keep-outs follow the base's rules: a 10 um hard blockage
+around every macro with the rows cut there, one over each back-to-back gap
+and one over each column gap.
+
+Pins
+~~~~
+
+The edges and the order along each edge are revision B's. The positions
+follow the new arrangement.
+
+====== ============================== ======= ===== =============================================
+Edge   Interface                      Layer   Pitch Centre
+====== ============================== ======= ===== =============================================
+west   stack link                     Metal3  8.4   middle band channel
+east   depth stream                   Metal3  6.3   100 um under the turned SRAMs' halo
+north  AXI4-Lite, 106 pins            Metal2  2.88  logic column, 302 um wide
+south  clock, resets, scan, 21 pins   Metal2  1.92  column gap, 38.4 um wide
+====== ============================== ======= ===== =============================================
+
+The north pins sit over the logic column, the widest opening of the north
+edge, beside the control registers and the mouth of band 0's channel. The
+west strip and the correspondence channel also open onto the north edge, but
+are narrower than the 302 um of the pins. The south pins sit under the column
+gap, because the bottom macro row closes the rest of the south edge. Both
+pitches are whole multiples of the Metal2 track pitch.
+
+Power grid
+~~~~~~~~~~
+
+The core grid and the Metal5 straps over the upright SRAMs are the base's.
+A turned SRAM turns its Metal4 supply pins too. In R0 they are upright
+strips 2.81 um wide and 38.8 um long along the pin edge, so in R90 and R270
+they run east to west in a band 38.8 um wide along the pin edge, parallel to
+Metal5. Metal5 straps laid as on the upright SRAMs would run along them, so
+the turned SRAMs get a grid of their own in which the TopMetal1 straps,
+which cross these pins, reach them by via stacks. Each net's straps stand
+37.8 um apart and are 4 um wide, so a band of 38.8 um is crossed wholly by
+one of them only for most positions of the macro against the straps. Where
+a strap covers only the end of a pin no via fits, which the grid stage
+reports as 64 crossings without a via on the two turned SRAMs. The grid
+stage therefore counts the via stacks that reach Metal4 inside each turned
+SRAM and stops when a net has none, so that a move of the macros cannot
+leave a supply open unseen. In the layout of this release each turned SRAM
+has 208 on VDD and 204 on VSS, and both nets are in one piece. Metal5 over
+the turned SRAMs carries no strap and is left to signals.
+
+The same netlist at the same clock sits in a core 0.70 times the base's, so
+the current per unit of area and of strap rises by about 1.42, while the
+grid's pitches stay those of the base. The base's routed layout dropped
+0.33 % on VDD and 0.29 % on VSS in the flow's analysis at 10 % activity, so
+about 0.5 % was expected. The derivative's routed layout drops 0.26 % and
+0.12 %, because its worst spots are single clock buffers, not the straps'
+span. The limits give this single level the whole budget of 3 % on each
+rail, and the chip's own grid is not included.
+
+Spare cells
+~~~~~~~~~~~
+
+For later metal-only changes the derivative carries 330 spare cells in 30
+groups of 11, about 1 % of the placed cells. A group holds the cell types
+that ECO A and ECO B added (``runs/eco-a.rst`` and ``runs/eco-b.rst`` list
+them), weighted to what they used most.
+
+======================= ======== ======================
+Cell                    In group Used by ECO A and B
+======================= ======== ======================
+``sg13g2_inv_1``        2        27
+``sg13g2_nand2_1``      1        15
+``sg13g2_nor2_1``       1        17
+``sg13g2_o21ai_1``      1        17
+``sg13g2_a21oi_1``      1        10
+``sg13g2_a22oi_1``      1        19
+``sg13g2_nand3_1``      1        8
+``sg13g2_or2_1``        1        8
+``sg13g2_buf_2``        1        14
+``sg13g2_sdfrbpq_1``    1        9
+======================= ======== ======================
+
+Four groups each lie beside the crossing select (``match.index_*`` and
+``match.operand_*``), the status registers (``status.*``) and the unwrapper's
+consistency check (``unwrap.absolute_residual_ok``, ``unwrap.checked_phase``
+and ``unwrap.out_inconsistent``), which is 132 cells, more than the third that
+the derivative asks for. Each of these groups stands on the target cell
+nearest the targets' centre, stacked 12 um apart. The other 18 groups stand
+on a grid of 6 columns by 3 rows, each on the standard cell nearest its
+point. The columns run evenly from the middle of the west strip to 60 um
+inside the core's east edge, and the rows lie at the middles of the three
+thirds of the core height, which fall in the three band channels. That puts
+groups in the west strip, in each band channel, in the logic column, in the
+correspondence channel and over the unwrapper. Groups are created after
+global placement, once the scan chains are stitched, and legalized with the
+rest. The floorplan check counts them by region.
+
+Every input of a group is tied low through tie cells of its own, 4 for the 27
+inputs, on dont_touch nets within the fanout limit of 8, and every output is
+left open. The gates and ties are dont_touch. The flip-flop is not, because
+the tree builder stops on a dont_touch flip-flop, and its clock pin is tied
+low, so it is on no clock net and on no scan chain. The spares count in the
+utilization, and the equivalence proofs, LVS and the rest of sign-off run
+with them in.
