@@ -394,3 +394,60 @@ extracted layout (run records ``g133-first-placed`` and
 ``g133-sram-branch``). The figures come from ``make grade`` at commit
 5a473e5, whose layout the release run of release 1.1 (commit cadbc29)
 rebuilt byte for byte.
+
+Compact derivative
+------------------
+
+``make compact`` builds the compact derivative in ``build/compact/flow``
+from revision B's synthesized netlist (``build/eco/b/synth``) and revision
+B's constraints. It runs the base flow's stages, and each stage reads the
+design's settings through ``settings_file``, which takes a file from the
+folder that ``FLOW_SETTINGS`` names, here ``flow/sld_decoder_compact``,
+before the design's own. That folder holds only what differs from the base:
+
+=================== ===============================================================
+File                Contents
+=================== ===============================================================
+``setup.tcl``       the base settings, then the derivative's die and core
+``floorplan.tcl``   stack field on the full core height, turned reference SRAMs,
+                    previous-row SRAM on the south edge, pin centres and pitches
+``pdn.tcl``         the base grid, then a grid for the turned SRAMs
+``spares.tcl``      spare groups, read by the placement stage after the scan
+                    chains are stitched
+=================== ===============================================================
+
+The stack field, the halos and the edge pins are placed by the procedures of
+``flow/macro_field.tcl``, which the base floorplan uses too. Each stage's
+inputs are the base stage's, with the derivative's netlist and folder and the
+files of its settings folder that the stage reads, and a stage runs again
+when their content changes. The released configurations' databases are not
+touched.
+
+The spares make one change to the shared checks. A spare flip-flop has its
+clock pin tied low, so the timing setup check of the repair stage lists it
+as an unclocked register. The check takes those lines out of its report only
+when every listed pin is on a net driven by a tie cell, and stops the stage
+on any other line as before.
+
+=========================== ============ ========== ========= ==========
+Point                       Placed cells Setup WNS  Setup TNS Hold WNS
+=========================== ============ ========== ========= ==========
+detailed placement          31,124       +0.69 ns   0         ideal
+after the tree and repair   32,617       +0.96 ns   0         +0.10 ns
+global route, before repair 32,617       +0.92 ns   0         -0.05 ns
+global route, repaired      33,036       +0.92 ns   0         +0.10 ns
+detailed route, extracted   33,076       +0.89 ns   0         +0.08 ns
+final, extracted            33,076       +0.89 ns   0         +0.10 ns
+=========================== ============ ========== ========= ==========
+
+The final 33,076 cells are 18,427 logic cells, 4,657 inverters, 5,202
+buffers, 4,221 registers and clock gates (30 of them spare flip-flops) and
+569 ties, with the 330 spare cells and their 120 ties counted. The router
+left 0 violations and 0 antenna violations, and the static drop is 0.26 %
+on VDD and 0.11 % on VSS (``make compact-ir``). The stages took 31 s on 8
+threads. ``make compact-paths`` gives the worst path of each class at
+placement, global route and on the extracted layout, ``make
+compact-congestion-png`` the usage of each gcell after the clock tree
+(``doc/compact_congestion.png``) and ``make compact-layout-png`` the
+layout picture (``doc/compact_layout.png``). The figures come from ``make
+compact`` at commit 8a6acbc (run record ``compact-first-placed``).

@@ -9,6 +9,7 @@ straps over the whole core, and it uses no layer above TopMetal1. Three revision
 and revision B (revision A with ECO B). They share the outline, the pins, the
 macros and the clock tree, and differ only in the logic of their engineering
 changes. Release 1.1 adds a 133 MHz grade of revision B in the same outline,
+and release 1.2 a compact derivative of revision B for a second SoC, each
 described in its own section below. The figures below come from the release run, ``make signoff`` on a
 clean checkout of commit 2b81fb3, whose base database is that of netlist
 freeze (run records ``runs/release-1.0.rst`` and ``runs/signoff-3.rst``).
@@ -297,3 +298,43 @@ the fast one. The hand-off files' port slack lies within 3, 2 and 2 ps of the
 layout's at the slow, typical and fast corners, against the tolerance of
 20 ps. The scan chains hold 4,185 flip-flops, seven of 523 and chain 7 of
 524, in an order of their own.
+
+Compact derivative
+------------------
+
+The compact derivative is revision B laid out again for a second SoC with a
+smaller slot. The block is 2,582.40 um by 1,614.06 um, with its long side
+east to west, and its function, constraints, port budgets, layers and scan
+hookup are those of revision B. Its ports and the order of the pins along
+each edge are revision B's, but the positions are its own: the stack link is
+centred on the middle of the west edge, the depth stream lies on the east
+edge 628 to 773 um from the south corner, the AXI4-Lite pins lie on the north
+edge over the logic column at a pitch of 2.88 um, from 1,771 to 2,073 um,
+and the south pins lie in a 38.4 um group at a pitch of 1.92 um, from 925 to
+963 um. ``build/handoff/compact/sld_decoder.pins`` gives every position.
+``make handoff-compact`` writes its views to ``build/handoff/compact`` from
+its layout (``build/compact/flow``), with the same files and checks as the
+other revisions.
+
+Its clock tree is its own, so the chip's clock tree must be balanced to
+these arrivals at its port reference registers, taken from its hand-off
+constraints with the 5 % derate:
+
+======== ======== ========== =========== ==========
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
+======== ======== ========== =========== ==========
+slow     core_clk 1.821      1.730       1.912
+slow     ctrl_clk 1.756      1.665       1.840
+typical  core_clk 1.131      1.075       1.188
+typical  ctrl_clk 1.099      1.043       1.152
+fast     core_clk 0.732      0.695       0.769
+fast     ctrl_clk 0.717      0.681       0.753
+======== ======== ========== =========== ==========
+
+Clock to output over all outputs is 2.113 to 3.677 ns at the slow corner,
+1.324 to 2.219 ns at the typical one and 0.871 to 1.402 ns at the fast one.
+The hand-off files' port slack lies within 8, 8 and 6 ps of the layout's at
+the slow, typical and fast corners, against the tolerance of 20 ps. The scan
+chains hold the 4,185 flip-flops of revision B, seven of 523 and chain 7 of
+524, in an order of their own. The 30 spare flip-flops are on no chain.
+

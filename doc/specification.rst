@@ -430,3 +430,33 @@ to the grade's own insertion delay, which the integration notes give.
 The grade has no RTL change of its own. Its sources are revision B's patched
 sources, so the equivalence proofs and the testbench judge the same design
 at the shorter period.
+
+Compact derivative
+------------------
+
+The compact derivative serves a lower-cost scanner whose SoC has a much
+smaller slot for the block. It is revision B, cycle for cycle, laid out again
+in a die of 2,582.40 x 1,614.06 um, 29 % smaller than that of release 1.0.
+Its clocks, modes, uncertainty, on-chip variation, corners, port budgets,
+signal and supply layers and drop limit are those of the 116 MHz revisions,
+and it uses revision B's constraint files for both modes. The row period
+stays 2,308 cycles and the latency 1,054 cycles. Its ports and the order of
+the pins along each edge are revision B's, with the stack link on the west
+edge, the depth stream on the east, AXI4-Lite on the north and the clock,
+resets and scan on the south, while the pin positions follow its own
+floorplan.
+
+The derivative carries 330 spare cells for later metal-only changes, in
+groups of the cell types that ECO A and ECO B added, with every input tied
+low and every output open. Four groups each lie beside the crossing select,
+the status registers and the unwrapper's consistency check, the logic that
+later changes are likeliest to touch, and the rest are spread over the
+die. A spare flip-flop is a scan flip-flop on no clock net and no scan chain,
+so a change that uses it must connect its clock to an existing leaf and stitch
+it into a chain, as ECO A and ECO B did with their new flip-flops. The
+floorplan document gives the arrangement and the spares' positions.
+
+The derivative has no RTL change of its own. Its sources are revision B's
+patched sources, and its synthesized netlist is revision B's, so the
+equivalence proofs and the testbench judge the same design in the new
+layout.
