@@ -20,9 +20,12 @@ ROWS = [
     ("workload time", "workload_ns", "{:,.0f} ns"),
     ("workload energy", "workload_energy_nj", "{:,.1f} nJ"),
     ("static drop", "ir_drop_pct", "{:.3f} %"),
+    ("  VDD, VSS", "drop/", "{}"),
     ("placed cells", "placed_cells", "{:,.0f}"),
     ("cell area", "cell_area_um2", "{:,.0f} um2"),
     ("die area", "die_area_um2", "{:,.0f} um2"),
+    ("utilization, routed", "utilisation_pct", "{:.1f} %"),
+    ("wire length", "wire_length_um", "{:,.0f} um"),
     ("row period", "bench_row_cycles", "{:,.0f}"),
     ("latency", "bench_latency_cycles", "{:,.0f}"),
     ("latency spread", "bench_latency_spread_cycles", "{:,.0f}"),
@@ -51,9 +54,20 @@ def judged(report, key):
     return key not in ("cells_added", "cells_moved") or any(item["name"] == key for item in goals)
 
 
+# the drop of each rail, from the items of the drop check
+def rails(report):
+    drops = []
+    for item in report["checks"].get("ir", {}).get("items", []):
+        if item["name"].startswith("drop/"):
+            drops.append(item["text"].split(" %")[0])
+    return ", ".join(f"{float(drop):.3f}" for drop in drops) + " %" if drops else "-"
+
+
 def cell(report, keys, form):
     if keys is None:
         return report["verdict"]
+    if keys == "drop/":
+        return rails(report)
     keys = keys if isinstance(keys, tuple) else (keys,)
     if not all(judged(report, key) for key in keys):
         return "-"
