@@ -251,6 +251,13 @@ SRAM pushed off the grid onto its twin.
 Compact derivative
 ------------------
 
+.. figure:: compact_layout.png
+
+   The routed compact derivative, drawn as the figure above. Made by ``make
+   compact-layout-png`` at commit a08c220. ``doc/compact_congestion.png``
+   shows the global route's usage of each gcell after the clock tree, made
+   by ``make compact-congestion-png`` at the same commit.
+
 The compact derivative is revision B laid out again for a second SoC whose
 slot is much smaller. Its netlist is revision B's synthesized netlist
 (``build/eco/b/synth/sld_decoder.v``, revision B's patched sources

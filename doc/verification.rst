@@ -304,3 +304,52 @@ on its sources and final netlist, and the row period and latency of the
 testbench at 7.50 ns on its synthesized, placed and final netlists. The
 grade has no RTL change of its own, so no directed run or fault is added
 for it.
+
+Compact derivative
+------------------
+
+The derivative's sign-off configuration runs revision B's patched testbench
+on revision B's sources, on revision B's synthesized netlist and on the
+derivative's final netlist, and measures coverage and mutants there. ``make
+checks-compact`` runs the project's own checks on its layout: the scan shift
+through its eight chains, the four-state reset check on revision B's sources
+and the derivative's final netlist, the row period and latency of the
+testbench on its placed and final netlists, and the floorplan check of the
+routed layout with ``FLOORPLAN_PLAN=compact``.
+
+That check holds the derivative to its own targets: at least 65 % starting
+utilization with the spare cells counted, the die-area limit and the aspect,
+the turned reference SRAMs facing each other across their channel, the
+keep-outs, the pin edges and order, the layers, and the spares. For the
+spares it checks their count against 1 % of the placed cells, whole groups
+of the group's cell types, every input on a tie net of the spares, every
+output open, each spare flip-flop on no clock net and no chain, a group in
+each logic region, a third of the cells within 100 um of the crossing
+select, the status registers and the consistency check, and dont_touch on
+the gates and ties but not on the flip-flops, read from the database. The
+scan check leaves a spare flip-flop out of the chains only when its
+structure shows it to be one.
+
+============================== ==============================================================
+Bad input                      Item that fails
+============================== ==============================================================
+spare input on a signal net    spare inputs off a tie net
+spare flip-flop on the clock   spare flip-flops clocked otherwise, and both scan lines
+reference SRAM upright         reference SRAMs turned, with the lines an upright macro breaks
+column gaps unblocked          column gaps under a hard blockage
+spares moved off the targets   a third of the spares within 100 um of the targets
+die and core 10 % larger       starting utilization
+a spare gate without           dont_touch on the spare gates and ties
+dont_touch
+no database given              the same item
+unknown plan name              the plan line, and nothing else is run
+spare flip-flop on the clock,  ``make scan-check``: one scan flip-flop in no chain
+in the placed netlist
+turned SRAM left out of its    the grid stage stops on that SRAM's missing vias
+grid
+============================== ==============================================================
+
+``make compact-check-floorplan-bad``, ``make compact-checks-bad`` and ``make
+compact-grid-bad`` make these copies and expect each failure, and CI runs
+all three. The derivative has no RTL change of its own, so no directed run
+or fault is added for it.
