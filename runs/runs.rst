@@ -36,6 +36,10 @@ release-1.1             final        +0.899 sf  0      +0.089 sf     0        0 
 release-1.1             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  cadbc29, revision A
 release-1.1             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  cadbc29, revision B
 release-1.1             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  cadbc29, 133 MHz grade
+compact-first-placed    global route -0.73      -1.42  +0.10         4,723    -     not noted   23cbfdd, upright SRAMs
+compact-first-placed    final        +0.89      0      +0.10         0        0     not noted   8a6acbc, turned SRAMs
+compact-signoff         final        +0.898 sf  0      +0.086 sf     0        0     539,788 sf  8a6acbc, compact
+compact-signoff         final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  a08c220, compact
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
