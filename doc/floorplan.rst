@@ -127,8 +127,11 @@ layers below. Every other wire between the bands has to stay out of the
 column gaps, which is why the write buses are held at the channel mouths
 (see Placement and scan). No soft blockage is needed at the channel mouths.
 The global route after the clock tree ends without overflow, with 11 % of
-the tracks that it may use in use. Its tightest spot, in the middle channel,
-is at 86 % of what detailed routing can fill.
+the tracks that it may use in use. In the layout of commit 97263c5 its
+tightest spot, in the middle channel, was at 86 % of what detailed routing
+can fill. In the frozen layout, as rebuilt in the release run of 1.2, the
+router gives its tightest spot at 88 %, at (2,419, 907) um in the east
+region beside the reference SRAMs (record ``release-1.2``).
 
 The crossing select and the status registers need room for two later ECOs of
 about 200 cells each. The crossing-select registers (``match.index_*`` and
@@ -318,7 +321,7 @@ strip above or below. The back-to-back gaps between bands shrink from 30 um
 to 10 um, one halo wide, so that the halos of the two rows overlap, because
 no pin faces them. The three channels then get 136.07 um each, against 140
 um in release 1.0, whose tightest global-route spot in the middle channel
-stood at 86 %. The same traffic in a 3 % narrower channel would stand at
+stood at 86 % in the layout of commit 97263c5. The same traffic in a 3 % narrower channel would stand at
 about 89 %. Snapped to the track grid, the placed channels are 136.26,
 135.84 and 135.84 um from north to south, the gaps 10.26 and 9.84 um and the
 column gaps 40.16 um. The column

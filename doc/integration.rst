@@ -314,7 +314,9 @@ and the south pins lie in a 38.4 um group at a pitch of 1.92 um, from 925 to
 963 um. ``build/handoff/compact/sld_decoder.pins`` gives every position.
 ``make handoff-compact`` writes its views to ``build/handoff/compact`` from
 its layout (``build/compact/flow``), with the same files and checks as the
-other revisions.
+other revisions. The figures below come from the release run of release
+1.2, ``make signoff`` on a clean checkout of commit 4e7524f (run record
+``runs/release-1.2.rst``).
 
 Its clock tree is its own, so the chip's clock tree must be balanced to
 these arrivals at its port reference registers, taken from its hand-off
@@ -323,17 +325,17 @@ constraints with the 5 % derate:
 ======== ======== ========== =========== ==========
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
 ======== ======== ========== =========== ==========
-slow     core_clk 1.821      1.730       1.912
-slow     ctrl_clk 1.756      1.665       1.840
-typical  core_clk 1.131      1.075       1.188
-typical  ctrl_clk 1.099      1.043       1.152
-fast     core_clk 0.732      0.695       0.769
-fast     ctrl_clk 0.717      0.681       0.753
+slow     core_clk 1.831      1.739       1.922
+slow     ctrl_clk 1.776      1.688       1.865
+typical  core_clk 1.143      1.086       1.200
+typical  ctrl_clk 1.117      1.061       1.173
+fast     core_clk 0.751      0.713       0.788
+fast     ctrl_clk 0.740      0.703       0.777
 ======== ======== ========== =========== ==========
 
-Clock to output over all outputs is 2.113 to 3.677 ns at the slow corner,
-1.324 to 2.219 ns at the typical one and 0.871 to 1.402 ns at the fast one.
-The hand-off files' port slack lies within 8, 8 and 6 ps of the layout's at
+Clock to output over all outputs is 2.129 to 3.687 ns at the slow corner,
+1.340 to 2.221 ns at the typical one and 0.894 to 1.400 ns at the fast one.
+The hand-off files' port slack lies within 10, 8 and 6 ps of the layout's at
 the slow, typical and fast corners, against the tolerance of 20 ps. The scan
 chains hold the 4,185 flip-flops of revision B, seven of 523 and chain 7 of
 524, in an order of their own. The 30 spare flip-flops are on no chain.

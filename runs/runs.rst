@@ -40,6 +40,12 @@ compact-first-placed    global route -0.73      -1.42  +0.10         4,723    - 
 compact-first-placed    final        +0.89      0      +0.10         0        0     not noted   8a6acbc, turned SRAMs
 compact-signoff         final        +0.898 sf  0      +0.086 sf     0        0     539,788 sf  8a6acbc, compact
 compact-signoff         final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  a08c220, compact
+release-1.2, try 1      sign-off     not noted  -      not noted     -        -     -           d06e7e4, machine restarted
+release-1.2             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  4e7524f, base
+release-1.2             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  4e7524f, revision A
+release-1.2             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  4e7524f, revision B
+release-1.2             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  4e7524f, 133 MHz grade
+release-1.2             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  4e7524f, compact
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,

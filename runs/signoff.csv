@@ -29,6 +29,21 @@ sld_decoder_133,setup_slack_ns,0.424213
 sld_decoder_133,synth_cells,27812
 sld_decoder_133,timed_endpoints,19114
 sld_decoder_133,wire_length_um,2.4278e+06
+sld_decoder_compact,bench_latency_cycles,1054
+sld_decoder_compact,bench_latency_spread_cycles,0
+sld_decoder_compact,bench_row_cycles,2308
+sld_decoder_compact,cell_area_um2,541580
+sld_decoder_compact,core_area_um2,4.01001e+06
+sld_decoder_compact,die_area_um2,4.16815e+06
+sld_decoder_compact,excepted_endpoints,0
+sld_decoder_compact,exceptions,2
+sld_decoder_compact,hold_slack_ns,0.085834
+sld_decoder_compact,period_ns,8.62
+sld_decoder_compact,power_mw,33.7298
+sld_decoder_compact,setup_slack_ns,0.872335
+sld_decoder_compact,synth_cells,26744
+sld_decoder_compact,timed_endpoints,19114
+sld_decoder_compact,wire_length_um,2.29837e+06
 sld_decoder_eco_a,bench_latency_cycles,1054
 sld_decoder_eco_a,bench_latency_spread_cycles,0
 sld_decoder_eco_a,bench_row_cycles,2308
