@@ -45,36 +45,36 @@ design.json`` prints nothing. The layout inputs that changed are shared
 scripts, which now take a settings folder per configuration and the clock
 stage's common steps from one place:
 
-=================================== ============================================================
-File                                Change
-=================================== ============================================================
-``flow/config.tcl`` and the stage   each settings file is read through ``settings_file``, which
-scripts                             takes a derivative's folder (``FLOW_SETTINGS``) first and
-                                    ``flow/sld_decoder/`` otherwise, the folder that the
-                                    released configurations read before
-``flow/macro_field.tcl``            new: the stack-store field and pin placement, moved out of
-                                    ``flow/sld_decoder/floorplan.tcl``, so that the derivative
-                                    places the same field in its own core
-``flow/cts_gates.tcl``,             new: the clock-gate placement and the repair after the tree,
-``flow/cts_repair.tcl``             taken by both ``flow/cts.tcl`` and the grade's
-                                    ``flow/sld_decoder_133/cts.tcl`` (finding on release 1.1)
-``flow/global_place.tcl``,          hooks that only the derivative's folder fills: its spare
-``flow/pdn.tcl``                    cells after the scan chains are stitched, and a check of
-                                    its own grid
-``flow/common.tcl``                 the timing setup check lets unclocked register pins stand
-                                    only when every one is on a tie net (the spare flip-flops);
-                                    the released layouts have none
-``flow/sld_decoder/pdn.tcl``        the SRAM grid names the upright orientations that the
-                                    released layouts use, so that turned SRAMs take a grid of
-                                    their own
-``flow/sld_decoder_compact/``,      new: the derivative's outline, floorplan, grid, spares and
-``mk/compact.mk``                   settings, and its make include
-``mk/handoff.mk``, ``mk/ci.mk``     the derivative's hand-off views, CI stages and sign-off run
-``scripts/``                        the derivative's floorplan and spare targets in the floorplan
-                                    check, spare flip-flops in the scan check, the usage map and
-                                    the layout picture, more release figures
-``signoff/sld_decoder_compact.*``   new: the derivative's locked limits and its configuration
-=================================== ============================================================
+=========================================== ==============================================================
+File                                        Change
+=========================================== ==============================================================
+``flow/config.tcl``, stage scripts          each settings file is read through ``settings_file``, which
+                                            takes a derivative's folder (``FLOW_SETTINGS``) first and
+                                            ``flow/sld_decoder/`` otherwise, the folder that the released
+                                            configurations read before
+``flow/macro_field.tcl``                    new: the stack-store field and pin placement, moved out of
+                                            ``flow/sld_decoder/floorplan.tcl``, so that the derivative
+                                            places the same field in its own core
+``flow/cts_gates.tcl``, ``cts_repair.tcl``  new: the clock-gate placement and the repair after the tree,
+                                            taken by both ``flow/cts.tcl`` and the grade's
+                                            ``flow/sld_decoder_133/cts.tcl`` (finding on release 1.1)
+``flow/global_place.tcl``, ``pdn.tcl``      hooks that only the derivative's folder fills: its spare cells
+                                            after the scan chains are stitched, and a check of its own
+                                            grid
+``flow/common.tcl``                         the timing setup check lets unclocked register pins stand only
+                                            when every one is on a tie net (the spare flip-flops); the
+                                            released layouts have none
+``flow/sld_decoder/pdn.tcl``                the SRAM grid names the upright orientations that the released
+                                            layouts use, so that turned SRAMs take a grid of their own
+``flow/sld_decoder_compact/``               new: the derivative's outline, floorplan, grid, spares and
+                                            settings
+``mk/compact.mk``                           new: the derivative's make include
+``mk/handoff.mk``, ``mk/ci.mk``             the derivative's hand-off views, CI stages and sign-off run
+``scripts/``                                the derivative's floorplan and spare targets in the floorplan
+                                            check, spare flip-flops in the scan check, the usage map and
+                                            the layout picture, more release figures
+``signoff/sld_decoder_compact.*``           new: the derivative's locked limits and its configuration
+=========================================== ==============================================================
 
 ``git diff --stat cadbc29 4e7524f`` over ``flow/``, ``Makefile``, ``mk/``,
 ``tools/``, ``scripts/`` and ``signoff/`` gives 37 files, 2,108 lines in and
@@ -208,20 +208,23 @@ they count in neither; 28 of the 30 groups lie inside one region. 154 of the
 beside the crossing select (9), the status registers (5) and the
 consistency check (8).
 
-============================ ======= ==========================================
-Cell                         Count   Connection
-============================ ======= ==========================================
-``sg13g2_inv_1``             60      inputs tied low, outputs open, dont_touch
-``sg13g2_nand2_1``,          30 each inputs tied low, outputs open, dont_touch
-``nor2_1``, ``o21ai_1``,
-``a21oi_1``, ``a22oi_1``,
-``nand3_1``, ``or2_1``,
-``buf_2``
-``sg13g2_sdfrbpq_1``         30      clock and inputs tied low, output open, no
-                                     dont_touch, on no clock net or scan chain
-``sg13g2_tielo``             120     the spares' tie cells, 8 inputs at most
-                                     each, dont_touch
-============================ ======= ==========================================
+====================== ======= ================================================
+Cell                   Count   Connection
+====================== ======= ================================================
+``sg13g2_inv_1``       60      inputs tied low, outputs open, dont_touch
+``sg13g2_nand2_1``     30      inputs tied low, outputs open, dont_touch
+``sg13g2_nor2_1``      30      inputs tied low, outputs open, dont_touch
+``sg13g2_o21ai_1``     30      inputs tied low, outputs open, dont_touch
+``sg13g2_a21oi_1``     30      inputs tied low, outputs open, dont_touch
+``sg13g2_a22oi_1``     30      inputs tied low, outputs open, dont_touch
+``sg13g2_nand3_1``     30      inputs tied low, outputs open, dont_touch
+``sg13g2_or2_1``       30      inputs tied low, outputs open, dont_touch
+``sg13g2_buf_2``       30      inputs tied low, outputs open, dont_touch
+``sg13g2_sdfrbpq_1``   30      clock and inputs tied low, output open, not
+                               dont_touch, on no clock net or scan chain
+``sg13g2_tielo``       120     the spares' tie cells, 8 inputs at most each,
+                               dont_touch
+====================== ======= ================================================
 
 
 Project checks
