@@ -19,15 +19,20 @@ facing each other across a 200 um channel centred on the middle band's
 channel, and put the previous-row SRAM upright on the south edge, all three
 in one east column that is exactly one SRAM and two halos wide. Placement
 met setup with +0.79 ns, but the global route after the clock tree ended
-over capacity and the crossing compare missed setup:
+over capacity and the crossing compare missed setup. The router's
+congestion report gave 1,421 gcell edges over the adjusted capacity by 4,723
+tracks, all with free tracks, and its tightest area, (2,534.4, 993.6) to
+(2,563.2, 1,022.4) um, at 135 % of what detailed routing can fill:
 
-::
+=========== ========== ======== ======== ========================================
+Layer       Resource   Demand   Usage    Largest overflow H / V, total overflow
+=========== ========== ======== ======== ========================================
+Metal2      150,278    45,060   29.98 %  0 / 17 / 3,577
+Metal4      428,605    79,265   18.49 %  0 / 5 / 713
+=========== ========== ======== ======== ========================================
 
-    [INFO GRT-9010] 1421 gcell edges exceed the adjusted capacity by 4723 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2534.4, 993.6) (2563.2, 1022.4) um: 135% of what detailed routing can fill
-    Metal2    150278   45060   29.98%   0 / 17 / 3577
-    Metal4    428605   79265   18.49%   0 /  5 / 713
-    match.window_value[14][11]$_DFFE_PP_/Q -> match.compare_crossing[11]$_DFF_P_/D   -0.885 (global route)
+The worst setup path at global route was
+``match.window_value[14][11]`` to ``match.compare_crossing[11]``, at -0.885 ns.
 
 The usage map (``runs/compact-first-placed-congestion.png``) put the
 overflow in three upright strips: the 10 um halo between the reference SRAMs

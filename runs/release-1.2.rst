@@ -165,9 +165,9 @@ cell area                         541,580 um2             534,533 um2
 ================================= ======================= =======================
 
 Every figure but the routing usage is the sign-off command's, from the first
-runs above. The routing usage is the global router's tightest spot
-(``GRT-9011``) and its count of gcell edges over the adjusted capacity
-(``GRT-9010``) after the clock tree, from the logs of the release build
+runs above. The routing usage is the global router's tightest spot and its
+count of gcell edges over the adjusted capacity after the clock tree, from
+the logs of the release build
 (``build/compact/flow/7_groute.log``, and ``build/flow/7_groute.log`` for the
 base database on which revision B's ECOs were routed). Revision B's wires
 were changed only by the two ECOs, so its global route is that of the base.
