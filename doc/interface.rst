@@ -195,7 +195,9 @@ Signal              Meaning
 ``depth_flags[1]``  inconsistent: the fringe order fails the residual or the
                     row-above check
 ``depth_flags[2]``  no crossing in the window
-``depth_flags[3]``  ambiguous: the window holds more than one crossing
+``depth_flags[3]``  ambiguous: the window holds more than one crossing. In revision C,
+                    only when ``k_valid`` is low as well, so that the lowest crossing
+                    was taken by default.
 =================== ==================================================================
 
 The values are defined bit-exactly by the decoding rules of the specification.
@@ -227,6 +229,10 @@ Address     Register                 Access Reset        Contents
                                                          the pixel above
 ``0x01C``   ``DISPARITY_OFFSET``     RW     -W/2         [7:0] D0, two's complement
 ``0x020``   ``STATUS``               W1C    0            [0] ``FRAMING_ERROR``, sticky
+                                                         [1] ``INCONSISTENT``, sticky
+                                                         (revisions B and C)
+                                                         [2] ``AMBIGUOUS``, sticky
+                                                         (revision C)
 ``0x030``   ``ROW_COUNT``            RO     0            [31:0] rows decoded
 ``0x034``   ``FRAMING_ERROR_COUNT``  RO     0            [15:0] framing errors
 ``0x038``   ``AMBIGUOUS_COUNT``      RO     0            [31:0] pixels sent with ``depth_flags[3]``
@@ -242,6 +248,14 @@ it is set when a pixel is sent with ``depth_flags[0]`` low and
 ``depth_flags[1]`` high (modulated but inconsistent), by no other flag
 pattern, and cleared by writing 1 to it with ``s_axil_wstrb[0]`` high. The
 core reset clears it and the control reset does not.
+
+``STATUS`` bit 2 is reserved and reads zero in every revision but revision C
+of the compact derivative, where it is ``AMBIGUOUS``, sticky and W1C like bits
+0 and 1. It is set when a pixel is sent with ``depth_flags[3]`` high, by no
+pixel sent with it low, and cleared by writing 1 to it with
+``s_axil_wstrb[0]`` high. The core reset clears it and the control reset does
+not. A write of 1 to several ``STATUS`` bits clears each of them at the same
+core edge.
 
 Write strobes are honoured byte by byte, on RW registers and on ``STATUS``.
 
@@ -281,6 +295,9 @@ new framing error at that same core edge     the error wins, and the bit stays s
 new framing error at any later core edge     the bit is set again
 write of 1 to ``STATUS.INCONSISTENT``        as for ``FRAMING_ERROR``, with a
 (revision B)                                 modulated, inconsistent pixel as the
+                                             event that wins
+write of 1 to ``STATUS.AMBIGUOUS``           as for ``FRAMING_ERROR``, with a pixel
+(revision C)                                 sent with ``depth_flags[3]`` high as the
                                              event that wins
 counter event in any core cycle              counted, whatever the control clock's
                                              phase

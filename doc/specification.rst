@@ -460,3 +460,47 @@ The derivative has no RTL change of its own. Its sources are revision B's
 patched sources, and its synthesized netlist is revision B's, so the
 equivalence proofs and the testbench judge the same design in the new
 layout.
+
+ECO C, ambiguous status
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C of the compact derivative is the compact derivative with ECO C, a
+change made on its routed database in metal only, from its spare cells. Its
+ports, pins, pin order, outline, clocks, modes, budgets, layers and drop limit
+are the derivative's, and the row period and latency stay 2,308 and 1,054
+cycles. Its RTL is revision B's with the patch of ECO C.
+
+ECO C narrows the ambiguous flag to the pixels whose choice of crossing was
+left to the default. ``depth_flags[3]`` is high only when the window holds
+more than one crossing and ``k_valid`` (ECO A) is low, so that the lowest
+crossing was taken. A pixel whose selection was steered by ``k`` is sent with
+``depth_flags[3]`` low, whichever of the two crossings it took. The rest of
+the pixel is unchanged, and ``AMBIGUOUS_COUNT`` counts the pixels sent with
+``depth_flags[3]`` high, as before, so in revision C it counts only these.
+
+``STATUS`` bit 2 (``AMBIGUOUS``) is set when a pixel is sent with
+``depth_flags[3]`` high, and cleared by writing 1 to it, with the rules of
+bits 0 and 1. It becomes visible in the core cycle after the pixel is sent, a
+clear takes effect at exactly one core edge, the first after the control edge
+that accepts the write, and a pixel that sets it at that same edge wins. The
+core reset clears it and the control reset does not. Its flip-flop sits on an
+ungated ``core_clk`` leaf, for the reason given for bit 1, and the flip-flop
+that carries its clear strobe sits on a ``ctrl_clk`` leaf, beside the strobes
+of bits 0 and 1.
+
+The metal-only rule
+^^^^^^^^^^^^^^^^^^^
+
+The change starts from the derivative's released routed database. No cell is
+added, removed, moved or resized, fill included, so that every base layer of
+the derivative's masks stays as it is. Every new function is made from spare
+cells, whose inputs are taken off their tie cells and joined to existing
+nets. A constant 1 comes from an existing tie-high net. A spare flip-flop
+joins an existing clock leaf and an existing scan chain through metal, and
+the clock tree's cells stay as they are. No buffer can be added for hold or
+slew, so the spares and the points where they join existing nets are chosen
+so that none is needed.
+
+The change aims to alter nothing above Metal4. Via4, Metal5, TopVia1 and
+TopMetal1 are held, and a new connection to an existing net is a branch from
+that net's own wiring, so that a net whose wiring reaches Metal5 keeps it.
