@@ -153,3 +153,4 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/compact.mk
+include mk/eco_c.mk
