@@ -1,0 +1,56 @@
+# ECO C from the derivative's spares: the ambiguous flag only for a default choice, and STATUS bit 2
+
+# flag, in the crossing select
+# The flag register's data is the crossing count test, and the gate that reads encode_first and previous_usable
+# is k_valid, which ECO A's select already uses.
+set function flag
+set flag_register [find_inst match.index_ambiguous*]
+set several [d_net match.index_ambiguous*]
+set steered [reader_of [list [q_net match.encode_first*] [q_net match.previous_usable*]]]
+set place [middle [list $flag_register [driver_inst $several] [driver_inst $steered]]]
+set several_low [spare_gate sg13g2_inv_1 $place [list A $several]]
+set flag [spare_gate sg13g2_nor2_1 $place [list A $several_low B $steered]]
+move_pin [$flag_register findITerm D] $flag
+
+# clear strobe of bit 2, beside those of bits 0 and 1
+# Bit 1's strobe is the STATUS write term (low active) with write data bit 1. Bit 2 takes the same term with
+# data bit 2 after the control reset, as the thresholds' bit 2 take it.
+set function clear
+set strobe_register [find_inst registers.status_inconsistency_clear*]
+set status_write_low [pin_net [driver_inst [pin_net $strobe_register D]] A]
+set data_low [reader_of [list [q_net registers.held_data[2]*] [q_net registers.data_held*]]]
+set data [reader_of [list $data_low] sg13g2_nor2_1]
+set place [centre $strobe_register]
+set strobe_next [spare_gate sg13g2_nor2_1 $place [list A $status_write_low B [spare_gate sg13g2_inv_1 $place [list A $data]]]]
+set strobe_flop [take_spare sg13g2_sdfrbpq_1 $place $function]
+hook_flop $strobe_flop $strobe_next registers.status_inconsistency_clear*
+set strobe [output_net $strobe_flop Q]
+
+# sticky bit 2, beside bit 1
+# next = not reset and (event or (bit and not (strobe and not phase))), as bit 1 is built
+set function status
+set bit1 [find_inst status.inconsistency*]
+set event [q_net depth.ambiguous_event*]
+set core_reset [pin_net [driver_inst [pin_net $bit1 D]] A]
+set phase [pin_net [find_inst ctrl_clock_gate.gate_cell] GATE]
+set place [centre $bit1]
+set status_flop [take_spare sg13g2_sdfrbpq_1 $place $function]
+set status [output_net $status_flop Q]
+set phase_low [spare_gate sg13g2_inv_1 $place [list A $phase]]
+set clear_low [spare_gate sg13g2_nand2_1 $place [list A $strobe B $phase_low]]
+set kept_low [spare_gate sg13g2_a21oi_1 $place [list A1 $status A2 $clear_low B1 $event]]
+hook_flop $status_flop [spare_gate sg13g2_nor2_1 $place [list A $core_reset B $kept_low]] status.inconsistency*
+
+# read select of s_axil_rdata[2]
+# The read data register keeps its value unless a read is taken; the value term of bit 2 is a NAND of two
+# groups of address terms, and gets bit 2 of STATUS as a third input, selected by the STATUS address term that
+# bits 0 and 1 use.
+set function read
+set read_register [find_inst registers.s_axil_rdata[2]*]
+set select_gate [driver_inst [pin_net [driver_inst [pin_net $read_register D]] B]]
+set value_gate [driver_inst [pin_net $select_gate A2]]
+set status_select [partner_net [reader_inst [list [q_net status.inconsistency*]] sg13g2_a22oi_1] [q_net status.inconsistency*]]
+set place [middle [list $select_gate $value_gate [driver_inst $status_select]]]
+set selected_low [spare_gate sg13g2_nand2_1 $place [list A $status_select B $status]]
+set value [spare_gate sg13g2_nand3_1 $place [list A [pin_net $value_gate A] B [pin_net $value_gate B] C $selected_low]]
+move_pin [$select_gate findITerm A2] $value

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter
+
+# The wiring of the nets routed in the ECO's own session, put into the layout whose connections the ECO changed:
+# a net routed whole takes the new wiring, and a branch is added to the wiring that its net already has.
+parser = argparse.ArgumentParser()
+parser.add_argument("--layout", required=True, help="DEF with the changed connections")
+parser.add_argument("--routed", required=True, help="DEF of the routing session")
+parser.add_argument("--nets", required=True, help="'whole NET' and 'branch ROUTED_NET NET' lines")
+parser.add_argument("--out", required=True)
+parser.add_argument("--report", required=True)
+arguments = parser.parse_args()
+
+ENTRY = re.compile(r"^ *- (\S+) .*?;\n", re.M | re.S)
+
+
+def nets_section(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    return start, end
+
+
+def entries(text):
+    start, end = nets_section(text)
+    return {match.group(1): match for match in ENTRY.finditer(text, start, end)}
+
+
+def routing(entry):
+    body = entry.group(0)
+    at = body.find("+ ROUTED")
+    if at < 0:
+        return ""
+    return body[at:].rstrip().rstrip(";").rstrip()
+
+
+layout = open(arguments.layout).read()
+routed = entries(open(arguments.routed).read())
+targets = entries(layout)
+
+changes = {}
+for line in open(arguments.nets):
+    words = line.split()
+    if not words:
+        continue
+    if words[0] == "whole":
+        source, target, kind = words[1], words[1], "whole"
+    elif words[0] == "branch":
+        source, target, kind = words[1], words[2], "branch"
+    else:
+        sys.exit(f"eco_splice: line not understood: {line.strip()}")
+    if source not in routed or target not in targets:
+        sys.exit(f"eco_splice: {source} or {target} is missing from a layout")
+    wiring = routing(routed[source])
+    if not wiring:
+        sys.exit(f"eco_splice: {source} has no wiring")
+    entry = targets[target].group(0)
+    old = routing(targets[target])
+    if kind == "whole":
+        if old:
+            sys.exit(f"eco_splice: {target} still has wiring")
+        new = entry.rstrip().rstrip(";").rstrip() + "\n      " + wiring + " ;\n"
+    else:
+        if not old:
+            sys.exit(f"eco_splice: {target} has no wiring to branch from")
+        new = entry.rstrip().rstrip(";").rstrip() + "\n      NEW " + wiring[len("+ ROUTED "):] + " ;\n"
+    changes[target] = (targets[target].start(), targets[target].end(), new, kind, wiring)
+
+pieces = []
+position = 0
+for start, end, new, kind, wiring in sorted(changes.values()):
+    pieces.append(layout[position:start])
+    pieces.append(new)
+    position = end
+pieces.append(layout[position:])
+open(arguments.out, "w").write("".join(pieces))
+
+# layers of the added wiring, by net kind
+layers = Counter()
+with open(arguments.report, "w") as report:
+    report.write("net, kind, layers of the added wiring\n")
+    for target, (start, end, new, kind, wiring) in sorted(changes.items()):
+        used = sorted(set(re.findall(r"(?:ROUTED|NEW) (\w+)", wiring))
+                      | {layer for via in re.findall(r"\) (Via\w+)", wiring) for layer in [via.split("_")[0]]})
+        layers.update(used)
+        report.write(f"  {target}, {kind}, {' '.join(used)}\n")
+    report.write("\nnets by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())) + "\n")
+print(f"eco_splice: {sum(1 for c in changes.values() if c[3] == 'whole')} nets routed whole and "
+      f"{sum(1 for c in changes.values() if c[3] == 'branch')} branches put into {arguments.out}")
