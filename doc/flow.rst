@@ -451,3 +451,109 @@ compact-congestion-png`` the usage of each gcell after the clock tree
 (``doc/compact_congestion.png``) and ``make compact-layout-png`` the
 layout picture (``doc/compact_layout.png``). The figures come from ``make
 compact`` at commit 8a6acbc (run record ``compact-first-placed``).
+
+Revision C, metal only
+----------------------
+
+Revision C is the compact derivative with ECO C, made on the derivative's
+routed database without a change to any base layer. ``make eco-c`` runs
+five stages in ``build/eco/c``, each again only when the content of its
+inputs changes:
+
+=============== ============================ ==============================================
+Stage           Script                       Work
+=============== ============================ ==============================================
+``eco_logic``   ``flow/eco_spares.tcl``      spares taken and rewired, as the patch in
+                                             ``flow/sld_decoder_compact/eco_c_patch.tcl``
+                                             says, on ``build/compact/flow/final.odb``
+``eco_route``   ``flow/eco_route.tcl``       the touched nets routed on Metal2 to Metal4,
+                                             with every other net held
+``eco_splice``  ``scripts/eco_splice.py``    the routed wiring put into the changed layout
+``eco_finish``  ``flow/eco_spares_finish.tcl`` final database, netlist, extraction, timing,
+                                             paths and scan chains
+``gds``         ``flow/stream_gds.py``       GDS
+=============== ============================ ==============================================
+
+Patch on spare types
+~~~~~~~~~~~~~~~~~~~~
+
+The patch is written by hand in the spare groups' cell types, since no cell
+can be added. Every net that it joins is found by a query from a register
+of the RTL (its D or Q net, the gate that drives it or reads it), so the
+script does not depend on the synthesized gate names.
+
+================ ============================================== ===================================
+Function         Logic                                          Spares
+================ ============================================== ===================================
+flag             D of ``match.index_ambiguous`` = NOR(NOT        ``inv_1``, ``nor2_1``
+                 count, ``k_valid``), where the count test is
+                 the register's old data and ``k_valid`` the
+                 gate that reads ``encode_first`` and
+                 ``previous_usable``
+clear strobe     NOR(STATUS write term, NOT data bit 2), the     ``inv_1``, ``nor2_1``,
+                 write term (low active) being bit 1's and the   ``sdfrbpq_1``
+                 data bit 2 after the control reset the
+                 thresholds'
+sticky bit       NOR(core reset, A21OI(bit, NAND(strobe, NOT     ``inv_1``, ``nand2_1``,
+                 phase), event)), as bit 1 is built, with the    ``a21oi_1``, ``nor2_1``,
+                 event ``depth.ambiguous_event`` and the phase   ``sdfrbpq_1``
+                 from the control clock gate's enable net
+read select      NAND3 of the two terms of read value bit 2      ``nand2_1``, ``nand3_1``
+                 and NAND(STATUS select, bit), into the
+                 ``s_axil_rdata[2]`` select in place of the
+                 old value
+================ ============================================== ===================================
+
+Each spare is the nearest free one of its type to the middle of the cells
+that it joins, so a function can take cells of two groups. A spare is
+passed over when another net's Metal1 or Metal2 wiring lies over one of
+its pins, because that wiring is held and the router could not reach the
+pin. The constant 1 of a flip-flop's ``RESET_B`` is the nearest net whose
+value traces back to a tie-high cell, the ``RESET_B`` net of a neighbour.
+
+Spares, leaves and chain places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== =================================== ===========================================
+Function        Spares (group, distance)            Joins
+=============== =================================== ===========================================
+flag            ``spare_crossing_34``,              the crossing select's fourth group, 76 and
+                ``_37`` (crossing 4)                82 um from the flag register and its gates
+clear strobe    ``spare_status_55`` (status 1),     ``ctrl_clk`` leaf ``clknet_leaf_9__00961_``
+                ``_57``, ``_59`` (status 2)         (6 sinks, 7 after), chain 7 after
+                                                    ``registers.disparity_offset[6]``
+sticky bit      ``spare_status_77``, ``_70``,       ungated ``core_clk`` leaf
+                ``_72`` (status 3), ``_58``         ``clknet_leaf_366_core_clk`` (3 sinks, 4
+                (status 2), ``_79`` (status 4)      after), chain 7 after
+                                                    ``status.framing_error_count[4]``
+read select     ``spare_status_80``, ``_85``        108 and 125 um from the read select
+                (status 4)
+=============== =================================== ===========================================
+
+The distances are from the middle of the cells that each spare joins, as
+``build/eco/c/eco.spares.rpt`` gives them. Both flip-flops join chain 7,
+which grows from 524 to 526, and the other seven chains keep 523. Twelve of
+the 330 spares are taken, 2 of the 30 spare flip-flops among them, and 54
+spares have a pin under other wiring.
+
+Routing below the held layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves other nets' wires when it can, so the routing stage reads
+the changed layout as DEF, turns every untouched net into a special net
+whose wiring is special wiring, and routes only the touched nets, on Metal2
+to Metal4. A net that loses a pin (the flag register's old data net, the two
+chain links, the spares' tie nets) is routed again whole, and so is a net
+that gains one, unless its wiring reaches Via4 or above. Such a net keeps
+its wiring, and a net of its own joins the new pin to the nearest old pin
+whose own wiring over it lies wholly within 1.5 um of it. That wiring is
+left out of the routing session so that the router can reach the pin, and
+the stage stops if the new wiring of another net crosses it or if the
+router leaves a violation on a routed net. Three nets are so branched: the
+event ``depth.ambiguous_event`` and the two clock leaves. The splice then
+writes each whole net's new wiring and adds each branch to its net's
+wiring, and the stage stops if a net it expects is missing.
+
+Expected changes are Metal1 to Metal4 and Via1 to Via3 on 38 nets, and none
+on Via4, Metal5, TopVia1 and TopMetal1, which the configuration's frozen
+table holds.
