@@ -54,8 +54,15 @@ ci-compact-early: compact-place
 	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW)/placed.def --out $(CI_DIR)/compact_early
 
 # each stage runs even when an earlier one fails, and the last line counts them
+# revision C of the compact derivative: its lock, design and testbench on its patched sources, and its faults
+.PHONY: ci-eco-c-function
+
+ci-eco-c-function: eco-c-sources
+	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
+
 CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
-	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early
+	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early \
+	ci-eco-c-function
 
 ci:
 	@passed=0; failed=0; \
@@ -70,10 +77,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# whole rebuild and sign-off of the base, both revisions, the 133 MHz grade and the compact derivative, outside CI
-# The five configurations are judged side by side, then the project's own checks run, then the release runs
+# whole rebuild and sign-off of the base, both revisions, the 133 MHz grade, the compact derivative and its
+# revision C, outside CI. The six configurations are judged side by side, then the project's own checks run, then the release runs
 # judge each configuration again with the release bars, which take every check.
-SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME)
+SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME) \
+	$(COMPACT_NAME)_eco_c
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
@@ -100,11 +108,11 @@ release:
 	$(call signoff_all,--release,$(RELEASE_DIR))
 
 signoff:
-	$(MAKE) --no-print-directory layout eco grade compact handoff
+	$(MAKE) --no-print-directory layout eco grade compact eco-c handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
-		equivalence-compact || status=1; \
+		equivalence-compact checks-eco-c || status=1; \
 	$(MAKE) --no-print-directory release || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status

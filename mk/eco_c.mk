@@ -73,3 +73,20 @@ eco-c-ir: $(ECO_C_DIR)/eco_finish.sum
 		-no_splash -exit -log $(ECO_C_DIR)/9_finish.ir.log flow/ir_drop.tcl > /dev/null \
 		|| { tail -20 $(ECO_C_DIR)/9_finish.ir.log; exit 1; }
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop) ' $(ECO_C_DIR)/9_finish.ir.log
+
+# the project's own checks on revision C: scan shift through every chain, reset from an unknown start on revision
+# C's sources and the final netlist, and the testbench's figures on the synthesized and final netlists
+eco_c_rtl = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_C_DIR)/design.json"))["files"]))')
+eco_c_bench = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_C_DIR)/design.json"))["bench"]["files"]))')
+
+.PHONY: checks-eco-c
+
+checks-eco-c: eco-c
+	@status=0; work=$(CHECKS_DIR)/eco_c; \
+	$(CHECKS_MAKE) scan-check SCAN_LAYOUT=$(ECO_C_DIR)/final.v SCAN_WORK=$$work/scan || status=1; \
+	$(CHECKS_MAKE) reset-x RESET_NETLIST=$(ECO_C_DIR)/final.v RESET_RTL="$(eco_c_rtl)" RESET_WORK=$$work/reset_x \
+		|| status=1; \
+	$(CHECKS_MAKE) netlist-figures FIGURE_NETLISTS="$(ECO_C_DIR)/synth/$(DESIGN).v $(ECO_C_DIR)/final.v" \
+		FIGURE_BENCH="$(eco_c_bench)" FIGURE_LIMITS=signoff/$(COMPACT_NAME).limits.toml FIGURE_WORK=$$work/figures \
+		|| status=1; \
+	exit $$status
