@@ -62,6 +62,7 @@ proc hold_wiring {net {clear {}}} {
 }
 
 set anchor_clearance 1.5
+set left_out_spacing 0.3
 set left_out {}
 set routed [dict create]
 foreach name $full_nets {
@@ -197,7 +198,8 @@ puts "eco route: $violations violations on routed nets, $others among held shape
 if {$violations > 0} {
     error "the router left violations on routed nets, see $build/eco_route.drc.rpt"
 }
-# new wiring of another net over shapes left out beside an old pin
+# new wiring of another net over shapes left out beside an old pin, or closer to them than the spacing rule
+set gap [ord::microns_to_dbu $left_out_spacing]
 set crossings {}
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -209,6 +211,10 @@ foreach name $routed_names {
         set layers [shape_layers $shape]
         foreach entry $left_out {
             lassign $entry other other_layers x0 y0 x1 y1
+            set x0 [expr {$x0 - $gap}]
+            set y0 [expr {$y0 - $gap}]
+            set x1 [expr {$x1 + $gap}]
+            set y1 [expr {$y1 + $gap}]
             if {$other ne $owner && [llength [lmap layer $layers {expr {$layer in $other_layers ? 1 : [continue]}}]] > 0
                     && [$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
                 lappend crossings "$owner over $other on $layers at [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]]"
@@ -216,9 +222,9 @@ foreach name $routed_names {
         }
     }
 }
-puts "eco route: [llength $left_out] shapes left out beside old pins, [llength $crossings] crossed"
-foreach crossing $crossings {
-    puts "  $crossing"
+puts "eco route: [llength $left_out] shapes left out beside old pins, [llength $crossings] crossed or too close"
+if {[llength $crossings] > 0} {
+    error "new wiring over shapes left out beside old pins: [join $crossings {; }]"
 }
 
 # only the routed wiring is read back, and the held wiring cannot all be written as special wiring

@@ -459,7 +459,7 @@ foreach net [$block getNets] {
 }
 
 if {[llength $held_changes] > 0} {
-    puts "eco: nets routed again that reach a held layer: [join $held_changes {, }]"
+    error "nets that lose a pin reach a held layer: [join $held_changes {, }]"
 }
 
 save_stage eco_logic

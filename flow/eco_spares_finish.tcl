@@ -106,3 +106,8 @@ for {set chain 0} {[$block findBTerm [format $scan_in_pattern $chain]] ne "NULL"
 }
 close $out
 puts "eco finish: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $total flip-flops in chains"
+
+# No repair may follow a metal-only change, so a miss stops the stage for another choice of spares or taps.
+if {$setup < 0 || $hold < 0} {
+    error "revision C misses timing on its extracted wires, see $build/eco.timing.rpt"
+}

@@ -6,7 +6,10 @@
 set function flag
 set flag_register [find_inst match.index_ambiguous*]
 set several [d_net match.index_ambiguous*]
-set steered [reader_of [list [q_net match.encode_first*] [q_net match.previous_usable*]]]
+set steered [reader_of [list [q_net match.encode_first*] [q_net match.previous_usable*]] sg13g2_nor2b_1]
+if {[pin_net [driver_inst $steered] B_N] ne [q_net match.previous_usable*]} {
+    error "the gate of k_valid does not take previous_usable on its inverted input"
+}
 set place [middle [list $flag_register [driver_inst $several] [driver_inst $steered]]]
 set several_low [spare_gate sg13g2_inv_1 $place [list A $several]]
 set flag [spare_gate sg13g2_nor2_1 $place [list A $several_low B $steered]]
@@ -17,7 +20,11 @@ move_pin [$flag_register findITerm D] $flag
 # data bit 2 after the control reset, as the thresholds' bit 2 take it.
 set function clear
 set strobe_register [find_inst registers.status_inconsistency_clear*]
-set status_write_low [pin_net [driver_inst [pin_net $strobe_register D]] A]
+set strobe_gate [driver_inst [pin_net $strobe_register D]]
+if {[[$strobe_gate getMaster] getName] ne "sg13g2_nor2b_1"} {
+    error "bit 1's strobe is not a NOR of the write term and the data"
+}
+set status_write_low [pin_net $strobe_gate A]
 set data_low [reader_of [list [q_net registers.held_data[2]*] [q_net registers.data_held*]]]
 set data [reader_of [list $data_low] sg13g2_nor2_1]
 set place [centre $strobe_register]
@@ -49,6 +56,9 @@ set function read
 set read_register [find_inst registers.s_axil_rdata[2]*]
 set select_gate [driver_inst [pin_net [driver_inst [pin_net $read_register D]] B]]
 set value_gate [driver_inst [pin_net $select_gate A2]]
+if {![string match sg13g2_nand2_* [[$value_gate getMaster] getName]]} {
+    error "read value bit 2 does not end in a NAND of two terms"
+}
 set status_select [partner_net [reader_inst [list [q_net status.inconsistency*]] sg13g2_a22oi_1] [q_net status.inconsistency*]]
 set place [middle [list $select_gate $value_gate [driver_inst $status_select]]]
 set selected_low [spare_gate sg13g2_nand2_1 $place [list A $status_select B $status]]
