@@ -60,7 +60,7 @@ $(ECO_C_DIR)/gds.sum: private command_gds = $(PYTHON) flow/stream_gds.py --def $
 
 .PHONY: eco-c eco-c-ir
 
-eco-c: $(ECO_C_DIR)/gds.sum
+eco-c: $(ECO_C_DIR)/gds.sum $(ECO_C_DIR)/synth/$(DESIGN).v
 	@cat $(ECO_C_DIR)/eco.spares.rpt
 	@grep 'nets by layer' $(ECO_C_DIR)/eco.wiring.rpt
 	@sed -n '1,5p' $(ECO_C_DIR)/eco.timing.rpt
