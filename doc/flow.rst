@@ -504,6 +504,19 @@ read select      NAND3 of the two terms of read value bit 2      ``nand2_1``, ``
                  old value
 ================ ============================================== ===================================
 
+The flag's two terms are both decoded from the encode-stage registers and
+set the index-stage register ``match.index_ambiguous``, whose output feeds
+only the flag's pipeline to ``depth_flags[3]`` and the ambiguous event (and
+its scan successor). The data bit 2 of the clear strobe is the write data
+mux of bit 2 (held data or the port) after the control reset, the net that
+the thresholds' bit 2 take. The phase is ``ctrl_clk_phase`` itself, behind
+its input buffer and two inverters, which the control clock gate takes as
+its enable, and a spare inverter gives it the polarity of bit 1's. The patch
+script checks the cell type and pins of each gate that it taps (the
+``k_valid`` gate a ``nor2b_1`` with ``previous_usable`` on ``B_N``, bit 1's
+strobe a ``nor2b_1``, the read value a ``nand2``) and stops otherwise, and
+the equivalence proofs judge the whole.
+
 Each spare is the nearest free one of its type to the middle of the cells
 that it joins, so a function can take cells of two groups. A spare is
 passed over when another net's Metal1 or Metal2 wiring lies over one of
@@ -530,9 +543,17 @@ read select     ``spare_status_80``, ``_85``        108 and 125 um from the read
                 (status 4)
 =============== =================================== ===========================================
 
-The distances are from the middle of the cells that each spare joins, as
-``build/eco/c/eco.spares.rpt`` gives them. Both flip-flops join chain 7,
-which grows from 524 to 526, and the other seven chains keep 523. Twelve of
+A flip-flop's leaf is the nearest one with fewer than 8 sinks of the branch
+that clocks its reference register (bit 1's strobe register behind the
+control clock gate, bit 1's register on the ungated ``core_clk``), and its
+chain place is after the nearest flip-flop of that same leaf whose output
+wiring stays below Via4, so that the link's two ends share a leaf. Its scan
+enable is the nearest scan enable net with fewer than 8 loads (``net7358``
+and ``net6297``), and its ``RESET_B`` joins a neighbour's constant 1
+(``net394`` and ``net453``). The distances are from the middle of the cells
+that each spare joins, as ``build/eco/c/eco.spares.rpt`` gives them. Both
+flip-flops join chain 7, because both leaves lie in it, so chain 7 grows
+from 524 to 526 and the other seven keep 523. Twelve of
 the 330 spares are taken, 2 of the 30 spare flip-flops among them, and 54
 spares have a pin under other wiring.
 
@@ -544,16 +565,27 @@ the changed layout as DEF, turns every untouched net into a special net
 whose wiring is special wiring, and routes only the touched nets, on Metal2
 to Metal4. A net that loses a pin (the flag register's old data net, the two
 chain links, the spares' tie nets) is routed again whole, and so is a net
-that gains one, unless its wiring reaches Via4 or above. Such a net keeps
-its wiring, and a net of its own joins the new pin to the nearest old pin
-whose own wiring over it lies wholly within 1.5 um of it. That wiring is
-left out of the routing session so that the router can reach the pin, and
-the stage stops if the new wiring of another net crosses it or if the
-router leaves a violation on a routed net. Three nets are so branched: the
-event ``depth.ambiguous_event`` and the two clock leaves. The splice then
-writes each whole net's new wiring and adds each branch to its net's
-wiring, and the stage stops if a net it expects is missing.
+that gains one, unless its wiring reaches Via4 or above. Such a net is held
+like the others but for the wire segment on Metal2 to Metal4, at least 2 um
+long, nearest to its new pins. A net of its own joins the new pins to a
+block pin drawn on that segment, so the new wiring ends on the old wire
+without a new cut over an old one, and the splice adds it to the net's
+wiring. Three nets are so branched: the event ``depth.ambiguous_event`` and
+the two clock leaves, each from a Metal4 segment. The router's reports
+between a branch and its own net's held wiring (the segment's end vias on
+the block pin) are one net in the layout and are set aside, and any other
+violation stops the stage. A net that loses a pin and reaches Via4 stops
+the logic stage, since it could not be routed again below the held layers.
+The splice writes each whole net's new wiring, adds each branch to its
+net's wiring, and stops if a net it expects is missing.
 
 Expected changes are Metal1 to Metal4 and Via1 to Via3 on 38 nets, and none
 on Via4, Metal5, TopVia1 and TopMetal1, which the configuration's frozen
-table holds.
+table holds. The old read value net of ``s_axil_rdata[2]`` loses its only
+load and its wiring. No repair follows the change, since repair would add or
+resize cells: the finish stage stops on a negative setup or hold slack at
+either corner, and the antenna check of sign-off judges the new wiring, to
+which no diode can be added. The derivative has no metal fill, so there is
+none to keep. The dont_touch of the 12 spares and of the tie nets that they
+leave is lifted while they are rewired, and the finish stage sets it again
+on every unused spare gate and tie.

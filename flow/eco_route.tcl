@@ -2,9 +2,8 @@ source flow/config.tcl
 source [settings_file route.tcl]
 
 # The router moves other nets' wires when it can, whatever their status, so in this session every net that the
-# change leaves alone is a special net and its wiring special wiring, which the router only avoids. A net that
-# gains a pin keeps its wiring the same way and is routed as a branch from its nearest old pin to the new ones.
-# Only the wiring routed here goes back into the layout.
+# change leaves alone is a special net and its wiring special wiring, which the router only avoids. Only the
+# wiring of the nets routed here goes back into the layout.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -12,10 +11,9 @@ foreach lef $macro_lefs {
 }
 read_def $build/eco_logic.def
 source $build/eco_logic.nets.tcl
+set held_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set block [ord::get_db_block]
 
-# A net's wiring as special wiring, without the shapes that lie inside the box given, so that a branch can reach
-# the pin under them.
 proc shape_layers {shape} {
     if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
@@ -24,7 +22,8 @@ proc shape_layers {shape} {
     list [[$shape getTechLayer] getName]
 }
 
-proc hold_wiring {net {clear {}}} {
+# a net's wiring as special wiring
+proc hold_wiring {net {skip {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return 0
@@ -35,25 +34,15 @@ proc hold_wiring {net {clear {}}} {
     set count 0
     $shapes begin $wire
     while {[$shapes next $shape]} {
-        if {[llength $clear] == 4} {
-            lassign $clear x0 y0 x1 y1
-            if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
-                lappend ::left_out [list [$net getName] [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                continue
-            }
-            set target $special
-        } else {
-            set target $special
-        }
-        if {$target eq ""} {
+        if {[list [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $skip} {
             continue
         }
         if {[$shape isVia]} {
             set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
             lassign [$shape getViaXY] x y
-            odb::dbSBox_create $target $via $x $y NONE
+            odb::dbSBox_create $special $via $x $y NONE
         } else {
-            odb::dbSBox_create $target [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
         incr count
     }
@@ -61,36 +50,41 @@ proc hold_wiring {net {clear {}}} {
     return $count
 }
 
-set anchor_clearance 1.5
-set left_out_spacing 0.3
-set left_out {}
-set routed [dict create]
-foreach name $full_nets {
-    dict set routed $name {}
-}
-# The anchor of a branch is the old pin nearest to the new ones whose own wiring over it lies wholly beside it.
-proc pin_box {iterm margin} {
-    set box [$iterm getBBox]
-    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
-        [expr {[$box yMax] + $margin}]
-}
-
-proc anchor_clear {net iterm} {
-    lassign [pin_box $iterm 0] px0 py0 px1 py1
-    lassign [pin_box $iterm [ord::microns_to_dbu $::anchor_clearance]] x0 y0 x1 y1
+# A net that gains a pin and reaches a held layer is held too, but for one wire segment below the held layers,
+# the nearest to its new pins. A net of its own joins the new pins to a block pin drawn on that segment, so the
+# new wiring ends on the old without a new cut over an old one, and is added to the old net's wiring afterwards.
+proc tap_segment {net place} {
+    set best {}
+    set best_distance 0
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
-        if {[$shape xMin] <= $px1 && [$shape xMax] >= $px0 && [$shape yMin] <= $py1 && [$shape yMax] >= $py0
-                && !([$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1)} {
-            return 0
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {$layer ni $::tap_layers || $length < [ord::microns_to_dbu $::tap_length]} {
+            continue
+        }
+        lassign $place x y
+        set gap [expr {max([$shape xMin] - $x, $x - [$shape xMax], 0) + max([$shape yMin] - $y, $y - [$shape yMax], 0)}]
+        if {$best eq "" || $gap < $best_distance} {
+            set best [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            set best_distance $gap
         }
     }
-    return 1
+    return $best
 }
 
-set anchors {}
+set tap_layers {Metal2 Metal3 Metal4}
+set tap_length 2.0
+set routed [dict create]
+foreach name $full_nets {
+    dict set routed $name $name
+}
+set taps {}
 foreach entry $branch_nets {
     lassign $entry name pins
     set net [$block findNet $name]
@@ -101,67 +95,41 @@ foreach entry $branch_nets {
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set candidates {}
-    foreach iterm [$net getITerms] {
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {$pin ni $pins} {
-            set box [$iterm getBBox]
-            lappend candidates [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}] \
-                $iterm $pin]
-        }
+    set segment [tap_segment $net [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    if {$segment eq ""} {
+        error "$name has no wire segment on [join $tap_layers {, }] to branch from"
     }
-    set anchor ""
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        if {[anchor_clear $net [lindex $candidate 1]]} {
-            set anchor [lindex $candidate 2]
-            break
-        }
+    lassign $segment layer x0 y0 x1 y1
+    hold_wiring $net [list [list $layer] $x0 $y0 $x1 $y1]
+    $net setSpecial
+    set branch [odb::dbNet_create $block eco_branch_[llength $taps]]
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect $branch
     }
-    if {$anchor eq ""} {
-        error "no old pin of $name can take a branch"
-    }
-    dict set routed $name [concat [list $anchor] $pins]
-    lappend anchors [list $name $anchor $pins]
+    set bterm [odb::dbBTerm_create $branch [$branch getName]]
+    $bterm setIoType INPUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    dict set routed [$branch getName] $name
+    lappend taps [list $name [$branch getName] $layer [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+        [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $pins]
 }
-
-# A net that gains pins is held like the rest, and a net of its own in this session joins the new pins to the old
-# pin nearest to them, whose own wiring is left out here so that the router can reach it.
 set held 0
 set shapes 0
-set branches {}
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ([dict exists $routed $name] && [llength [dict get $routed $name]] == 0)} {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
         continue
     }
-    set clear {}
-    if {[dict exists $routed $name]} {
-        set anchor [$block findITerm [lindex [dict get $routed $name] 0]]
-        set box [$anchor getBBox]
-        set margin [ord::microns_to_dbu $anchor_clearance]
-        set clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    set branch ""
-    if {[dict exists $routed $name]} {
-        set branch [odb::dbNet_create $block eco_branch_[expr {[llength $branches] / 2}]]
-    }
-    incr shapes [hold_wiring $net $clear]
+    incr shapes [hold_wiring $net]
     $net setSpecial
     incr held
-    if {$branch ne ""} {
-        foreach pin [dict get $routed $name] {
-            set iterm [$block findITerm $pin]
-            $iterm disconnect
-            $iterm connect $branch
-        }
-        lappend branches [$branch getName] $name
-    }
 }
 puts "eco route: $held nets held with $shapes shapes, [llength $full_nets] nets to route whole and\
-    [expr {[llength $branches] / 2}] branches"
+    [llength $taps] branches"
 
 # routing of the touched nets, below the held layers
 set_routing_layers -signal $signal_min_layer-$eco_max_layer
@@ -171,62 +139,37 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -verbose
 detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $eco_max_layer \
     -output_drc $build/eco_route.drc.rpt -verbose 1
-# A violation among held shapes alone comes from the shapes left out beside an old pin, which stay in the layout,
-# so only one that touches a routed net counts.
-set routed_names [concat $full_nets [dict keys $branches]]
+# A violation between a branch and its own net's held wiring (the segment's end vias on its block pin, their
+# pads without the segment) is one net in the layout, so only others count.
 set violations 0
 set others 0
 if {[file exists $build/eco_route.drc.rpt]} {
     set in [open $build/eco_route.drc.rpt]
-    foreach block_text [lrange [split [regsub -all {violation type:} [read $in] "\x01"] "\x01"] 1 end] {
-        set nets [regexp -all -inline {net:(\S+)} $block_text]
-        set touched 0
-        foreach {- name} $nets {
-            if {[string map {\\ {}} $name] in [string map {\\ {}} $routed_names]} {
-                set touched 1
+    foreach text [lrange [split [regsub -all {violation type:} [read $in] "\x01"] "\x01"] 1 end] {
+        set owners {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+            set name [string map {\\ {}} $name]
+            foreach {routed_name owner} $routed {
+                if {[string map {\\ {}} $routed_name] eq $name} {
+                    set name [string map {\\ {}} $owner]
+                }
             }
+            lappend owners $name
         }
-        if {$touched} {
-            incr violations
-        } else {
+        set owners [lsort -unique $owners]
+        set branched [lmap entry $taps {string map {\\ {}} [lindex $entry 0]}]
+        if {[llength $owners] == 1 && [lindex $owners 0] in $branched} {
             incr others
+        } else {
+            incr violations
         }
     }
     close $in
 }
-puts "eco route: $violations violations on routed nets, $others among held shapes beside old pins"
+puts "eco route: $violations violations, and $others between a branch and its own net"
 if {$violations > 0} {
     error "the router left violations on routed nets, see $build/eco_route.drc.rpt"
 }
-# new wiring of another net over shapes left out beside an old pin, or closer to them than the spacing rule
-set gap [ord::microns_to_dbu $left_out_spacing]
-set crossings {}
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach name $routed_names {
-    set net [$block findNet $name]
-    set owner [expr {[dict exists $branches $name] ? [dict get $branches $name] : $name}]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        set layers [shape_layers $shape]
-        foreach entry $left_out {
-            lassign $entry other other_layers x0 y0 x1 y1
-            set x0 [expr {$x0 - $gap}]
-            set y0 [expr {$y0 - $gap}]
-            set x1 [expr {$x1 + $gap}]
-            set y1 [expr {$y1 + $gap}]
-            if {$other ne $owner && [llength [lmap layer $layers {expr {$layer in $other_layers ? 1 : [continue]}}]] > 0
-                    && [$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-                lappend crossings "$owner over $other on $layers at [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]]"
-            }
-        }
-    }
-}
-puts "eco route: [llength $left_out] shapes left out beside old pins, [llength $crossings] crossed or too close"
-if {[llength $crossings] > 0} {
-    error "new wiring over shapes left out beside old pins: [join $crossings {; }]"
-}
-
 # only the routed wiring is read back, and the held wiring cannot all be written as special wiring
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -237,17 +180,13 @@ foreach net [$block getNets] {
 }
 write_def $build/eco_route.def
 set out [open $build/eco_route.nets w]
-foreach name $full_nets {
-    puts $out "whole $name"
-}
-foreach {branch name} $branches {
-    puts $out "branch $branch $name"
+dict for {routed_name name} $routed {
+    puts $out [expr {$routed_name eq $name ? "whole $name" : "branch $routed_name $name"}]
 }
 close $out
-set out [open $build/eco_route.anchors.rpt w]
-puts $out "net, old pin, new pins"
-foreach entry $anchors {
-    lassign $entry name anchor pins
-    puts $out "  $name, $anchor, [join $pins { }]"
+set out [open $build/eco_route.taps.rpt w]
+puts $out "net, branch, segment layer and box (um), new pins"
+foreach entry $taps {
+    puts $out "  [join $entry {, }]"
 }
 close $out

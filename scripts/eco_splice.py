@@ -45,9 +45,9 @@ for line in open(arguments.nets):
     words = line.split()
     if not words:
         continue
-    if words[0] == "whole":
+    if words[0] == "whole" and len(words) == 2:
         source, target, kind = words[1], words[1], "whole"
-    elif words[0] == "branch":
+    elif words[0] == "branch" and len(words) == 3:
         source, target, kind = words[1], words[2], "branch"
     else:
         sys.exit(f"eco_splice: line not understood: {line.strip()}")
@@ -58,34 +58,49 @@ for line in open(arguments.nets):
         sys.exit(f"eco_splice: {source} has no wiring")
     entry = targets[target].group(0)
     old = routing(targets[target])
+    if kind == "whole" and old:
+        sys.exit(f"eco_splice: {target} still has wiring")
+    if kind == "branch" and not old:
+        sys.exit(f"eco_splice: {target} has no wiring to branch from")
     if kind == "whole":
-        if old:
-            sys.exit(f"eco_splice: {target} still has wiring")
         new = entry.rstrip().rstrip(";").rstrip() + "\n      " + wiring + " ;\n"
     else:
-        if not old:
-            sys.exit(f"eco_splice: {target} has no wiring to branch from")
         new = entry.rstrip().rstrip(";").rstrip() + "\n      NEW " + wiring[len("+ ROUTED "):] + " ;\n"
-    changes[target] = (targets[target].start(), targets[target].end(), new, kind, wiring)
+    changes[target] = (targets[target].start(), targets[target].end(), new, kind, wiring, old)
 
 pieces = []
 position = 0
-for start, end, new, kind, wiring in sorted(changes.values()):
+for start, end, new, kind, wiring, old in sorted(changes.values()):
     pieces.append(layout[position:start])
     pieces.append(new)
     position = end
 pieces.append(layout[position:])
 open(arguments.out, "w").write("".join(pieces))
 
-# layers of the added wiring, by net kind
-layers = Counter()
+# layers of the new wiring, by net
+def statements(wiring):
+    return set(" ".join(part.split()) for part in re.split(r"\s+NEW\s+", wiring[len("+ ROUTED"):].strip()) if part.strip())
+
+
+def layers_of(parts):
+    found = set()
+    for part in parts:
+        words = part.split()
+        found.add(words[0])
+        via = re.search(r"\) (Via\w+|TopVia\w+)", part)
+        if via:
+            found.add(via.group(1).split("_")[0])
+    return found
+
+
+added_layers = Counter()
 with open(arguments.report, "w") as report:
-    report.write("net, kind, layers of the added wiring\n")
-    for target, (start, end, new, kind, wiring) in sorted(changes.items()):
-        used = sorted(set(re.findall(r"(?:ROUTED|NEW) (\w+)", wiring))
-                      | {layer for via in re.findall(r"\) (Via\w+)", wiring) for layer in [via.split("_")[0]]})
-        layers.update(used)
-        report.write(f"  {target}, {kind}, {' '.join(used)}\n")
-    report.write("\nnets by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())) + "\n")
+    report.write("net, routed, layers of the new wiring\n")
+    for target, (start, end, new, kind, wiring, old) in sorted(changes.items()):
+        added = layers_of(statements(wiring))
+        added_layers.update(added)
+        report.write(f"  {target}, {kind}, {' '.join(sorted(added))}\n")
+    report.write("\nnets with new wiring, by layer: "
+                 + ", ".join(f"{layer} {count}" for layer, count in sorted(added_layers.items())) + "\n")
 print(f"eco_splice: {sum(1 for c in changes.values() if c[3] == 'whole')} nets routed whole and "
       f"{sum(1 for c in changes.values() if c[3] == 'branch')} branches put into {arguments.out}")
