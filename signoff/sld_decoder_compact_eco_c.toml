@@ -31,3 +31,56 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# faults of ECO C, planted in the patched copy that the bench reads
+[[fault]]
+patch = "tests/cases/faults/eco_c_unqualified_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_flag_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_flag_pixel0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_set_wrong_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_clear_both_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_clear_bit1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_clear_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_ctrl_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_c_not_read.patch"
+fails = "bench"
