@@ -331,7 +331,8 @@ current pixel.
 ``j`` replaces ``j1`` in the operand select and in the integer part of the
 disparity, and ``k`` takes ``j`` for the next pixel. At pixel 0, or after a
 pixel that was not modulated, not consistent or had no crossing, the pixel
-takes ``j1``. The ambiguous flag is unchanged. A pixel saturated by a
+takes ``j1``. The ambiguous flag is unchanged (ECO C narrows it in
+revision C of the compact derivative). A pixel saturated by a
 reflection therefore never steers its neighbour to a far crossing.
 
 ECO B, inconsistency status

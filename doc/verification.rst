@@ -166,13 +166,17 @@ Engineering change tests
 
 Each revision's testbench is the base testbench with the patch of its
 engineering change applied (``eco/a`` for revision A, ``eco/a`` and then
-``eco/b`` for revision B), and the reference model follows the rules of the
+``eco/b`` for revision B, and ``eco/c`` after both for revision C of the
+compact derivative), and the reference model follows the rules of the
 specification's section on engineering changes in the same patch. Every base
 run passes on each revision. The sign-off command allows at most twelve runs,
 so each directed run follows a base run in the same simulation (``+then=NAME``
 after the base run's ``+test``) and also runs alone as ``+test=NAME``. Each
 checks every pixel against the model and also asserts the disparity and flags
-of 24 to 76 pixels built by hand for a window of 20 columns.
+of 17 to 173 pixels built by hand for a window of 20 columns. In revision C
+every read of ``STATUS`` checks bit 2 against the model beside bits 0 and 1,
+and the ECO C runs use rows whose filler pixels have no crossing, so that
+``AMBIGUOUS_COUNT`` is asserted exactly.
 
 ==================== ================ ===========================================
 Run                  After            Checks
@@ -211,6 +215,41 @@ Run                  After            Checks
 ``eco_b_resets``     ``ctrl_reset``   bit kept through control resets, cleared
                                       by a core reset at pixel 400, an access in
                                       the first cycle after each reset
+``eco_c_flag``       ``window``       ambiguous pixels steered to jH and to j1
+                                      (halfway included), with three crossings,
+                                      saturated or inconsistent, all sent with
+                                      flag 3 low. Flag 3 high at pixel 0, after
+                                      a pixel without a crossing, saturated,
+                                      failing the residual check or only the
+                                      row-above check, and at pixel 0 after a
+                                      core reset that cut off usable pixels in
+                                      flight. The filler pixels have no
+                                      crossing, so ``AMBIGUOUS_COUNT`` must
+                                      equal the pixels flagged by hand
+``eco_c_set``        ``registers``    the eight patterns with flag 3 low,
+                                      steered ambiguous pixels among them, leave
+                                      ``STATUS`` bit 2 clear. Each of the four
+                                      patterns with flag 3 high sets it, at
+                                      pixel 0 and after a pixel without a
+                                      crossing, saturated or failing the
+                                      residual check. Writes without strobe 0,
+                                      of 1 to bits 0 and 1, of 0 to it, and of
+                                      bit 2 to ``DISPARITY_OFFSET``,
+                                      ``ROW_COUNT``, ``AMBIGUOUS_COUNT`` and two
+                                      unlisted addresses (one of them 0x820) do
+                                      not clear it. Bits 0, 1 and 2 set and
+                                      cleared apart and together
+``eco_c_clear``      ``stalls``       clear swept against a flagged pixel over
+                                      16 core edges, which must give 0 before
+                                      offset 0 and 1 from it on, with the bit
+                                      set in the core cycle after its pixel, and
+                                      a clear after 2,000 idle cycles
+``eco_c_resets``     ``ctrl_reset``   bit kept through a control reset in idle
+                                      and set by a pixel sent during one in
+                                      mid-row, cleared by a core reset at pixel
+                                      400, a read of ``STATUS`` in the first
+                                      cycle after each reset and a clear in the
+                                      first control cycle
 ==================== ================ ===========================================
 
 Each directed run was seen to fail on the wrong RTL: the ECO A runs on the
@@ -228,13 +267,14 @@ four-state reset check.
 Faults of the engineering changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each plausible design mistake of the two changes is a patch in
+Each plausible design mistake of the three changes is a patch in
 ``tests/cases/faults/`` and a fault of its revision's sign-off configuration.
 The sign-off command plants the patch in a copy of the project and its build
 and requires a failing testbench run. A patch edits the revision's patched
 copy of the RTL under ``build/eco/``, because that copy is what the
 revision's design description names and the change exists only there. ECO A
-faults go into revision A's copy and ECO B faults into revision B's. Every
+faults go into revision A's copy, ECO B faults into revision B's and ECO C
+faults into revision C's. Every
 fault was also run by hand on the plain testbench, which passed on the clean
 copies, and the table gives every run that failed. A simulation that holds a
 base run and a directed run is named after the part in which it first failed.
@@ -270,7 +310,26 @@ Fault                       Mistake                                      Runs th
 ``eco_b_no_reset``          the core reset leaves the bit                ``core_reset``, ``ctrl_reset``,
                                                                          ``eco_b_set``, ``eco_a_nearest``,
                                                                          ``eco_a_edges``
+``eco_c_unqualified_flag``  flag 3 not qualified by ``k_valid``          ``stalls``
+``eco_c_flag_inverted``     flag 3 qualified by ``k_valid`` high         ``stalls``
+``eco_c_flag_pixel0``       ``k_valid`` taken without the row start      ``core_reset``, ``eco_c_flag``
+``eco_c_set_wrong_flag``    bit 2 set by flag 1                          ``workload``
+``eco_c_clear_wins``        the clear is tested ahead of the event       ``stalls``
+``eco_c_clear_both_cycles`` the clear taken in both strobe cycles        ``stalls``
+``eco_c_not_sticky``        the bit falls without an event               ``stalls``
+``eco_c_clear_bit1``        cleared by a write of 1 to bit 1             ``stalls``
+``eco_c_clear_strobe``      the clear ignores ``s_axil_wstrb[0]``        ``registers``
+``eco_c_clear_any_address`` a write of bit 2 to any address clears it    ``registers``
+``eco_c_no_reset``          the core reset leaves the bit                ``ctrl_reset``
+``eco_c_ctrl_reset``        the control reset clears the bit             ``ctrl_reset``
+``eco_c_not_read``          bit 2 left out of the read select            ``stalls``
 =========================== ============================================ ========================================
+
+For ECO C the table gives the run in which the sign-off command's fault
+check saw each fault fail first. ``eco_c_flag_pixel0`` first passed every
+run, because after a complete row the value that reaches pixel 0 is never
+usable, and ``eco_c_flag`` now also decodes pixel 0 after a core reset at
+pixel 600 with usable pixels in flight.
 
 Two faults first passed every run. With the address term left out of the
 clear, no run wrote bit 1 at another address while the bit was set, so
