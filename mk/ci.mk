@@ -61,11 +61,18 @@ ci-eco-c-function: eco-c-sources
 	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
 
 CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
-	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early \
-	ci-eco-c-function
+	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early
+
+# Revision C's faults each take a testbench run, so its stage runs beside the others, on cores that they leave
+# idle, and its log is printed when it ends.
+CI_SIDE_STAGE := ci-eco-c-function
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_DIR); \
+	side_start=$$(date +%s); \
+	( $(MAKE) --no-print-directory $(CI_SIDE_STAGE) > $(CI_DIR)/side.log 2>&1; echo $$? > $(CI_DIR)/side.status; \
+		echo $$(( $$(date +%s) - side_start )) > $(CI_DIR)/side.time ) & \
+	passed=0; failed=0; \
 	for stage in $(CI_STAGES); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$stage; then \
@@ -74,6 +81,13 @@ ci:
 			failed=$$((failed + 1)); echo "ci stage $$stage FAILED after $$(( $$(date +%s) - start )) s"; \
 		fi; \
 	done; \
+	wait; \
+	cat $(CI_DIR)/side.log; \
+	if [ "$$(cat $(CI_DIR)/side.status 2>/dev/null)" = 0 ]; then \
+		passed=$$((passed + 1)); echo "ci stage $(CI_SIDE_STAGE) passed in $$(cat $(CI_DIR)/side.time) s, beside the others"; \
+	else \
+		failed=$$((failed + 1)); echo "ci stage $(CI_SIDE_STAGE) FAILED after $$(cat $(CI_DIR)/side.time 2>/dev/null) s"; \
+	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

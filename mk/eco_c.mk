@@ -62,7 +62,7 @@ $(ECO_C_DIR)/gds.sum: private command_gds = $(PYTHON) flow/stream_gds.py --def $
 
 eco-c: $(ECO_C_DIR)/gds.sum $(ECO_C_DIR)/synth/$(DESIGN).v
 	@cat $(ECO_C_DIR)/eco.spares.rpt
-	@grep 'nets by layer' $(ECO_C_DIR)/eco.wiring.rpt
+	@grep '^nets with' $(ECO_C_DIR)/eco.wiring.rpt
 	@sed -n '1,5p' $(ECO_C_DIR)/eco.timing.rpt
 
 # The drop script reads the stage database of the base's last stage, so revision C's database stands in under its
