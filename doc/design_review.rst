@@ -139,3 +139,80 @@ targets. Two doubts were left unshown for want of data: pin access on the
 turned SRAMs, which the router's 0 violations and LVS answer, and traffic
 that crossed release 1.0's north and south strips, which the congestion
 map of the first placed runs answers.
+
+Revision C
+----------
+
+The specification's section on ECO C and the flow document's section on
+revision C's metal-only change got the same review, from a reviewer who had
+only the requirements and those sections. Every fault below is fixed in
+those sections or in the ECO stages, or kept with its reason.
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+22 data bit 2 of the clear strobe medium   a net taken from a threshold register's D or     the plan names the net: the write data mux of    sign-off ``equiv``, ``rtl``;
+   not pinned down                         feedback would give write AND stored bit 2, so a bit 2 (held data or port) after the control      faults ``eco_c_clear_bit1``,
+                                           STATUS write of 0x4 after a control reset never  reset, the net that the thresholds' bit 2 take,  ``eco_c_clear_strobe``
+                                           clears, and a write of 0x1 clears bit 2 once a   found as the NOR that reads that mux.
+                                           threshold has bit 2 set.
+23 tapped gates' function taken   medium   if the gate reading ``encode_first`` and         the patch script checks the cell type and pins   sign-off ``equiv``, ``rtl``;
+   on trust                                ``previous_usable`` gave NOT ``k_valid``, pixel  of each tapped gate (``nor2b_1`` with            run ``eco_c_flag``
+                                           0 with two crossings would be sent unflagged; a  ``previous_usable`` on ``B_N``, bit 1's strobe a
+                                           write term without ``wstrb[0]`` or a read value  ``nor2b_1``, read value a ``nand2``) and stops
+                                           ending in an OR2 would break the strobe and read otherwise.
+                                           rules.
+24 pipeline stage of the flag     medium   a count and a ``k_valid`` of different pixels    the plan states that both are decoded from the   sign-off ``rtl``; run
+   terms not stated                        would flag pixel 1 with pixel 0's ``k_valid``.   encode-stage registers and set the index-stage   ``eco_c_flag``
+                                                                                            register, as the RTL patch does.
+25 control clock leaf not shown   medium   a leaf behind a write-enabled gate would hold    the plan says that the leaf is chosen among the  ``make checks-eco-c`` scan
+   to be ``ctrl_clk``                      the strobe high and clear bit 2 at every         leaves of the branch that clocks bit 1's strobe  shift, sign-off ``clocks``
+                                           phase-low edge.                                  register, the control clock gate's output.
+26 phase taken from the gate's    medium   an enable one core cycle off would move the      the plan states that the net is                  sign-off ``equiv``, ``slack``
+   enable net                              clear to the second strobe cycle, after a set    ``ctrl_clk_phase`` itself behind its input       (gating checks); run
+                                           that should win.                                 buffer and two inverters, which the control      ``eco_c_clear``
+                                                                                            clock gate takes as enable; a spare inverter
+                                                                                            gives bit 1's polarity, and the net is routed
+                                                                                            again whole on Metal2 to Metal4.
+27 no timing criterion for a      medium   chain links with no logic, a clock branch from   chain places are taken on the new flip-flop's    ``make eco-c``, sign-off
+   change that cannot be repaired          an old sink and a leaf from 3 to 4 sinks all eat own leaf, and the finish stage stops on a        ``slack``
+                                           hold margin at the fast corner.                  negative setup or hold slack at either corner.
+28 scan enable hookup not stated  medium   a flip-flop whose ``SCE`` stayed tied low would  the plan names the enable nets (the nearest scan ``make checks-eco-c`` scan
+                                           capture ``D`` during shift and break chain 7.    enable net with fewer than 8 loads) and counts   shift
+                                                                                            them among the nets routed again.
+29 nets that lose a pin may reach medium   a chain link or the old read value net with      the chain place is taken only where the link's   sign-off ``frozen`` (layers)
+   Via4                                    Metal5 wiring would be routed again below Metal5 wiring stays below Via4, and the stage stops on
+                                           and change Via4 and Metal5.                      any net that loses a pin and reaches a held
+                                                                                            layer.
+30 wiring left out at an anchor   medium   another net routed within spacing of the hidden  a branch now ends on a wire segment of its net   sign-off ``routing``, ``drc``
+   pin is unseen                           stub, or a new cut beside the stub's cut, would  through a block pin drawn on it, with none of
+                                           be a violation found only at sign-off. The first the net's wiring left out, so no new cut lands
+                                           routed layout had three such cut shorts.         on an old one.
+31 antennas on branches cannot be medium   a branch of Metal2 to Metal4 reached from its    no repair runs after the change, and the antenna sign-off ``antenna``
+   repaired                                driver only through Metal5 is an island at the   check judges every branch.
+                                           Metal4 etch, and neither a diode nor a jumper
+                                           can be added.
+32 dont_touch and repair not      low      the database refuses to rewire dont_touch spares dont_touch is lifted on the 12 spares and on tie sign-off ``frozen`` (base
+   addressed                               and ties, and any repair would add or resize     nets while they are rewired, and set again on    layers), ``goals``
+                                           cells.                                           every unused spare gate and tie; no repair step
+                                                                                            runs.
+33 scan balance worse             low      both flip-flops in chain 7 give 526 against 523, no change: the chain place is taken on each      ``make checks-eco-c`` scan
+                                           two more shift cycles a pattern.                 flip-flop's own leaf for hold, and both leaves   shift
+                                                                                            lie in chain 7.
+34 metal fill undefined           low      reused fill on Metal1 to Metal4 would overlap    no change: no revision has metal fill (an open   sign-off ``drc``, ``frozen``
+                                           new wires, and fill made again would change the  item), so there is none to keep or make.
+                                           held layers.
+35 fanout of the flag register    low      if ``match.index_ambiguous`` fed the select or   the plan states that it feeds only the flag's    sign-off ``rtl``; run
+   not stated                              the interpolation, narrowing it would change     pipeline to ``depth_flags[3]`` and the ambiguous ``eco_c_flag``
+                                           more than ``depth_flags[3]``.                    event, and its scan successor.
+== ============================== ======== ================================================ ================================================ ==============================
+
+
+The reviewer also worked these cases without a failure: the Boolean
+function of each spare network (the flag, the strobe, the sticky bit with
+reset over event over clear and the clear only with the phase low, and the
+read select), a write accepted at a control edge and the clear one core edge
+later, an event at that edge and at the next, back-to-back clears, a write
+of 0x7 clearing bits 0 to 2 together, a read in the cycle of the write, each
+reset alone and the first access after it, the one-cycle path from the core
+bit to the read data, the spare count by type, and the outline's aspect.

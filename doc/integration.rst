@@ -340,3 +340,35 @@ the slow, typical and fast corners, against the tolerance of 20 ps. The scan
 chains hold the 4,185 flip-flops of revision B, seven of 523 and chain 7 of
 524, in an order of their own. The 30 spare flip-flops are on no chain.
 
+
+Revision C of the compact derivative
+------------------------------------
+
+Revision C is the compact derivative with ECO C (specification, section ECO
+C, ambiguous status), made in metal only from the derivative's spare cells.
+Its outline, pins, pin order, ports, constraints and port budgets are the
+derivative's, and every cell stands where the derivative has it, so the
+chip can take revision C's GDS in the derivative's place without a change to
+its own layout. ``make handoff-c`` writes its views to ``build/handoff/c``
+from its layout (``build/eco/c``), with the same files and checks as the
+other revisions.
+
+Against the compact derivative, these masks change:
+
+=================== ============================================================
+Masks               Change
+=================== ============================================================
+Metal1, Via1        new connections onto the pins of 12 spare cells and of the
+                    cells that the rewired nets join
+Metal2, Via2,       the wiring of 35 nets routed again and of 3 branches
+Metal3, Via3,
+Metal4
+every other layer   none: the base layers (wells, diffusion, poly, contacts),
+                    Via4, Metal5, TopVia1 and TopMetal1 are the derivative's
+=================== ============================================================
+
+The sign-off command's frozen check compares the final layout with the
+derivative's: no cell is added, removed, moved or resized, and the wires and
+vias on Via4, Metal5, TopVia1 and TopMetal1 are unchanged. Both new
+flip-flops join scan chain 7, which grows to 526, and the 28 unused spare
+flip-flops stay on no chain.
