@@ -90,3 +90,10 @@ checks-eco-c: eco-c
 		FIGURE_BENCH="$(eco_c_bench)" FIGURE_LIMITS=signoff/$(COMPACT_NAME).limits.toml FIGURE_WORK=$$work/figures \
 		|| status=1; \
 	exit $$status
+
+# picture of the change around the status registers: cells, spares taken and left, and the routed nets' wiring
+.PHONY: eco-c-png
+
+eco-c-png: $(ECO_C_DIR)/eco_finish.sum
+	$(PYTHON) scripts/eco_image.py --def $(ECO_C_DIR)/final.def --lef $(GDS_LEFS) --nets $(ECO_C_DIR)/eco_route.nets \
+		--used $(ECO_C_DIR)/eco_logic.nets.tcl --window 1860 1340 2080 1580 --width 900 --out doc/eco_c_layout.png
