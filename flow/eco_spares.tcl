@@ -323,13 +323,35 @@ proc scan_successor {net} {
     return $found
 }
 
-# nearest flip-flop of a leaf with one scan successor and a Q net below the held layers, and that successor
+# chain and length of every chained flip-flop, from each scan input
+proc trace_chains {} {
+    set ::chain_of [dict create]
+    set ::chain_lengths {}
+    set block [ord::get_db_block]
+    for {set chain 0} {[$block findBTerm [format $::scan_in_pattern $chain]] ne "NULL"} {incr chain} {
+        set net [$block findNet [format $::scan_in_pattern $chain]]
+        set length 0
+        while {[llength [set next [scan_successor $net]]] == 1} {
+            set inst [[lindex $next 0] getInst]
+            dict set ::chain_of [$inst getName] $chain
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+        lappend ::chain_lengths $length
+    }
+}
+
+# nearest flip-flop of a leaf with one scan successor, a Q net below the held layers and a place in one of the
+# shortest chains, and that successor; the chains stay balanced within one flip-flop
 proc scan_place {leaf place} {
+    set shortest [tcl::mathfunc::min {*}$::chain_lengths]
     set best {}
     set best_distance 0
     foreach iterm [$leaf getITerms] {
         set flop [$iterm getInst]
-        if {[[$iterm getMTerm] getName] ne "CLK" || [$flop findITerm SCD] eq "NULL"} {
+        if {[[$iterm getMTerm] getName] ne "CLK" || [$flop findITerm SCD] eq "NULL"
+                || ![dict exists $::chain_of [$flop getName]]
+                || [lindex $::chain_lengths [dict get $::chain_of [$flop getName]]] != $shortest} {
             continue
         }
         set next [scan_successor [pin_net $flop Q]]
@@ -342,8 +364,9 @@ proc scan_place {leaf place} {
     return $best
 }
 
-# A spare flip-flop joins the nearest leaf with room of the clock that the reference register takes, the nearest
-# scan enable net and constant 1 with room, and the chain after the nearest flip-flop of its leaf.
+# A spare flip-flop joins the nearest leaf with room of the clock that the reference register takes and with a
+# place in one of the shortest chains, the nearest scan enable net and constant 1 with room, and the chain after
+# the nearest flip-flop of its leaf.
 proc hook_flop {inst data reference} {
     set place [centre $inst]
     set source [clock_source [pin_net [find_inst $reference] CLK]]
@@ -397,8 +420,11 @@ proc hook_flop {inst data reference} {
     set link [eco_disconnect $successor]
     eco_connect [$inst findITerm SCD] $link
     eco_connect $successor [output_net $inst Q]
+    set chain [dict get $::chain_of [$previous getName]]
+    dict set ::chain_of [$inst getName] $chain
+    lset ::chain_lengths $chain [expr {[lindex $::chain_lengths $chain] + 1}]
     lappend ::hookups [list [$inst getName] [lindex $source 1] [$leaf getName] [$enable getName] [$one getName] \
-        [$previous getName] [[$successor getInst] getName]]
+        "chain $chain" [$previous getName] [[$successor getInst] getName]]
 }
 
 # start
@@ -417,6 +443,7 @@ set hookups {}
 set net_count 0
 set start_nets [lmap net [$block getNets] {$net getName}]
 set covered_spares [dict create]
+trace_chains
 set pin_layers {Metal1 Metal2}
 set pin_wiring_bin 10.0
 index_pin_layer_wiring
@@ -480,7 +507,7 @@ dict for {name entry} $used_spares {
     puts $out [format "  %s, %s, %s, %.1f" $name $master $function \
         [ord::dbu_to_microns [distance [centre [$block findInst $name]] $place]]]
 }
-puts $out "\nnew flip-flop, clock source, clock leaf, scan enable net, constant 1 net, scan predecessor, scan successor"
+puts $out "\nnew flip-flop, clock source, clock leaf, scan enable net, constant 1 net, chain, scan predecessor, scan successor"
 foreach entry $hookups {
     puts $out "  [join $entry {, }]"
 }
