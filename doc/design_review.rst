@@ -196,9 +196,10 @@ those sections or in the ECO stages, or kept with its reason.
    addressed                               and ties, and any repair would add or resize     nets while they are rewired, and set again on    layers), ``goals``
                                            cells.                                           every unused spare gate and tie; no repair step
                                                                                             runs.
-33 scan balance worse             low      both flip-flops in chain 7 give 526 against 523, no change: the chain place is taken on each      ``make checks-eco-c`` scan
-                                           two more shift cycles a pattern.                 flip-flop's own leaf for hold, and both leaves   shift
-                                                                                            lie in chain 7.
+33 scan balance worse             low      both flip-flops in chain 7 give 526 against 523, each new flip-flop takes a leaf that holds a     ``make checks-eco-c`` scan
+                                           two more shift cycles a pattern.                 flip-flop of one of the shortest chains and      shift
+                                                                                            follows it, so chains 5 and 6 take them and the
+                                                                                            longest holds 524.
 34 metal fill undefined           low      reused fill on Metal1 to Metal4 would overlap    no change: no revision has metal fill (an open   sign-off ``drc``, ``frozen``
                                            new wires, and fill made again would change the  item), so there is none to keep or make.
                                            held layers.
@@ -206,7 +207,6 @@ those sections or in the ECO stages, or kept with its reason.
    not stated                              the interpolation, narrowing it would change     pipeline to ``depth_flags[3]`` and the ambiguous ``eco_c_flag``
                                            more than ``depth_flags[3]``.                    event, and its scan successor.
 == ============================== ======== ================================================ ================================================ ==============================
-
 
 The reviewer also worked these cases without a failure: the Boolean
 function of each spare network (the flag, the strobe, the sticky bit with

@@ -532,30 +532,32 @@ Function        Spares (group, distance)            Joins
 =============== =================================== ===========================================
 flag            ``spare_crossing_34``,              the crossing select's fourth group, 76 and
                 ``_37`` (crossing 4)                82 um from the flag register and its gates
-clear strobe    ``spare_status_55`` (status 1),     ``ctrl_clk`` leaf ``clknet_leaf_9__00961_``
-                ``_57``, ``_59`` (status 2)         (6 sinks, 7 after), chain 7 after
-                                                    ``registers.disparity_offset[6]``
+clear strobe    ``spare_status_55`` (status 1),     ``ctrl_clk`` leaf ``clknet_leaf_8__00961_``
+                ``_57``, ``_59`` (status 2)         (7 sinks, 8 after), chain 6 after
+                                                    ``registers.residual_threshold[2]``
 sticky bit      ``spare_status_77``, ``_70``,       ungated ``core_clk`` leaf
-                ``_72`` (status 3), ``_58``         ``clknet_leaf_366_core_clk`` (3 sinks, 4
-                (status 2), ``_79`` (status 4)      after), chain 7 after
-                                                    ``status.framing_error_count[4]``
+                ``_72`` (status 3), ``_58``         ``clknet_leaf_378_core_clk`` (4 sinks, 5
+                (status 2), ``_79`` (status 4)      after), 245 um south, chain 5 after
+                                                    ``sequencer.row_modulation_threshold[5]``
 read select     ``spare_status_80``, ``_85``        108 and 125 um from the read select
                 (status 4)
 =============== =================================== ===========================================
 
 A flip-flop's leaf is the nearest one with fewer than 8 sinks of the branch
 that clocks its reference register (bit 1's strobe register behind the
-control clock gate, bit 1's register on the ungated ``core_clk``), and its
-chain place is after the nearest flip-flop of that same leaf whose output
-wiring stays below Via4, so that the link's two ends share a leaf. Its scan
+control clock gate, bit 1's register on the ungated ``core_clk``) that also
+holds a flip-flop of one of the shortest scan chains, whose output wiring
+stays below Via4. The new flip-flop follows that flip-flop in its chain, so
+the link's two ends share a leaf and the chains stay balanced within one
+flip-flop. The status registers all lie in chain 7, so the sticky bit takes
+a leaf 245 um south, in chain 5, and the strobe one in chain 6. Its scan
 enable is the nearest scan enable net with fewer than 8 loads (``net7358``
 and ``net6297``), and its ``RESET_B`` joins a neighbour's constant 1
 (``net394`` and ``net453``). The distances are from the middle of the cells
-that each spare joins, as ``build/eco/c/eco.spares.rpt`` gives them. Both
-flip-flops join chain 7, because both leaves lie in it, so chain 7 grows
-from 524 to 526 and the other seven keep 523. Twelve of
-the 330 spares are taken, 2 of the 30 spare flip-flops among them, and 54
-spares have a pin under other wiring.
+that each spare joins, as ``build/eco/c/eco.spares.rpt`` gives them. Chains
+5, 6 and 7 hold 524 flip-flops after the change and the other five 523.
+Twelve of the 330 spares are taken, 2 of the 30 spare flip-flops among
+them, and 54 spares have a pin under other wiring.
 
 Routing below the held layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,8 +572,8 @@ like the others but for the wire segment on Metal2 to Metal4, at least 2 um
 long, nearest to its new pins. A net of its own joins the new pins to a
 block pin drawn on that segment, so the new wiring ends on the old wire
 without a new cut over an old one, and the splice adds it to the net's
-wiring. Three nets are so branched: the event ``depth.ambiguous_event`` and
-the two clock leaves, each from a Metal4 segment. The router's reports
+wiring. One net is so branched, the event ``depth.ambiguous_event``, from
+a Metal4 segment 35 um long. The router's reports
 between a branch and its own net's held wiring (the segment's end vias on
 the block pin) are one net in the layout and are set aside, and any other
 violation stops the stage. A net that loses a pin and reaches Via4 stops
@@ -579,7 +581,8 @@ the logic stage, since it could not be routed again below the held layers.
 The splice writes each whole net's new wiring, adds each branch to its
 net's wiring, and stops if a net it expects is missing.
 
-Expected changes are Metal1 to Metal4 and Via1 to Via3 on 38 nets, and none
+Expected changes are Metal1 to Metal4 and Via1 to Via3 on 38 nets, 37 routed
+whole and one branch, and none
 on Via4, Metal5, TopVia1 and TopMetal1, which the configuration's frozen
 table holds. The old read value net of ``s_axil_rdata[2]`` loses its only
 load and its wiring. No repair follows the change, since repair would add or

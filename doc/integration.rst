@@ -360,7 +360,7 @@ Masks               Change
 =================== ============================================================
 Metal1, Via1        new connections onto the pins of 12 spare cells and of the
                     cells that the rewired nets join
-Metal2, Via2,       the wiring of 35 nets routed again and of 3 branches
+Metal2, Via2,       the wiring of 37 nets routed again and of one branch
 Metal3, Via3,
 Metal4
 every other layer   none: the base layers (wells, diffusion, poly, contacts),
@@ -369,6 +369,7 @@ every other layer   none: the base layers (wells, diffusion, poly, contacts),
 
 The sign-off command's frozen check compares the final layout with the
 derivative's: no cell is added, removed, moved or resized, and the wires and
-vias on Via4, Metal5, TopVia1 and TopMetal1 are unchanged. Both new
-flip-flops join scan chain 7, which grows to 526, and the 28 unused spare
-flip-flops stay on no chain.
+vias on Via4, Metal5, TopVia1 and TopMetal1 are unchanged. The new
+flip-flops join scan chains 5 and 6, so chains 5, 6 and 7 hold 524
+flip-flops and the other five 523, and the 28 unused spare flip-flops stay
+on no chain.
