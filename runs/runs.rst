@@ -46,11 +46,15 @@ release-1.2             final        +0.899 sf  0      +0.090 sf     0        0 
 release-1.2             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  4e7524f, revision B
 release-1.2             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  4e7524f, 133 MHz grade
 release-1.2             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  4e7524f, compact
+eco-c                   final        not noted  0      not noted     0        7 so  as compact  dc58a90, branches at pins
+eco-c                   final        +0.879 so  0      +0.086 so     0        0     as compact  501fec8, branches on wires
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
 clocks, placement, macros, grid, routing and antenna (for the rows of the
 133 MHz grade, slack, electrical, clocks, sdc, constrained, exceptions and
-frozen), and "sf" one of a whole sign-off run. The scan enable chain
+frozen, and for those of ECO C, the checks that its record names), and "sf"
+one of a whole sign-off run. Revision C's DRC count is the routing check's,
+and its cells are the derivative's, since no cell changes. The scan enable chain
 (record ``scan-enable-chain``) was found in the run of the regions and has
 no row of its own.
