@@ -120,7 +120,11 @@ The first tile is the corner under the east reference SRAM, where Metal2
 has a single free track left by the halo. The next are the west strip's
 Metal2 beside the write-bus branches, and the middle band's channel on
 Metal3, the spot that was tightest in release 1.0 too. Over all layers the
-tightest tile is at 80 % (``doc/compact_congestion.png``).
+tightest tile is at 80 % (``doc/compact_congestion.png``). These tiles
+measure a 28.8 um square by layer and direction, and the global router's
+tightest spot, quoted elsewhere (83 % in the release build), an area of
+several gcells over all layers, so the two figures differ for the same
+layout.
 
 Not checked in these runs: the whole sign-off, which followed on the
 layout of commit 8a6acbc (record ``compact-signoff``).

@@ -175,7 +175,11 @@ The release build gives the base's tightest spot at 88 %, in the east region
 beside the reference SRAMs; the 86 % in the middle channel that the
 floorplan document and the issue quote was read on the layout of commit
 97263c5. The derivative's middle band channel, 3 % narrower, is its tightest
-spot at 83 %.
+spot at 83 %. That figure is the global router's, an area of several gcells
+over all layers. The usage map of the same stage measures something else,
+each 28.8 um tile by layer and direction, and its tightest tile is at 100 %:
+the one free Metal2 track under the east reference SRAM's halo (record
+``compact-first-placed``).
 
 The derivative's worst setup path is an SRAM read, from
 ``store.g_half[1].g_macro[1]`` (``A_DOUT[59]``) into ``store.hold[179]``,
