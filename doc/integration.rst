@@ -367,6 +367,27 @@ every other layer   none: the base layers (wells, diffusion, poly, contacts),
                     Via4, Metal5, TopVia1 and TopMetal1 are the derivative's
 =================== ============================================================
 
+Its clock tree keeps the derivative's cells, but two leaves carry a new
+flip-flop and the control clock's leaf ``clknet_leaf_8__00961_`` is routed
+again, so the chip balances to revision C's own arrivals at its port
+reference registers, from its hand-off constraints with the 5 % derate
+(release run of release 1.3, ``runs/release-1.3.rst``):
+
+======== ======== ========== =========== ==========
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
+======== ======== ========== =========== ==========
+slow     core_clk 1.831      1.739       1.923
+slow     ctrl_clk 1.788      1.699       1.877
+typical  core_clk 1.143      1.086       1.201
+typical  ctrl_clk 1.123      1.067       1.179
+fast     core_clk 0.751      0.713       0.788
+fast     ctrl_clk 0.744      0.707       0.781
+======== ======== ========== =========== ==========
+
+The control clock's mean arrives 12 ps later at the slow corner than in the
+derivative (1.776 ns). The hand-off files' port slack lies within 10 ps of
+the layout's at the slow corner, against the tolerance of 20 ps.
+
 The sign-off command's frozen check compares the final layout with the
 derivative's: no cell is added, removed, moved or resized, and the wires and
 vias on Via4, Metal5, TopVia1 and TopMetal1 are unchanged. The new

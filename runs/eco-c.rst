@@ -63,8 +63,9 @@ The change
 Figure                                    Revision C against the compact derivative
 ========================================= ============================================================
 cells added, removed, resized, moved      0, 0, 0, 0 (sign-off ``frozen``)
-nets routed                               38 by the stage (37 whole, one branch), 41 counted by
-                                          ``frozen``, whose count takes nets whose pins changed
+nets routed                               38 by the stage (37 whole, one branch); ``frozen``
+                                          counts 41, with three nets left without a load, whose
+                                          wiring was removed
 layers with new wiring                    Metal1 to Metal4, Via1 to Via3
 Via4, Metal5, TopVia1, TopMetal1          unchanged (``frozen`` layers)
 spares taken                              12 of 330: 3 ``inv_1``, 3 ``nor2_1``, 2 ``nand2_1``, 1

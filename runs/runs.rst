@@ -48,6 +48,13 @@ release-1.2             final        +0.424 sf  0      +0.088 sf     0        0 
 release-1.2             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  4e7524f, compact
 eco-c                   final        not noted  0      not noted     0        7 so  as compact  dc58a90, branches at pins
 eco-c                   final        +0.879 so  0      +0.086 so     0        0     as compact  501fec8, branches on wires
+release-1.3, try 1      sign-off     not noted  -      not noted     -        -     -           ac2848b, stopped
+release-1.3             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  cddba83, base
+release-1.3             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  cddba83, revision A
+release-1.3             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  cddba83, revision B
+release-1.3             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  cddba83, 133 MHz grade
+release-1.3             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  cddba83, compact
+release-1.3             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  cddba83, revision C
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
