@@ -44,6 +44,21 @@ sld_decoder_compact,setup_slack_ns,0.872335
 sld_decoder_compact,synth_cells,26744
 sld_decoder_compact,timed_endpoints,19114
 sld_decoder_compact,wire_length_um,2.29837e+06
+sld_decoder_compact_eco_c,bench_latency_cycles,1054
+sld_decoder_compact_eco_c,bench_latency_spread_cycles,0
+sld_decoder_compact_eco_c,bench_row_cycles,2308
+sld_decoder_compact_eco_c,cell_area_um2,541580
+sld_decoder_compact_eco_c,core_area_um2,4.01001e+06
+sld_decoder_compact_eco_c,die_area_um2,4.16815e+06
+sld_decoder_compact_eco_c,excepted_endpoints,0
+sld_decoder_compact_eco_c,exceptions,2
+sld_decoder_compact_eco_c,hold_slack_ns,0.086073
+sld_decoder_compact_eco_c,period_ns,8.62
+sld_decoder_compact_eco_c,power_mw,33.7503
+sld_decoder_compact_eco_c,setup_slack_ns,0.879982
+sld_decoder_compact_eco_c,synth_cells,26574
+sld_decoder_compact_eco_c,timed_endpoints,19122
+sld_decoder_compact_eco_c,wire_length_um,2.30018e+06
 sld_decoder_eco_a,bench_latency_cycles,1054
 sld_decoder_eco_a,bench_latency_spread_cycles,0
 sld_decoder_eco_a,bench_row_cycles,2308
