@@ -104,19 +104,19 @@ Every fault below is fixed in that section or in the flow.
 == ============================== ======== ================================================ ================================================ ==============================
 #  Fault                          Severity Failing case                                     Fix                                              Covered by
 == ============================== ======== ================================================ ================================================ ==============================
-16 static drop not worked out     medium   the same netlist in a core of 4.010 mm2 against  the section scales the base's drop by 1.42 to   sign-off ``ir``, ``make
-   again for the denser core               5.695 mm2 draws 1.42 times the current per unit  about 0.5 % and gives the routed layout's 0.26  compact-ir``
+16 static drop not worked out     medium   the same netlist in a core of 4.010 mm2 against  the section scales the base's drop by 1.42 to    sign-off ``ir``, ``make
+   again for the denser core               5.695 mm2 draws 1.42 times the current per unit  about 0.5 % and gives the routed layout's 0.26   compact-ir``
                                            area and strap, and the plan gives no figure.    and 0.12 %. The limits give this level the
                                                                                             whole 3 %.
 17 turned SRAMs' supply pins      medium   a 38.8 um pin band is crossed wholly by a 4 um   the grid stage counts the via stacks to Metal4   ``make compact-grid-bad``,
    reached only by where the               strap at a 37.8 um pitch only if it is 41.8 um   on each turned SRAM for each net and stops when  sign-off ``grid``, ``ir``
-   straps fall                             long, so for 3 um of every 37.8 um of offset one one has none (208 and 204 in this layout).
-                                           net gets partial crossings only.
+   straps fall                             long, so for 3 um of every 37.8 um of offset one one has none (208 and 204 in this
+                                           net gets partial crossings only.                 layout).
 18 clockless spare flip-flops     medium   30 ``sg13g2_sdfrbpq_1`` with the clock tied low  the flow's timing setup check lets unclocked     sign-off ``constrained``,
    against the timing and scan             are unclocked registers on no chain, which the   register pins stand only on tie nets, and the    ``make checks-compact``,
    checks                                  setup check, the chain targets and CI's          scan and floorplan checks count verified spares  ``make
                                            unconstrained endpoints flag.                    apart from the chains.                           compact-check-floorplan``
-19 spare grid misses the west     low      centred grid points at x = 231 to 2,351 um leave the grid's first column stands in the middle of ``make
+19 spare grid misses the west     low      centred grid points at x = 231 to 2,351 um leave the grid's first column stands in the middle of  ``make
    strip                                   the west strip (x < 130 um) without a group.     the west strip, and the floorplan check counts   compact-check-floorplan``
                                                                                             groups in each logic region.
 20 source netlist not named       low      revision B exists as an ECO on the routed base,  the section names revision B's synthesized       sign-off ``equiv``, ``rtl``,

@@ -460,19 +460,19 @@ routed database without a change to any base layer. ``make eco-c`` runs
 five stages in ``build/eco/c``, each again only when the content of its
 inputs changes:
 
-=============== ============================ ==============================================
-Stage           Script                       Work
-=============== ============================ ==============================================
-``eco_logic``   ``flow/eco_spares.tcl``      spares taken and rewired, as the patch in
-                                             ``flow/sld_decoder_compact/eco_c_patch.tcl``
-                                             says, on ``build/compact/flow/final.odb``
-``eco_route``   ``flow/eco_route.tcl``       the touched nets routed on Metal2 to Metal4,
-                                             with every other net held
-``eco_splice``  ``scripts/eco_splice.py``    the routed wiring put into the changed layout
+=============== ============================== ==============================================
+Stage           Script                         Work
+=============== ============================== ==============================================
+``eco_logic``   ``flow/eco_spares.tcl``        spares taken and rewired, as the patch in
+                                               ``flow/sld_decoder_compact/eco_c_patch.tcl``
+                                               says, on ``build/compact/flow/final.odb``
+``eco_route``   ``flow/eco_route.tcl``         the touched nets routed on Metal2 to Metal4,
+                                               with every other net held
+``eco_splice``  ``scripts/eco_splice.py``      the routed wiring put into the changed layout
 ``eco_finish``  ``flow/eco_spares_finish.tcl`` final database, netlist, extraction, timing,
-                                             paths and scan chains
-``gds``         ``flow/stream_gds.py``       GDS
-=============== ============================ ==============================================
+                                               paths and scan chains
+``gds``         ``flow/stream_gds.py``         GDS
+=============== ============================== ==============================================
 
 Patch on spare types
 ~~~~~~~~~~~~~~~~~~~~
