@@ -75,7 +75,8 @@ eco-c-ir: $(ECO_C_DIR)/eco_finish.sum
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop) ' $(ECO_C_DIR)/9_finish.ir.log
 
 # the project's own checks on revision C: scan shift through every chain, reset from an unknown start on revision
-# C's sources and the final netlist, and the testbench's figures on the synthesized and final netlists
+# C's sources and the final netlist, the testbench's figures on the synthesized and final netlists, and the
+# derivative's floorplan and scan targets on the routed layout, with the spares held to the change's own report
 eco_c_rtl = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_C_DIR)/design.json"))["files"]))')
 eco_c_bench = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_C_DIR)/design.json"))["bench"]["files"]))')
 
@@ -89,7 +90,24 @@ checks-eco-c: eco-c
 	$(CHECKS_MAKE) netlist-figures FIGURE_NETLISTS="$(ECO_C_DIR)/synth/$(DESIGN).v $(ECO_C_DIR)/final.v" \
 		FIGURE_BENCH="$(eco_c_bench)" FIGURE_LIMITS=signoff/$(COMPACT_NAME).limits.toml FIGURE_WORK=$$work/figures \
 		|| status=1; \
+	$(MAKE) --no-print-directory eco-c-check-routed eco-c-check-floorplan-bad || status=1; \
 	exit $$status
+
+# floorplan and scan check of revision C on its routed layout and on copies of the layout and of the spare report
+# broken on purpose
+# The starting utilization is the derivative's floorplan's, which revision C keeps. The spares that the report
+# names are held to be in use, the rest to the spare structure.
+ECO_C_CHECK = FLOORPLAN_PLAN=compact FLOORPLAN_DEF=$(COMPACT_FLOW)/1_floorplan.def SPARE_REPORT=$(ECO_C_DIR)/eco.spares.rpt
+ECO_C_BAD_DIR ?= $(ECO_C_DIR)/bad
+
+.PHONY: eco-c-check-routed eco-c-check-floorplan-bad
+
+eco-c-check-routed: $(ECO_C_DIR)/eco_finish.sum
+	$(ECO_C_CHECK) PLACED_DEF=$(ECO_C_DIR)/final.def PLACED_DB=$(ECO_C_DIR)/final.odb \
+		$(PNR) -no_splash -exit scripts/check_floorplan.tcl
+
+eco-c-check-floorplan-bad: $(ECO_C_DIR)/eco_finish.sum
+	tests/cases/floorplan_bad_eco_c.sh $(ECO_C_DIR) $(COMPACT_FLOW) "$(PNR)" "$(PYTHON)" $(ECO_C_BAD_DIR)
 
 # picture of the change around the status registers: cells, spares taken and left, and the routed nets' wiring
 .PHONY: eco-c-png

@@ -32,6 +32,69 @@ if {$failures} {
     finish
 }
 
+# spares taken by a metal-only change, from the change's own report
+# Given SPARE_REPORT, the layout is the derivative after such a change. The spares that the report names are held
+# to be in use and the rest to the spare structure, and the count of spares left takes the place of the plan's
+# spare targets, which the change breaks by design. Every line of the report must be read.
+proc read_spare_report {path} {
+    set taken {}
+    set new_flops {}
+    set headers {}
+    set unread {}
+    set section none
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set number 0
+    foreach line $lines {
+        incr number
+        if {$line eq "spare, cell, function, distance um"} {
+            set section taken
+            dict set headers taken 1
+        } elseif {[string match "new flip-flop, clock source, *, chain, scan predecessor, scan successor" $line]} {
+            set section flops
+            dict set headers flops 1
+        } elseif {$line eq "" || [regexp {^spares passed over, their pins under other wiring: } $line]
+                || [regexp {^nets routed whole: \d+$} $line]} {
+            set section none
+        } elseif {[regexp {^nets with a new branch: \d+$} $line]} {
+            set section branches
+        } elseif {$section eq "taken" && [regexp {^  (spare_\S+), (sg13g2_\w+), (\w+), [0-9.]+$} $line -> name master]} {
+            dict set taken $name $master
+        } elseif {$section eq "flops" && [regexp {^  (spare_\S+), (?:[^,]+, ){4}chain (\d+), [^,]+, [^,]+$} $line \
+                -> name chain]} {
+            dict set new_flops $name $chain
+        } elseif {$section ne "branches" || ![regexp {^  \S+ to \S} $line]} {
+            lappend unread $number
+        }
+    }
+    list $taken $new_flops [dict keys $headers] $unread
+}
+
+set report_given [info exists ::env(SPARE_REPORT)]
+if {$report_given} {
+    set report $::env(SPARE_REPORT)
+    if {$plan ne "compact"} {
+        verdict 0 "spare report given for the $plan plan, which has no spares"
+        finish
+    }
+    if {![file isfile $report]} {
+        verdict 0 "spare report \"$report\" is a file"
+        finish
+    }
+    lassign [read_spare_report $report] taken new_flops headers unread
+    set missing [lmap section {taken flops} {expr {$section in $headers ? [continue] : "no $section section"}}]
+    if {[llength $unread] > 0} {
+        lappend missing "lines not read: [lrange $unread 0 4]"
+    }
+    set read [expr {[llength $missing] == 0 && [dict size $taken] > 0}]
+    verdict $read [format "spare report %s read whole: %d spares taken, %d new flip-flops %s" [file tail $report] \
+        [dict size $taken] [dict size $new_flops] [join $missing {, }]]
+    if {!$read} {
+        finish
+    }
+}
+
 proc um {value} {
     expr {double($value) / $::dbu}
 }
@@ -678,6 +741,7 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set broken {}
+set chain_of {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set step [chain_next [$bterm getNet]]
@@ -688,6 +752,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         dict set scan_flops [$inst getName] 1
+        dict set chain_of [$inst getName] $chain
         incr length
         set step [chain_next [[$inst findITerm Q] getNet]]
     }
@@ -890,9 +955,12 @@ foreach inst [$block getInsts] {
 }
 set spare_cells {}
 set spare_ties {}
+set taken_cells {}
 dict for {name spare} $spares {
     if {[dict get $spare kind] eq "tie"} {
         lappend spare_ties $name
+    } elseif {$report_given && [dict exists $taken $name]} {
+        lappend taken_cells $name
     } else {
         lappend spare_cells $name
     }
@@ -936,10 +1004,34 @@ foreach inst [$block getInsts] {
     }
 }
 set count [llength $spare_cells]
-verdict [expr {$count >= 300 && $count <= 360 && [llength $unnamed] == 0}] \
-    [format "%d spare cells (300 to 360 wanted), %.2f %% of %d placed cells, with %d tie cells,\
-        %d other cells of their structure %s" $count [expr {100.0 * $count / max($cells, 1)}] $cells \
-        [llength $spare_ties] [llength $unnamed] [lrange $unnamed 0 2]]
+if {$report_given} {
+    set intact {}
+    dict for {name spare} $spares {
+        if {[dict get $spare kind] ne "tie" && [llength [dict get $spare off]] == 0
+                && [llength [dict get $spare driving]] == 0} {
+            lappend intact $name
+        }
+    }
+    set differing {}
+    foreach name [concat $intact $spare_cells] {
+        if {($name in $intact) != ($name in $spare_cells)} {
+            lappend differing [expr {$name in $intact ? "$name intact" : "$name in use"}]
+        }
+    }
+    set differing [lsort -unique $differing]
+    verdict [expr {[llength $differing] == 0 && [llength $unnamed] == 0}] \
+        [format "%d spare cells left, %d less the %d that the spare report takes, %d of them with the spare\
+            structure, with %d tie cells, %d other cells of their structure %s" $count \
+            [expr {$count + [llength $taken_cells]}] [dict size $taken] [llength $intact] [llength $spare_ties] \
+            [llength $unnamed] [lrange [concat $differing $unnamed] 0 2]]
+} else {
+    verdict [expr {$count >= 300 && $count <= 360 && [llength $unnamed] == 0}] \
+        [format "%d spare cells (300 to 360 wanted), %.2f %% of %d placed cells, with %d tie cells,\
+            %d other cells of their structure %s" $count [expr {100.0 * $count / max($cells, 1)}] $cells \
+            [llength $spare_ties] [llength $unnamed] [lrange $unnamed 0 2]]
+}
+
+# Whole groups, the spread and the nearness are the plan's targets for spares that no change has taken.
 set groups [whole_groups $spare_cells]
 set odd {}
 dict for {type found} [type_counts $spare_cells] {
@@ -947,7 +1039,10 @@ dict for {type found} [type_counts $spare_cells] {
         lappend odd "$type $found"
     }
 }
-verdict [expr {$groups > 0 && [llength $odd] == 0}] "spare cells in $groups whole groups of the 11 cells of a group [lrange $odd 0 3]"
+if {!$report_given} {
+    verdict [expr {$groups > 0 && [llength $odd] == 0}] \
+        "spare cells in $groups whole groups of the 11 cells of a group [lrange $odd 0 3]"
+}
 
 # ties and outputs
 proc clock_net {net} {
@@ -1003,6 +1098,79 @@ verdict [expr {[llength $driving] == 0}] "[llength $driving] of $count spare cel
 verdict [expr {[llength $stray_flops] == 0 && $flops > 0}] \
     "[llength $stray_flops] of $flops spare flip-flops clocked otherwise than by a spare tie net or on a scan chain\
         [lrange $stray_flops 0 2]"
+
+# spares taken: in use, of the report's types, and its new flip-flops on the chains that it names
+if {$report_given} {
+    set idle {}
+    foreach name [dict keys $taken] {
+        if {$name ni $taken_cells} {
+            lappend idle "$name not a spare cell"
+            continue
+        }
+        set spare [dict get $spares $name]
+        set inst [dict get $spare inst]
+        set master [[$inst getMaster] getName]
+        set inputs [llength [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$master ne [dict get $taken $name]} {
+            lappend idle "$name a $master"
+        } elseif {[llength [dict get $spare off]] < $inputs || [llength [dict get $spare driving]] == 0} {
+            lappend idle "$name idle"
+        }
+    }
+    set types {}
+    dict for {type found} [type_counts $taken_cells] {
+        lappend types "$found [string map {sg13g2_ {}} $type]"
+    }
+    verdict [expr {[llength $idle] == 0}] "[llength $taken_cells] spares taken, each of its type in the report, with\
+        no input on a spare tie net and an output in use: [join $types {, }] [lrange $idle 0 2]"
+
+    set chained {}
+    set astray {}
+    set taken_flops [lmap name $taken_cells {expr {[dict get $spares $name kind] eq "flop" ? $name : [continue]}}]
+    foreach name [lsort -unique [concat $taken_flops [dict keys $new_flops]]] {
+        set found [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : "none"}]
+        set named [expr {[dict exists $new_flops $name] ? [dict get $new_flops $name] : "none"}]
+        lappend chained "$name chain $found"
+        if {$found ne $named || $name ni $taken_flops} {
+            lappend astray "$name in chain $found, chain $named in the report"
+        }
+    }
+    verdict [expr {[llength $astray] == 0}] "new flip-flops on the chains that the report names: [join $chained {, }]\
+        [lrange $astray 0 1]"
+}
+
+# dont_touch, which the DEF does not carry, from the database of the same layout
+# The spares that a change took are free of it, as the spare flip-flops are.
+proc check_dont_touch {} {
+    set what [expr {$::report_given ? "spare gates and ties left dont_touch, spare flip-flops and the spares taken not"
+        : "spare gates and ties dont_touch, spare flip-flops not"}]
+    set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : ""}]
+    if {$database eq "" || ![file isfile $database]} {
+        verdict 0 "$what: no database in PLACED_DB \"$database\""
+        return
+    }
+    read_kit
+    read_db $database
+    set stored [find_spares [ord::get_db_block]]
+    set held 0
+    set wrong {}
+    dict for {name spare} $stored {
+        set wanted [expr {[dict get $spare kind] ne "flop" && !($::report_given && [dict exists $::taken $name])}]
+        if {[[dict get $spare inst] isDoNotTouch] == $wanted} {
+            incr held
+        } else {
+            lappend wrong "[plain $name] [dict get $spare kind]"
+        }
+    }
+    verdict [expr {[dict size $stored] == [dict size $::spares] && [llength $wrong] == 0 && $held > 0}] \
+        "$what: $held of [dict size $stored] in [file tail $database], [dict size $::spares] in the DEF\
+            [lrange $wrong 0 2]"
+}
+
+if {$report_given} {
+    check_dont_touch
+    finish
+}
 
 # spread: a whole group in every logic region, the regions taken from the macros as placed
 # The logic column runs beside the reference SRAMs and the unwrapper area lies under them, over the
@@ -1108,26 +1276,5 @@ verdict [expr {$count > 0 && 3 * [dict size $near] >= $count && [llength $alone]
     [format "%d of %d spare cells within %.0f um of the crossing select, status and consistency cells (a third wanted),\
         whole groups beside them: %s (of %s cells)" [dict size $near] $count $reach [join $beside {, }] [join $sizes {, }]]
 
-# dont_touch, which the DEF does not carry, from the database of the same layout
-set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : ""}]
-if {$database eq "" || ![file isfile $database]} {
-    verdict 0 "spare gates and ties dont_touch, spare flip-flops not: no database in PLACED_DB \"$database\""
-    finish
-}
-read_kit
-read_db $database
-set stored [find_spares [ord::get_db_block]]
-set held 0
-set wrong {}
-dict for {name spare} $stored {
-    set wanted [expr {[dict get $spare kind] ne "flop"}]
-    if {[[dict get $spare inst] isDoNotTouch] == $wanted} {
-        incr held
-    } else {
-        lappend wrong "[plain $name] [dict get $spare kind]"
-    }
-}
-verdict [expr {[dict size $stored] == [dict size $spares] && [llength $wrong] == 0 && $held > 0}] \
-    "spare gates and ties dont_touch, spare flip-flops not: $held of [dict size $stored] in [file tail $database],\
-        [dict size $spares] in the DEF [lrange $wrong 0 2]"
+check_dont_touch
 finish
