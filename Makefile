@@ -154,3 +154,4 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/compact.mk
 include mk/eco_c.mk
+include mk/lp.mk

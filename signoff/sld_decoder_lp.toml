@@ -1,0 +1,24 @@
+include = ["signoff/sld_decoder_lp.limits.toml", "signoff/sld_decoder.common.toml"]
+name = "sld_decoder_lp"
+design = "build/lp/design.json"
+
+[files]
+synth = "build/lp/synth/sld_decoder.v"
+def = "build/lp/flow/final.def"
+gds = "build/lp/flow/final.gds"
+
+# revision B's constraints; the new clock gates need no line of their own, since the gated clocks are the core
+# clock's, propagated through the gates
+[[mode]]
+name = "func"
+sdc = ["constraints/sld_decoder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sld_decoder_shift.sdc"]
+
+# the low-power revision drops into revision B's place in the SoC
+[frozen]
+start = "build/eco/b/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision is laid out again from its own RTL, with new clock gates, so its cells, tree and wires are its own, while its ports, pin positions, pin order and outline stay those of revision B, which it replaces in the same place"
