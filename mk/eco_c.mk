@@ -109,9 +109,11 @@ eco-c-check-routed: $(ECO_C_DIR)/eco_finish.sum
 eco-c-check-floorplan-bad: $(ECO_C_DIR)/eco_finish.sum
 	tests/cases/floorplan_bad_eco_c.sh $(ECO_C_DIR) $(COMPACT_FLOW) "$(PNR)" "$(PYTHON)" $(ECO_C_BAD_DIR)
 
-# picture of the change around the status registers: cells, spares taken and left, and the routed nets' wiring
+# picture of the change around the status registers: cells, spares taken and left, the new wiring by layer and
+# the wiring kept, with a key and a scale bar
 .PHONY: eco-c-png
 
 eco-c-png: $(ECO_C_DIR)/eco_finish.sum
-	$(PYTHON) scripts/eco_image.py --def $(ECO_C_DIR)/final.def --lef $(GDS_LEFS) --nets $(ECO_C_DIR)/eco_route.nets \
-		--used $(ECO_C_DIR)/eco_logic.nets.tcl --window 1860 1340 2080 1580 --width 900 --out doc/eco_c_layout.png
+	$(PYTHON) scripts/eco_image.py --def $(ECO_C_DIR)/final.def --routed $(ECO_C_DIR)/eco_route.def --lef $(GDS_LEFS) \
+		--nets $(ECO_C_DIR)/eco_route.nets --used $(ECO_C_DIR)/eco_logic.nets.tcl --window 1860 1340 2080 1580 \
+		--width 900 --out doc/eco_c_layout.png
