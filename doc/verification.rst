@@ -412,3 +412,59 @@ grid
 compact-grid-bad`` make these copies and expect each failure, and CI runs
 all three. The derivative has no RTL change of its own, so no directed run
 or fault is added for it.
+
+Revision C
+----------
+
+``make checks-eco-c`` runs the scan shift through the eight chains of
+revision C's final netlist, the four-state reset check on its sources and
+final netlist, the row period and latency of the testbench on its
+synthesized and final netlists, and the floorplan check of its routed
+layout (``make eco-c-check-routed``).
+
+The floorplan check runs with ``FLOORPLAN_PLAN=compact`` and takes ECO C's
+spare report (``build/eco/c/eco.spares.rpt``) in ``SPARE_REPORT``. It holds
+revision C to every target of the derivative that a metal-only change
+keeps: the starting utilization of the derivative's floorplan, the outline,
+the macro orientations and keep-outs, the pin edges, layers and order, the
+signal and supply layers, every scan flip-flop on a chain, the chains within
+one flip-flop of each other and every scan enable fed from ``scan_en``. The
+derivative's spare targets (count, whole groups, spread and nearness) give
+way to the count of spares left against the report. The spares that the
+report names must each be of the type it gives, with no input left on a
+spare tie net and an output in use. Every other spare must keep the spare
+structure, and the spares left must be exactly the spares of the layout less
+those that the report names. Each new flip-flop must be on the chain that
+the report names, and dont_touch must be on the gates and ties left but not
+on the spares taken or the spare flip-flops. A report that is missing, or
+that has a line the check does not read, stops the check with a failure.
+
+In ``make eco-c-check-routed`` at commit 5d1e6b4, on the layout that ``make
+eco-c`` built there, all 40 lines passed. The lines for the spares and the
+chains read::
+
+    ok   spare report eco.spares.rpt read whole: 12 spares taken, 2 new flip-flops
+    ok   8 chains from scan_in to scan_out, lengths 523 523 523 523 523 524 524 524
+    ok   chains balanced within one flip-flop
+    ok   0 of 4187 scan flip-flops outside a chain, 28 verified spare flip-flops left out
+    ok   318 spare cells left, 330 less the 12 that the spare report takes, 318 of them with the spare structure, with 120 tie cells, 0 other cells of their structure
+    ok   new flip-flops on the chains that the report names: spare_status_55 chain 6, spare_status_77 chain 5
+
+=================================== ==========================================================
+Bad input                           Item that fails
+=================================== ==========================================================
+strobe flip-flop moved from chain 6 new flip-flops on the chains that the report names, and
+to the head of chain 7              chains balanced within one flip-flop (523 against 525)
+report without ``spare_status_85``  spares left against the report (319 against 318 intact),
+                                    spare inputs off a tie net, outputs connected, dont_touch
+report naming ``spare_status_84``,  spares left against the report (317 against 318 intact),
+a spare left                        spares taken in use, dont_touch
+report line without its distance    the report line, and nothing else is run
+no report at the path given         the same line
+report given for the base plan      the same line
+=================================== ==========================================================
+
+``make eco-c-check-floorplan-bad`` (``tests/cases/floorplan_bad_eco_c.sh``)
+makes these copies of the routed DEF and of the report and expects each
+failure, and ``make checks-eco-c`` runs it after the check. Revision C's
+layout is not built in CI, so neither runs there.
