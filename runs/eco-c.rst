@@ -121,5 +121,59 @@ the least slack, as for bit 1. The stage's worst slacks over the block are
 +0.889 ns setup and +0.089 ns hold. The sign-off figures of the release run
 are in run record ``release-1.3``.
 
+Floorplan and scan check
+------------------------
+
+The derivative's floorplan check was first not run on revision C, since
+the spares taken break its spare targets by design: on the routed layout it
+failed four lines, all on the 12 spares taken (27 of their inputs off the
+spare ties, 12 outputs in use, the two flip-flops on clock leaves, and 10
+gates no longer dont_touch). The check now takes ECO C's spare report, holds
+the spares that it names to be in use and every other spare to the spare
+structure, and checks each new flip-flop against the chain that the report
+gives (``doc/verification.rst``, section Revision C). ``make
+eco-c-check-routed`` at commit 5d1e6b4 passed all 40 lines on the layout
+that ``make eco-c`` built::
+
+    ok   0 of 4187 scan flip-flops outside a chain, 28 verified spare flip-flops left out
+    ok   318 spare cells left, 330 less the 12 that the spare report takes, 318 of them with the spare structure, with 120 tie cells, 0 other cells of their structure
+    ok   12 spares taken, each of its type in the report, with no input on a spare tie net and an output in use: 3 inv_1, 3 nor2_1, 2 sdfrbpq_1, 2 nand2_1, 1 a21oi_1, 1 nand3_1
+    ok   new flip-flops on the chains that the report names: spare_status_55 chain 6, spare_status_77 chain 5
+    ok   spare gates and ties left dont_touch, spare flip-flops and the spares taken not: 450 of 450 in final.odb, 450 in the DEF
+    floorplan check: all passed
+
+``make eco-c-check-floorplan-bad`` made six bad copies, and each failed as
+it should. The copy that puts the strobe flip-flop back into chain 7, as
+the first attempt did, failed::
+
+    FAIL chains balanced within one flip-flop
+    FAIL new flip-flops on the chains that the report names: spare_status_55 chain 7, spare_status_77 chain 5 {spare_status_55 in chain 7, chain 6 in the report}
+
+``make checks-eco-c`` runs both after the scan, reset and figure checks,
+and passed in 21 s with the stages' outputs in place.
+
+=================================== ========================= =========================
+Floorplan check on revision C       Before                    After
+=================================== ========================= =========================
+lines run                           not run                   40, all passed
+spare targets                       \-                        count left against the
+                                                              report, 318 of 330
+chains                              \-                        524 x3, 523 x5, both new
+                                                              flip-flops where the
+                                                              report puts them
+bad copies that fail it             none                      6
+=================================== ========================= =========================
+
+The picture of the change (``doc/eco_c_layout.png``, ``make eco-c-png``)
+shows the status registers' region, 220 x 240 um, with a key and a 20 um
+scale bar. The new wiring is drawn by layer in colour and the wiring kept
+thin and grey. Ten of the 12 spares taken are in view, and the two of the
+flag lie by the crossing select, about 740 um south and 170 um east.
+
+.. image:: ../doc/eco_c_layout.png
+   :width: 600
+
 Not checked here: the whole sign-off of this layout, which the release run
-gives, and a metal-only change on the remaining spares.
+gives, and a metal-only change on the remaining spares. The floorplan check
+of revision C and its bad copies do not run in CI, which does not build
+revision C's layout.
