@@ -131,6 +131,9 @@ POWER_NETLIST ?= $(LP_FLOW)/final.v
 POWER_SHARES := 'stack writer=writer_clock_gate.gate_cell.GATE' \
 	'stack store, decoding=sequencer.row_active$$_DFFE_PP_.Q' \
 	'stack store, hold capture=store.capture[0]$$_DFF_P_.Q' \
+	'stack writer, reference beats=writer.ref_slice_valid$$_SDFF_PP0_.Q' \
+	'unwrapper=unwrap.slice_valid$$_DFF_P_.Q' \
+	'unwrapper, row buffer access=unwrap.buffer_enable$$_DFF_P_.Q' \
 	'phase front=g_band[0].front_clock_gate.gate_cell.GATE' \
 	'correspondence=correspondence_clock_gate.gate_cell.GATE' \
 	'depth output=depth_valid'

@@ -230,24 +230,42 @@ def main():
     table("Clock tree by the unit of its leaves", ["leaves in", "mW"],
           [[unit, f"{power * 1e3:.3f}"] for unit, power in sorted(leaf_clock.items(), key=lambda item: -item[1])])
 
-    # switching power is the driver's, on its output net
-    net_power = defaultdict(float)
+    # switching power is the driver's, on its output net; a net's buffer tree counts with the net it repeats
+    buffer_input = {}
+    for name, cell in netlist.cells.items():
+        if name not in clock_cells and re.search(r"_(buf|inv|dlygate)", cell) and "A" in netlist.pins[name]:
+            for net in output_nets(netlist, name):
+                buffer_input[net] = netlist.pins[name]["A"]
+
+    def source(net):
+        seen = set()
+        while net in buffer_input and net not in seen:
+            seen.add(net)
+            net = buffer_input[net]
+        return net
+
+    groups = defaultdict(lambda: [set(), 0.0, 0.0])
     for name, (cell, internal, switching, leakage, power) in rows.items():
-        if name in netlist.cells and switching > 0:
-            nets = output_nets(netlist, name)
-            for net in nets:
-                net_power[net] += switching / len(nets)
-    groups = defaultdict(lambda: [0, 0.0])
-    for net, power in net_power.items():
-        group = re.sub(r"\[\d+\]", "[*]", net) if not net.startswith(("net", "_", "clknet")) else None
-        if net.startswith("clknet"):
-            group = "clock nets (clknet_*)"
-        if group:
-            groups[group][0] += 1
-            groups[group][1] += power
-    table("Named nets by switching power", ["nets", "bits", "switching mW"],
-          [[group, count, f"{power * 1e3:.3f}"]
-           for group, (count, power) in sorted(groups.items(), key=lambda item: -item[1][1])[:args.nets]])
+        if name not in netlist.cells or name in clock_cells or "gcp" in cell:
+            continue
+        nets = output_nets(netlist, name)
+        repeater = bool(nets) and nets[0] in buffer_input
+        for net in nets:
+            origin = source(net)
+            if origin.startswith(("net", "_")):
+                continue
+            group = groups[re.sub(r"\[\d+\]", "[*]", origin)]
+            group[0].add(origin)
+            group[1] += switching / len(nets)
+            if repeater:
+                group[2] += internal / len(nets)
+    clock_switching = sum(rows[name][2] for name in clock_cells if name in rows)
+    print(f"clock nets: {clock_switching * 1e3:.3f} mW of switching")
+    print()
+    table("Register and port nets by switching power, with their buffers", ["nets", "bits", "switching mW",
+          "buffer internal mW"],
+          [[group, len(bits), f"{switching * 1e3:.3f}", f"{buffers * 1e3:.3f}"]
+           for group, (bits, switching, buffers) in sorted(groups.items(), key=lambda item: -item[1][1])[:args.nets]])
 
     if args.activity:
         activity = read_activity(args.activity)
