@@ -505,3 +505,136 @@ so that none is needed.
 The change aims to alter nothing above Metal4. Via4, Metal5, TopVia1 and
 TopMetal1 are held, and a new connection to an existing net is a branch from
 that net's own wiring, so that a net whose wiring reaches Metal5 keeps it.
+
+Low-power revision
+------------------
+
+The low-power revision replaces revision B in the first SoC at its next
+tape-out, in the same place. It is revision B, cycle for cycle at its ports,
+with more of its registers behind clock gates. Its function, ports, pin
+positions, pin order, outline, clocks, modes, uncertainty, on-chip
+variation, port budgets, layers and drop limit are those of revision B, and
+so are the latency of 1,054 cycles and the row period of 2,308 cycles. It
+must draw at most 30.0 mW on the testbench's workload run, 10 % below
+revision B's 33.41 mW, as the sign-off command measures it at the typical
+corner over the whole run of 209,714 ns.
+
+Where revision B's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of revision B's workload power by class and by unit is in the
+run record ``power-revision-b``. Half of it is in the flip-flops, and
+another fifth in the clock tree.
+
+============================= ======== ==============================================
+Class                         mW       Notes
+============================= ======== ==============================================
+flip-flops                    16.63    4,185 scan flip-flops, about 4.4 uW each when
+                                       clocked on every edge with steady data
+clock tree                    6.92     1,036 buffers and the 6 gates, 3.80 mW of it
+                                       in charging the clock nets
+SRAMs                         4.80     the accesses that the decoding needs
+logic                         2.72
+repair buffers                2.34     the write data's net switches 0.67 mW,
+                                       reaching all three write buses on every beat
+============================= ======== ==============================================
+
+Of the flip-flops, 1,911 take a clock edge in most cycles although they
+load in few of them or hold no pixel: the 720 hold registers of the stack store
+load in 3.5 % of the workload's cycles, the write buses of the writer in
+about a third of the beats for each band and the reference slices in 10.5 %,
+and the unwrapper, the depth output and the pixel select of the stack store
+work only while a row is decoded (42 % of the cycles, 1,024 of every 2,308
+at full rate).
+
+Measures
+~~~~~~~~
+
+Each measure is a clock gate behind the ``clock_gate`` wrapper, with
+``scan_en`` on its test enable. The saving is estimated from the breakdown
+at 4.4 uW for each flip-flop edge taken away, and a share of the leaf
+buffers in front of them.
+
+====================== ========== ================================================ ====== ======
+Gate                   Flip-flops Enable                                           Kind   Saving
+====================== ========== ================================================ ====== ======
+stack store, hold rows 360 each   ``~keep[p] | capture[p][0] | capture[p][1]``     exact  4.0 mW
+of parity p
+writer, write bus of   73 each    ``write_valid & write_pattern`` and band b in    exact  0.6 mW
+band b                            ``write_row``
+writer, reference      73 each    ``write_valid & ~write_pattern`` for the slice,  exact  0.8 mW
+slice and write stage             ``ref_slice_valid`` for the write stage
+sequencer settings     89         ``start | reading | select_start |               exact  0.3 mW
+                                  select_valid | stack_complete``
+status counters        115        core reset, or any counted event                 exact  0.6 mW
+stack store, pixel     199        core reset, ``select_valid``, or a valid bit of  stage  0.7 mW
+select                            the two select stages
+unwrapper              371 and    core reset, ``in_valid``, a valid bit of its     stage  1.3 mW
+                       its SRAM   stages, or ``buffer_enable``
+depth output           52         core reset, ``in_valid``, ``marked_valid`` or    stage  0.2 mW
+                                  ``depth_valid``
+====================== ========== ================================================ ====== ======
+
+The twelve new gates take 1,911 flip-flops and the unwrapper's SRAM off
+the free-running clock, for an estimated 8.5 mW.
+
+An exact gate opens in every cycle in which revision B's load expression
+for the register can give a value other than the one that it holds, so
+each of its flip-flops has revision B's value in every cycle, and the
+equivalence tool can pair it with revision B's register. The hold gate
+therefore ORs the two capture bits into the parity's enable, although
+``keep`` is low whenever one of them is high.
+
+A stage gate is open whenever a pixel is in the gated stages and in the
+core reset. When it closes, the registers that carry a pixel's data keep the
+last pixel's values instead of taking the values that revision B would
+compute from idle inputs. Every use of such a value is qualified by the
+valid bit of its stage, and the valid bits themselves are clocked until
+they are low, so no pixel, flag, count or output changes. The depth
+output's registers are zero whenever ``depth_valid`` is low, as before,
+because the gate is open in the cycle that clears them. The unwrapper's
+row buffer SRAM is behind the unwrapper's gate. Its access is made at an
+edge at which ``buffer_enable`` is high, and the word that it reads is
+captured at the next edge, in which a valid bit of the unwrapper keeps the
+gate open.
+
+No enable adds a register stage or takes part in a handshake, so every
+transfer, stall cycle and register read happens at the same edge as in
+revision B. Each enable is a function of registers of its own unit in the
+same cycle. Every enable is low or the core reset is high from the first
+edge of a core reset on, because each enable is built from registers with
+a reset, or ANDs a term with one, and the gates whose flip-flops have a
+reset (counters, valid bits, the depth output) include the core reset, so
+a synchronous reset reaches them behind a closed gate.
+
+The event counters are read by the control registers on ``ctrl_clk``. They
+change only at an edge of their gated clock, as before, and a read takes
+the value held since the last event. The sticky status bits, which a
+control write clears at a core edge chosen by ``ctrl_clk_phase``, stay on
+the ungated ``core_clk``, because a gated clock would miss a clear that
+arrives while the gate is closed.
+
+Measures weighed and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==================================================
+Measure                                     Reason
+=========================================== ==================================================
+each SRAM enabled only on its own access    already so: every stack-store SRAM is enabled
+                                            on its reads and writes alone, and the kit's
+                                            Liberty gives the clock pin no power without an
+                                            enable
+a clock gate on each SRAM's clock           no saving at the pin, as above, and a gate would
+                                            delay the SRAM clock that the read path is timed
+                                            against
+write data steered to the written band      the band registers already hold when their band
+only, from registers at the west edge       is not written; steering one stage earlier needs
+                                            192 more flip-flops for about 0.45 mW
+read buses held when idle                   already so: an SRAM's output holds between its
+                                            reads, and the hold registers now hold as well
+control registers behind a gate             55 threshold bits on the half-rate clock, about
+                                            0.12 mW, behind a second gate under ``ctrl_clk``
+=========================================== ==================================================
+
+The layout side (clock tree, sizing, placement of the busiest nets) is in
+the flow document.
