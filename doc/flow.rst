@@ -592,3 +592,63 @@ which no diode can be added. The derivative has no metal fill, so there is
 none to keep. The dont_touch of the 12 spares and of the tie nets that they
 leave is lifted while they are rewired, and the finish stage sets it again
 on every unused spare gate and tie.
+
+Low-power revision
+------------------
+
+``make lp`` builds the low-power revision in ``build/lp``. Revision B's
+patched sources are copied to ``build/lp/src`` with the revision's own
+patch (``eco/lp``), and synthesized with revision B's constraints, which
+need no new line: the new gates' clocks are ``core_clk`` propagated through
+the gates, and their enables are ordinary paths of ``core_clk``. The layout
+runs the base flow's stages in ``build/lp/flow`` with the settings folder
+``flow/sld_decoder_lp``, which holds only what differs from the base. The
+floorplan, pins, grid, scan and routing settings are the base's, so the
+outline, the pin positions and the pin order come out as those of revision
+B by construction, and the scan chains are stitched by location into eight
+chains balanced within one flip-flop, as in the base. The released
+configurations' databases are not touched.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the base. Each clock gate is moved to the centre of
+its registers before the tree is built, so that the buffers below a gate
+run only when the gate is open, and the free-running part of the tree
+reaches the 13 gates on ``core_clk``, the 12 stack-store SRAMs and the 19
+flip-flops that stay ungated (the sequencer's control, the capture selects,
+the sticky status bits and the reset register). The five write-bus and
+reference gates of the stack writer sit behind the writer's own gate. The
+SRAM clock advance of the base applies unchanged, so each SRAM is still
+clocked one stage ahead of its hold registers, and a hold register's clock
+now passes its parity's gate as well, which adds to the advance.
+
+Placing the gates at the tree's root instead, with the whole distribution
+below them, was weighed and not taken. The free-running part then still
+has to reach the twelve stack-store SRAMs across the macro field and the
+ungated flip-flops, and each enable would have to cross the die to its gate
+within the cycle. The tree under the writer's gate, open in 95 % of the
+cycles, would save little.
+
+Sizing
+~~~~~~
+
+Standard cells above the smallest drive strength, outside the clock tree
+and the flip-flops, draw 0.74 mW of the first layout's workload power
+(2,083 cells, most of them ``sg13g2_buf_2`` and ``sg13g2_inv_2`` put in by
+repair). Sizing all of them down would save at most about a third of their
+internal power, about 0.2 mW, and would spend the setup margin that the
+routed layout keeps. Power recovery by resizing is therefore not run.
+
+Placement of the busiest nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-bus registers stay in their arrays at the mouths of the band
+channels, as in the base (Placement). In the first layout the reference
+slice registers, which now sit on a gate of their own, were placed by the
+reference buffer at the far side of the field, so the write data drove a
+net across the die on every beat. ``flow/sld_decoder_lp/anchors.tcl``
+therefore runs the base anchors and then holds each reference slice
+register 6 um west of the write-data register that feeds it, FIRM through
+global placement. The long wire to the reference buffer then moves only on
+the 10.5 % of beats that carry reference data.

@@ -1,11 +1,15 @@
 include = ["signoff/sld_decoder_lp.limits.toml", "signoff/sld_decoder.common.toml"]
 name = "sld_decoder_lp"
-design = "build/lp/design.json"
+design = "$build/design.json"
+
+# the build folder, which a trial layout can replace with -D build=FOLDER
+[vars]
+build = "build/lp"
 
 [files]
-synth = "build/lp/synth/sld_decoder.v"
-def = "build/lp/flow/final.def"
-gds = "build/lp/flow/final.gds"
+synth = "$build/synth/sld_decoder.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # revision B's constraints; the new clock gates need no line of their own, since the gated clocks are the core
 # clock's, propagated through the gates
