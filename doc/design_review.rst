@@ -216,3 +216,53 @@ later, an event at that edge and at the next, back-to-back clears, a write
 of 0x7 clearing bits 0 to 2 together, a read in the cycle of the write, each
 reset alone and the first access after it, the one-cycle path from the core
 bit to the read data, the spare count by type, and the outline's aspect.
+
+Low-power revision
+------------------
+
+The low-power revision's plan (the specification's and the flow document's
+sections of that name) was reviewed from the requirements and those
+sections alone. The reviewer found seven faults.
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+36 a stage gate could miss a row  high     a row ends at pixel 1,023, four pixels into a    the plan now states the rule: every register     the locked testbench on the
+   state load                              six-pixel word. If a register behind the pixel   behind a stage gate loads at every edge or on a  RTL and on the synthesized,
+                                           select or the unwrapper were cleared by a start  term that its enable holds (a valid bit, the     placed and final netlists
+                                           strobe in a cycle without a valid bit, the next  core reset, or ``in_first``, which comes with    (sign-off ``bench`` and
+                                           row would be decoded from the wrong pixel.       ``in_valid`` alone). No such register is         ``gatesim``, the figures of
+                                                                                            cleared by any other strobe, and no gated        ``make checks-lp``), rows
+                                                                                            counter is cleared by a control write.           back to back
+37 hold on gated branches         medium   a reference slice register sits 6 um from its    hold is repaired by the flow at the fast corner  sign-off ``slack`` at both
+                                           write-data register, but behind two gates, so    with the built tree, as on every branch, and the corners (gating checks among
+                                           its clock arrives later than the data's launch   SRAM read and write paths are timed with the     them), ``clocks``
+                                           clock.                                           gated capture clocks.
+38 equivalence of the stage gates medium   registers behind a stage gate keep values that   the proof with the equivalence tool covers what  the equivalence proof of the
+   not shown                               revision B would replace; a register downstream  its modes allow, and the verification document   RTL (verification document),
+                                           that loads without a valid bit, such as ECO A's  lists what it leaves. ECO A's previous index is  and the locked testbench,
+                                           previous index, could carry one into a pixel.    not read at a row's first pixel, and every       which checks every port
+                                                                                            pixel, flag and count leaves through a register  against the reference model
+                                                                                            qualified by a valid bit.
+39 savings estimate loose         medium   "4.4 uW per edge" is 4.4 uW per flip-flop        the units and duties are stated as such, and the sign-off ``power`` on the
+                                           clocked on every edge; 42 % is the run's share,  measured figures replace the estimate: each hold built layout, and the gate
+                                           44.4 % at full rate; the hold gate's duty was    gate is open in 7.0 % of the workload's cycles   duties from its activity
+                                           not shown.                                       (the first layout's activity).
+40 the row buffer SRAM behind the low      a gated SRAM clock saves nothing at a pin that   the SRAM is back on the free-running clock. Its  sign-off ``power``, ``slack``;
+   unwrapper's gate                        draws no power without an access, and it ties    inputs come from gated registers, and the gate   the locked testbench
+                                           the read to the gate's timing.                   stays open while ``buffer_enable`` is high.
+41 the enables' sources misstated low      the unwrapper's and the depth output's           the plan names the sources: the unit's own       sign-off ``slack`` (clock
+                                           ``in_valid`` comes from the unit in front, and   registers, the unit in front and the core        gating setup and hold)
+                                           the clock-gating setup of those paths is tighter reset.
+                                           than a leaf register's.
+42 the anchor rule incomplete     low      only the slice registers with a held register    the flow document states that 66 of the 73 are   sign-off ``placement``
+                                           in front of them can be anchored, and 6 um west  anchored and the rest placed freely, and
+                                           might fall on other cells.                       legalization moves any that overlap.
+== ============================== ======== ================================================ ================================================ ==============================
+
+The reviewer also worked these cases without a failure: each exact gate's
+enable against its registers' load terms, every gate open from the first
+edge of a core reset and no enable unknown after it, the test enable of all
+twelve gates and of both gates in front of the writer's buses in shift, the
+event counters read on the control clock, and the control registers left
+ungated.

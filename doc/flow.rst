@@ -649,6 +649,9 @@ slice registers, which now sit on a gate of their own, were placed by the
 reference buffer at the far side of the field, so the write data drove a
 net across the die on every beat. ``flow/sld_decoder_lp/anchors.tcl``
 therefore runs the base anchors and then holds each reference slice
-register 6 um west of the write-data register that feeds it, FIRM through
-global placement. The long wire to the reference buffer then moves only on
-the 10.5 % of beats that carry reference data.
+register whose input comes from a register held in the west strip 6 um west
+of that register, FIRM through global placement. That takes 66 of the 73
+(the data bits, and those address and half bits whose source is held); the
+rest are left to the placer, and legalization moves any that land on
+another cell. The long wire to the reference buffer then moves only on the
+10.5 % of cycles that carry reference data.

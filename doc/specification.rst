@@ -541,19 +541,19 @@ repair buffers                2.34     the write data's net switches 0.67 mW,
 
 Of the flip-flops, 1,911 take a clock edge in most cycles although they
 load in few of them or hold no pixel: the 720 hold registers of the stack store
-load in 3.5 % of the workload's cycles, the write buses of the writer in
+load in 7.0 % of the workload's cycles (3.5 % from each half), the write buses of the writer in
 about a third of the beats for each band and the reference slices in 10.5 %,
 and the unwrapper, the depth output and the pixel select of the stack store
-work only while a row is decoded (42 % of the cycles, 1,024 of every 2,308
-at full rate).
+work only while a row is decoded (42 % of the workload's cycles, which
+include the first row's fill, and 1,024 of every 2,308 at full rate).
 
 Measures
 ~~~~~~~~
 
 Each measure is a clock gate behind the ``clock_gate`` wrapper, with
 ``scan_en`` on its test enable. The saving is estimated from the breakdown
-at 4.4 uW for each flip-flop edge taken away, and a share of the leaf
-buffers in front of them.
+at 4.4 uW for a flip-flop clocked on every edge (about 38 fJ an edge) and
+the duty of its enable, with a share of the leaf buffers in front of it.
 
 ====================== ========== ================================================ ====== ======
 Gate                   Flip-flops Enable                                           Kind   Saving
@@ -569,14 +569,14 @@ sequencer settings     89         ``start | reading | select_start |            
 status counters        115        core reset, or any counted event                 exact  0.6 mW
 stack store, pixel     199        core reset, ``select_valid``, or a valid bit of  stage  0.7 mW
 select                            the two select stages
-unwrapper              371 and    core reset, ``in_valid``, a valid bit of its     stage  1.3 mW
-                       its SRAM   stages, or ``buffer_enable``
+unwrapper              371        core reset, ``in_valid``, a valid bit of its     stage  1.3 mW
+                                  stages, or ``buffer_enable``
 depth output           52         core reset, ``in_valid``, ``marked_valid`` or    stage  0.2 mW
                                   ``depth_valid``
 ====================== ========== ================================================ ====== ======
 
-The twelve new gates take 1,911 flip-flops and the unwrapper's SRAM off
-the free-running clock, for an estimated 8.5 mW.
+The twelve new gates take 1,911 flip-flops off the free-running clock, for
+an estimated 8.5 mW.
 
 An exact gate opens in every cycle in which revision B's load expression
 for the register can give a value other than the one that it holds, so
@@ -592,16 +592,21 @@ compute from idle inputs. Every use of such a value is qualified by the
 valid bit of its stage, and the valid bits themselves are clocked until
 they are low, so no pixel, flag, count or output changes. The depth
 output's registers are zero whenever ``depth_valid`` is low, as before,
-because the gate is open in the cycle that clears them. The unwrapper's
-row buffer SRAM is behind the unwrapper's gate. Its access is made at an
-edge at which ``buffer_enable`` is high, and the word that it reads is
-captured at the next edge, in which a valid bit of the unwrapper keeps the
-gate open.
+because the gate is open in the cycle that clears them. Every register
+behind a stage gate loads either at every edge or on a term that the enable
+contains (a valid bit, the core reset, or ``in_first``, which comes only
+with ``in_valid``), so no row state is set or cleared while its gate is
+closed. The unwrapper's row buffer SRAM stays on the free-running clock. Its
+enable, address and data come from gated registers, and the gate stays open
+while ``buffer_enable`` is high, so the enable is low before the gate
+closes. The word read at an edge is captured at the next edge, when a valid
+bit of the unwrapper keeps the gate open.
 
 No enable adds a register stage or takes part in a handshake, so every
 transfer, stall cycle and register read happens at the same edge as in
-revision B. Each enable is a function of registers of its own unit in the
-same cycle. Every enable is low or the core reset is high from the first
+revision B. Each enable is a function of registers in the same cycle: of its
+own unit, of the unit in front of it (the valid bit that the unwrapper and
+the depth output receive) and the core reset. Every enable is low or the core reset is high from the first
 edge of a core reset on, because each enable is built from registers with
 a reset, or ANDs a term with one, and the gates whose flip-flops have a
 reset (counters, valid bits, the depth output) include the core reset, so
@@ -626,7 +631,14 @@ each SRAM enabled only on its own access    already so: every stack-store SRAM i
                                             enable
 a clock gate on each SRAM's clock           no saving at the pin, as above, and a gate would
                                             delay the SRAM clock that the read path is timed
-                                            against
+                                            against. The power analysis weighs each clock
+                                            edge's energy by the probabilities of the enable
+                                            pins taken one at a time, so a gated SRAM clock
+                                            lowers the reported figure without lowering the
+                                            energy of an access (0.61 to 0.30 mW for the row
+                                            buffer in the first layout, where it sat behind
+                                            the unwrapper's gate). Every SRAM therefore keeps
+                                            its clock of revision B.
 write data steered to the written band      the band registers already hold when their band
 only, from registers at the west edge       is not written; steering one stage earlier needs
                                             192 more flip-flops for about 0.45 mW

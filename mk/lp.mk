@@ -130,7 +130,7 @@ POWER_RUN ?= $(SIGNOFF_DIR)/$(LP_NAME)
 POWER_NETLIST ?= $(LP_FLOW)/final.v
 POWER_SHARES := 'stack writer=writer_clock_gate.gate_cell.GATE' \
 	'stack store, decoding=sequencer.row_active$$_DFFE_PP_.Q' \
-	'stack store, hold capture=store.capture[0]$$_DFF_P_.Q' \
+	'stack store, half 0 capture=store.capture[0]$$_DFF_P_.Q' \
 	'stack writer, reference beats=writer.ref_slice_valid$$_SDFF_PP0_.Q' \
 	'unwrapper=unwrap.slice_valid$$_DFF_P_.Q' \
 	'unwrapper, row buffer access=unwrap.buffer_enable$$_DFF_P_.Q' \

@@ -116,7 +116,7 @@ unit                          signal                                    high
 ============================= ========================================= ======
 stack writer                  writer_clock_gate.gate_cell.GATE          95.0 %
 stack store, decoding         sequencer.row_active$_DFFE_PP_.Q          43.2 %
-stack store, hold capture     store.capture[0]$_DFF_P_.Q                3.5 %
+stack store, half 0 capture   store.capture[0]$_DFF_P_.Q                3.5 %
 stack writer, reference beats writer.ref_slice_valid$_SDFF_PP0_.Q       10.5 %
 unwrapper                     unwrap.slice_valid$_DFF_P_.Q              42.1 %
 unwrapper, row buffer access  unwrap.buffer_enable$_DFF_P_.Q            25.3 %
@@ -127,12 +127,13 @@ depth output                  depth_valid                               42.1 %
 
 The decoder works 1,024 of every 2,308 cycles of a row at full rate, and
 43.2 % of the whole run, which includes the first row's fill. Each hold
-register loads once every six decoded pixels, in 3.5 % of the cycles for
-each row parity, yet all 720 were clocked on every edge, as were the
-unwrapper, the depth output, the pixel select, the sequencer's settings and
-the event counters. The write bus of each band loads on about a third of
-the pattern beats and the reference slices on 10.5 % of the cycles, behind
-the writer's gate, which is open in 95.0 % of them.
+register loads once every six decoded pixels, in 7.0 % of the cycles (3.5 %
+from each half, as ``store.capture[0]`` shows for half 0), yet all 720 were
+clocked on every edge, as were the unwrapper, the depth output, the pixel
+select, the sequencer's settings and the event counters. The write bus of
+each band loads on about a third of the pattern beats and the reference
+slices on 10.5 % of the cycles, behind the writer's gate, which is open in
+95.0 % of them.
 
 What it gave
 ------------

@@ -174,15 +174,6 @@ diff -ru a/rtl/phase_unwrap.sv b/rtl/phase_unwrap.sv
      absolute_phase <= unwrapped0;
      absolute_residual_ok <= residual_ok;
      absolute_modulated <= step_modulated;
-@@ -153,7 +157,7 @@
-   logic [20:0] entry;
- 
-   sram_512x64 previous_row (
--    .clk        (clk),
-+    .clk        (unwrap_clk),
-     .enable     (buffer_enable),
-     .write      (buffer_write),
-     .address    (buffer_address),
 @@ -163,7 +167,7 @@
  
    // the macro output holds word k until word k + 1 is read three columns later,
@@ -237,12 +228,14 @@ diff -ru a/rtl/phase_unwrap.sv b/rtl/phase_unwrap.sv
      if (rst) begin
        slice_valid <= 1'b0;
        step_valid <= 1'b0;
-@@ -264,10 +268,21 @@
+@@ -264,10 +268,23 @@
      end
    end
  
-+  // unit gate, open while a pixel is in the pipeline, the row buffer is
-+  // accessed, or the unit is in reset
++  // unit gate
++  // It is open while a pixel is in the pipeline, the row buffer is accessed,
++  // or the unit is in reset. The row buffer itself stays on the free-running
++  // clock, because its clock draws no power in a cycle without an access.
 +  assign unwrap_enable = rst | in_valid | slice_valid | step_valid | absolute_valid | checked_valid | out_valid | buffer_enable;
 +
 +  clock_gate unwrap_clock_gate (
