@@ -1,0 +1,113 @@
+Low-power revision: layouts and power
+=====================================
+
+Three layouts of the low-power revision were judged by the sign-off
+command's power figure on the testbench's workload run, the same 209,714 ns
+as revision B's (run record ``power-revision-b``). Each was built by ``make
+lp`` in 14 s on 8 threads, and the tables come from ``make power-breakdown``
+on its run.
+
+First layout
+------------
+
+The first layout (commit 9e93e63) had all twelve gates, with the
+unwrapper's row buffer SRAM behind the unwrapper's gate. It drew 25.92 mW
+against 33.41 mW, and the whole sign-off run on it passed every check but
+``record``, which had no row yet (setup +0.493 ns, hold +0.083 ns, port
+skew 0.188 ns, drop 0.026 % and 0.028 %). Its worst setup path was the
+clock gating check of a hold gate, from ``store.capture[3]`` to the gate's
+enable, because the gate's clock pin sits at the top of its branch.
+
+The write data's net had doubled, from 0.67 to 1.29 mW of switching. The
+reference slice registers, now on a gate of their own, had been placed at
+x = 2,090 um by the reference buffer instead of at 470 um, so the write
+data drove a wire across the die on every beat, where revision B's drove it
+only into the west strip.
+
+=============================== ============= ============= =============
+Net                             Revision B    First layout  Slices held
+=============================== ============= ============= =============
+``writer.write_data``           0.674 mW      1.293 mW      0.552 mW
+repair buffers, all             2.34 mW       2.87 mW       1.94 mW
+workload power                  33.41 mW      25.92 mW      25.62 mW
+=============================== ============= ============= =============
+
+Reference slices held beside the write data
+-------------------------------------------
+
+``flow/sld_decoder_lp/anchors.tcl`` holds each slice register beside the
+write-data register that feeds it through global placement (commit
+083e0e6). The write data's switching fell to 0.55 mW and the repair buffers
+to 1.94 mW. The clock tree grew from 4.55 to 5.16 mW in that build, with
+1,127 buffers against 932, and the total fell by 0.30 mW only.
+
+Row buffer back on the free-running clock
+-----------------------------------------
+
+The review of the plan pointed out that a gated SRAM clock saves nothing
+at a pin that draws no power without an access. The power analysis weighs
+each clock edge's energy by the probabilities of ``A_MEN``, ``A_WEN`` and
+``A_REN`` taken one at a time, so that with the clock running in 42 % of
+the cycles the row buffer's figure fell from 0.61 to 0.30 mW although it
+made the same 13.0 million reads and 16.3 million writes a second. The
+SRAM is back on ``core_clk`` (commit 6289817), its figure is 0.61 mW again,
+and the layout of that commit is the revision's (``make lp``, final DEF
+SHA-256 eab680e1).
+
+Against revision B
+------------------
+
+Workload power of the revision's layout at commit 6289817 against revision
+B's released layout, by class and by unit as ``scripts/power_breakdown.py``
+counts them:
+
+============== ========== ============ ========
+Class          Revision B Low-power    Change
+============== ========== ============ ========
+registers        16.63 mW     11.41 mW    -5.22
+clock tree        6.92 mW      4.71 mW    -2.21
+macros            4.80 mW      4.80 mW    -0.00
+logic             2.72 mW      2.69 mW    -0.02
+repair buffers    2.34 mW      1.96 mW    -0.38
+total            33.41 mW     25.58 mW    -7.83
+============== ========== ============ ========
+
+====================== ========== ============ ========
+Unit                   Revision B Low-power    Change
+====================== ========== ============ ========
+stack store               8.85 mW      5.87 mW    -2.98
+clock tree                6.92 mW      4.71 mW    -2.21
+phase front               5.59 mW      5.62 mW    +0.03
+stack writer              4.87 mW      3.95 mW    -0.92
+correspondence            2.77 mW      2.77 mW    -0.00
+unwrapper                 2.69 mW      1.85 mW    -0.84
+registers and counters    0.94 mW      0.39 mW    -0.54
+sequencer                 0.52 mW      0.28 mW    -0.24
+depth output              0.25 mW      0.13 mW    -0.12
+total                    33.41 mW     25.58 mW    -7.83
+====================== ========== ============ ========
+
+The flip-flops save 5.22 mW: 2.97 mW in the stack store, 0.83 mW in the
+unwrapper, 0.54 mW in the counters, 0.51 mW in the writer and 0.37 mW in
+the sequencer and the depth output. The clock
+tree saves 2.21 mW. Its free-running part now reaches 13 gates, 12 SRAMs
+and 19 flip-flops, and the buffers below each gate run only when it is
+open:
+
+=============================== =================== =========== ===================
+Gate                            Open (workload run) Flip-flops  Leaf buffers' mW
+=============================== =================== =========== ===================
+stack store hold, each parity   7.0 %               360         0.34 (whole store)
+writer bus, each band           28.1 %              73          0.52 (whole writer)
+writer reference slice, write   10.5 %              73
+sequencer settings              42.3 %              89          0.13
+status counters                 3.6 %               115         0.16 (with control)
+stack store pixel select        42.2 %              199
+unwrapper                       42.4 %              371         0.27
+depth output                    42.2 %              52          0.05
+=============================== =================== =========== ===================
+
+The phase front and the correspondence unit keep revision B's gates and
+their power. The repair buffers save 0.38 mW, mostly on the write data,
+whose net now moves on the beats of its band alone after the slice
+registers were held in the west strip.
