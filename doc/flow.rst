@@ -655,3 +655,29 @@ of that register, FIRM through global placement. That takes 66 of the 73
 rest are left to the placer, and legalization moves any that land on
 another cell. The long wire to the reference buffer then moves only on the
 10.5 % of cycles that carry reference data.
+
+Results
+~~~~~~~
+
+=========================== ============ ========== ========= ==========
+Point                       Placed cells Setup WNS  Setup TNS Hold WNS
+=========================== ============ ========== ========= ==========
+detailed placement          29,447       +0.86 ns   0         ideal
+after the tree and repair   31,488       +0.77 ns   0         +0.10 ns
+global route, before repair 31,488       +0.88 ns   0         -0.07 ns
+global route, repaired      32,224       +0.88 ns   0         +0.10 ns
+detailed route, extracted   32,224       +0.77 ns   0         +0.08 ns
+final, extracted            32,296       +0.77 ns   0         +0.09 ns
+=========================== ============ ========== ========= ==========
+
+The final 32,296 cells are 17,600 logic cells, 4,467 inverters, 5,572
+buffers, 4,203 registers and clock gates and 454 ties, 362 fewer than
+revision B, since the write-bus and reference registers lost their load
+multiplexers to the gates. The clock tree has 907 buffers against revision
+B's 1,036. Its insertion delay at the slow corner is 2.26 ns on average
+over the registers against 1.89 ns, because most registers now sit one gate
+and a branch below the free-running tree, and the spread is 0.37 ns against
+0.27 ns. Global routing overflowed by 3 to 4 tracks of the reserve on as
+many gcell edges, as the base does, and the router left 0 violations and 0
+antenna violations. The figures come from ``make lp`` at commit 6289817,
+whose stages took 34 s on 8 threads (``doc/lp_layout.png``, ``make lp-layout-png``).
