@@ -135,6 +135,17 @@ eqcheck-compact-layout:
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(COMPACT_FLOW)/final.v EQCHECK_DIR=$(COMPACT_DIR)/eqcheck/layout \
 		EQCHECK_SYNTH=$(ECO_DIR)/b/synth EQCHECK_SOURCES="$(compact_sources)"
 
+# the low-power revision against its own sources: its placed and final netlists
+lp_sources = $$($(call tree_files,$(LP_DIR)/design.json))
+
+eqcheck-lp-placed:
+	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_DB=$(LP_FLOW)/5_dplace.odb EQCHECK_DIR=$(LP_DIR)/eqcheck/placed \
+		EQCHECK_SYNTH=$(LP_DIR)/synth EQCHECK_SOURCES="$(lp_sources)"
+
+eqcheck-lp-layout:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(LP_FLOW)/final.v EQCHECK_DIR=$(LP_DIR)/eqcheck/layout \
+		EQCHECK_SYNTH=$(LP_DIR)/synth EQCHECK_SOURCES="$(lp_sources)"
+
 # simulation
 # The macros and the clock gate run on the kit's models.
 SIM := $(POPPY) sim
@@ -163,7 +174,7 @@ tool-check:
 
 # neutral names that the rest of the project calls
 .PHONY: equivalence equivalence-placed equivalence-eco equivalence-grade equivalence-grade-placed \
-	equivalence-compact equivalence-compact-placed
+	equivalence-compact equivalence-compact-placed equivalence-lp equivalence-lp-placed
 equivalence: eqcheck
 equivalence-placed: eqcheck-layout
 equivalence-grade-placed: eqcheck-grade-placed
@@ -173,6 +184,8 @@ equivalence-grade:
 	exit $$status
 equivalence-compact-placed: eqcheck-compact-placed
 equivalence-compact: eqcheck-compact-layout
+equivalence-lp-placed: eqcheck-lp-placed
+equivalence-lp: eqcheck-lp-layout
 equivalence-eco:
 	@status=0; for revision in $(ECO_REVISIONS); do \
 		$(MAKE) --no-print-directory eqcheck-eco-$$revision eqcheck-eco-$$revision-layout || status=1; \
