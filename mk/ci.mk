@@ -53,42 +53,81 @@ ci-compact-place:
 ci-compact-early: compact-place
 	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW)/placed.def --out $(CI_DIR)/compact_early
 
-# each stage runs even when an earlier one fails, and the last line counts them
 # revision C of the compact derivative: its lock, design and testbench on its patched sources, and its faults
 .PHONY: ci-eco-c-function
 
 ci-eco-c-function: eco-c-sources
 	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
 
-CI_STAGES := ci-function ci-function-eco ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
-	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed ci-compact-early
+# the low-power revision: its lock, design, testbench, coverage and mutants on its patched sources, its flow through
+# placement with the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run
+# on the placed DEF
+.PHONY: ci-lp-function ci-lp-place ci-lp-early
 
-# Revision C's faults each take a testbench run, so its stage runs beside the others, on cores that they leave
-# idle, and its log is printed when it ends.
-CI_SIDE_STAGE := ci-eco-c-function
+ci-lp-function: lp-sources
+	$(SIGNOFF) run signoff/$(LP_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lp_function
 
-ci:
-	@mkdir -p $(CI_DIR); \
-	side_start=$$(date +%s); \
-	( $(MAKE) --no-print-directory $(CI_SIDE_STAGE) > $(CI_DIR)/side.log 2>&1; echo $$? > $(CI_DIR)/side.status; \
-		echo $$(( $$(date +%s) - side_start )) > $(CI_DIR)/side.time ) & \
-	passed=0; failed=0; \
-	for stage in $(CI_STAGES); do \
+ci-lp-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lp-place lp-check-floorplan lp-check-floorplan-bad && \
+	echo "ci-lp-place: $$(( $$(date +%s) - start )) s"
+
+ci-lp-early: lp-place
+	$(SIGNOFF) run signoff/$(LP_NAME).toml --early $(LP_FLOW)/placed.def --out $(CI_DIR)/lp_early
+
+# CI runs its stages in lanes side by side, each lane's stages in order, on 15 cores. The stages of the revisions'
+# patched sources (mutants and revision C's faults, each a testbench run many times over) and those of the
+# low-power revision use nothing that the main lane builds, so each group runs in a lane of its own. A stage runs
+# even when an earlier one fails, and the last line counts them over all lanes.
+CI_STAGES := ci-function ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
+	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed \
+	ci-compact-early
+CI_SIDE_LANES := eco lp
+ci_lane_main := $(CI_STAGES)
+ci_lane_eco := ci-function-eco ci-eco-c-function
+ci_lane_lp := ci-lp-function ci-lp-place equivalence-lp-placed ci-lp-early
+
+# The patched trees are written once before the lanes start, because two lanes' stages read the same tree and
+# two makes writing it at once would clash.
+CI_TREES := eco-sources eco-c-sources lp-sources
+
+.PHONY: ci $(foreach lane,main $(CI_SIDE_LANES),ci-lane-$(lane))
+
+$(foreach lane,main $(CI_SIDE_LANES),ci-lane-$(lane)): ci-lane-%:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for stage in $(ci_lane_$*); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$stage; then \
-			passed=$$((passed + 1)); echo "ci stage $$stage passed in $$(( $$(date +%s) - start )) s"; \
+			passed=$$((passed + 1)); echo "ci stage $$stage passed in $$(( $$(date +%s) - start )) s, lane $*"; \
 		else \
-			failed=$$((failed + 1)); echo "ci stage $$stage FAILED after $$(( $$(date +%s) - start )) s"; \
+			failed=$$((failed + 1)); echo "ci stage $$stage FAILED after $$(( $$(date +%s) - start )) s, lane $*"; \
 		fi; \
 	done; \
+	echo "$$passed $$failed" > $(CI_DIR)/lane_$*.count
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/lane_*.count; \
+	ci_start=$$(date +%s); \
+	trees_failed=0; \
+	$(MAKE) --no-print-directory $(CI_TREES) || { trees_failed=1; echo "ci: the patched trees could not be written"; }; \
+	for lane in $(CI_SIDE_LANES); do \
+		$(MAKE) --no-print-directory ci-lane-$$lane > $(CI_DIR)/lane_$$lane.log 2>&1 & \
+	done; \
+	$(MAKE) --no-print-directory ci-lane-main; \
 	wait; \
-	cat $(CI_DIR)/side.log; \
-	if [ "$$(cat $(CI_DIR)/side.status 2>/dev/null)" = 0 ]; then \
-		passed=$$((passed + 1)); echo "ci stage $(CI_SIDE_STAGE) passed in $$(cat $(CI_DIR)/side.time) s, beside the others"; \
-	else \
-		failed=$$((failed + 1)); echo "ci stage $(CI_SIDE_STAGE) FAILED after $$(cat $(CI_DIR)/side.time 2>/dev/null) s"; \
-	fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	passed=0; failed=$$trees_failed; \
+	for lane in $(CI_SIDE_LANES); do \
+		echo "ci lane $$lane, beside the main lane:"; cat $(CI_DIR)/lane_$$lane.log; \
+	done; \
+	for lane in main $(CI_SIDE_LANES); do \
+		if [ -f $(CI_DIR)/lane_$$lane.count ]; then \
+			read lane_passed lane_failed < $(CI_DIR)/lane_$$lane.count; \
+			passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+		else \
+			failed=$$((failed + 1)); echo "ci lane $$lane ended without its count"; \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - ci_start )) s"; \
 	[ $$failed -eq 0 ]
 
 # whole rebuild and sign-off of the base, both revisions, the 133 MHz grade, the compact derivative and its
