@@ -394,3 +394,107 @@ vias on Via4, Metal5, TopVia1 and TopMetal1 are unchanged. The new
 flip-flops join scan chains 5 and 6, so chains 5, 6 and 7 hold 524
 flip-flops and the other five 523, and the 28 unused spare flip-flops stay
 on no chain.
+
+Low-power revision
+------------------
+
+The low-power revision is revision B with twelve more clock gates
+(specification, section Low-power revision), laid out again in revision B's
+outline, and it takes revision B's place in the first SoC at its next
+tape-out. Its ports, pin positions, pin order, supply pins, layers,
+constraints, port budgets and scan ports are those of revision B, and at its
+ports it behaves as revision B cycle for cycle, with the same latency of
+1,054 cycles. Its cells, clock tree and wires are its own, so the chip must
+use its views and not revision B's. ``make handoff-lp`` writes them to
+``build/handoff/lp`` from its layout (``build/lp/flow``), with the same
+files and checks as the other revisions.
+
+The revision is not released yet. The figures below come from its layout at
+commit 6289817 (``make lp``, final DEF SHA-256 ``eab680e1``) and are
+compared with revision B's released layout. The release run will replace
+them.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Most registers now sit below a clock gate and a branch of their own under
+the free-running tree, so the clock reaches them later than in revision B.
+At the slow corner the mean insertion delay over the registers is 2.26 ns
+against 1.89 ns, and the spread of ``core_clk`` is 0.37 ns against 0.27 ns
+(final clock report of ``make lp``, against revision B's ECO clock report).
+The chip's clock tree must be balanced to the revision's own arrivals at its
+port reference registers, taken from its hand-off constraints with the 5 %
+derate (``make handoff-lp``, and ``make handoff-b`` for revision B):
+
+======== ======== ========== =========== ========== ===================
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)  Revision B mean (ns)
+======== ======== ========== =========== ========== ===================
+slow     core_clk 2.259      2.155       2.382      1.885
+slow     ctrl_clk 2.243      2.130       2.355      1.847
+typical  core_clk 1.413      1.343       1.485      1.174
+typical  ctrl_clk 1.414      1.343       1.484      1.163
+fast     core_clk 0.931      0.884       0.977      0.768
+fast     ctrl_clk 0.944      0.897       0.992      0.771
+======== ======== ========== =========== ========== ===================
+
+Clock to output over all outputs is 2.619 to 3.718 ns at the slow corner
+(revision B 2.229 to 3.773 ns), 1.651 to 2.260 ns at the typical one (1.399
+to 2.279 ns) and 1.104 to 1.436 ns at the fast one (0.926 to 1.429 ns).
+
+Port slack
+~~~~~~~~~~
+
+The hand-off check of ``make handoff-lp`` passed every line. The hand-off
+files' port slack lies within 5, 4 and 3 ps of the layout's at the slow,
+typical and fast corners, against the tolerance of 20 ps. Worst slack of
+the routed layout with the project's constraints, at the slow corner in the
+functional mode, in ns:
+
+============== ===== ========== =========
+Ports          Check Revision B Low-power
+============== ===== ========== =========
+stack inputs   setup 0.947      1.676
+stack inputs   hold  0.614      0.434
+stack_ready    setup 3.608      3.413
+stack_ready    hold  0.766      0.983
+depth outputs  setup 2.964      2.782
+depth outputs  hold  0.403      0.544
+AXI inputs     setup 4.617      4.877
+AXI inputs     hold  0.358      0.358
+AXI outputs    setup 7.518      7.553
+AXI outputs    hold  0.451      0.444
+south inputs   setup 1.234      1.353
+south inputs   hold  0.446      0.255
+scan outputs   setup 1.922      2.226
+scan outputs   hold  0.973      0.925
+============== ===== ========== =========
+
+Every group keeps positive slack in both modes at all three corners. The
+smallest is the hold slack of the south inputs at the fast corner, 0.095 ns
+against revision B's 0.113 ns, both with the budget's minimum input delay
+of 0 ns.
+
+Scan
+~~~~
+
+The scan chains hold revision B's 4,185 flip-flops, seven chains of 523 and
+chain 7 of 524, stitched by location in an order of their own (``make
+lp``). Every new clock gate has ``scan_en`` on its test enable, so with
+``scan_en`` high every flip-flop shifts on ``core_clk``, as in revision B.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+On the testbench's workload run of 209,714 ns the revision draws 25.58 mW at
+the typical corner, against revision B's 33.41 mW and the specification's
+limit of 30.0 mW (``signoff run --only power`` on the layout above). Of it,
+the clock tree draws 4.71 mW (revision B 6.92 mW), the SRAMs 4.80 mW as
+before and leakage 0.013 mW. The run record ``lp-power`` breaks it down by
+class and unit.
+
+The supply pins and the grid are revision B's. ``make lp-ir`` gives a
+static drop of 0.22 % on ``VDD`` and 0.20 % on ``VSS`` at the typical
+corner with 10 % activity on every net (93.9 mW), against the base's 0.21 %
+and 0.14 % at 92 mW (section Supplies) and the limit of 3 % of each rail
+for this level. The chip's own drop down to the pins is budgeted on top, as
+for the other revisions.
