@@ -89,3 +89,18 @@ sld_decoder_eco_b,setup_slack_ns,0.903501
 sld_decoder_eco_b,synth_cells,26744
 sld_decoder_eco_b,timed_endpoints,19114
 sld_decoder_eco_b,wire_length_um,2.3738e+06
+sld_decoder_lp,bench_latency_cycles,1054
+sld_decoder_lp,bench_latency_spread_cycles,0
+sld_decoder_lp,bench_row_cycles,2308
+sld_decoder_lp,cell_area_um2,537235
+sld_decoder_lp,core_area_um2,5.69459e+06
+sld_decoder_lp,die_area_um2,5.88277e+06
+sld_decoder_lp,excepted_endpoints,0
+sld_decoder_lp,exceptions,2
+sld_decoder_lp,hold_slack_ns,0.097519
+sld_decoder_lp,period_ns,8.62
+sld_decoder_lp,power_mw,25.5783
+sld_decoder_lp,setup_slack_ns,0.798803
+sld_decoder_lp,synth_cells,25772
+sld_decoder_lp,timed_endpoints,19138
+sld_decoder_lp,wire_length_um,2.44218e+06
