@@ -131,16 +131,19 @@ ci:
 	[ $$failed -eq 0 ]
 
 # whole rebuild and sign-off of the base, both revisions, the 133 MHz grade, the compact derivative and its
-# revision C, outside CI. The six configurations are judged side by side, then the project's own checks run, then the release runs
-# judge each configuration again with the release bars, which take every check.
+# revision C, and the low-power revision, outside CI. The seven configurations are judged side by side, then the
+# project's own checks run, then the release runs judge each configuration again with the release bars, which take
+# every check.
 SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME) \
-	$(COMPACT_NAME)_eco_c
+	$(COMPACT_NAME)_eco_c $(LP_NAME)
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
 # signoff_all(flags, folder): every configuration, each with its own folder and log, then its verdict
-# At most SIGNOFF_JOBS run side by side, because four whole runs at once ran out of the machine's 48 GB in DRC and
-# two of them were killed.
+# At most SIGNOFF_JOBS run side by side. A whole run of the low-power revision on the layout of commit 6289817 took
+# 34 minutes and peaked at 15.7 GB in LVS and DRC, as resident memory summed over its own processes every 5 s, and
+# stayed above 13 GB for 16 minutes. Four runs would need about 63 GB of the machine's 48 GB, so three stay the
+# limit. Four whole runs at once did run out of memory in DRC once, and two of them were killed.
 SIGNOFF_JOBS ?= 3
 
 define signoff_all
@@ -161,11 +164,11 @@ release:
 	$(call signoff_all,--release,$(RELEASE_DIR))
 
 signoff:
-	$(MAKE) --no-print-directory layout eco grade compact eco-c handoff
+	$(MAKE) --no-print-directory layout eco grade compact eco-c lp handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
-		equivalence-compact checks-eco-c || status=1; \
+		equivalence-compact checks-eco-c checks-lp equivalence-lp || status=1; \
 	$(MAKE) --no-print-directory release || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
