@@ -111,3 +111,43 @@ The phase front and the correspondence unit keep revision B's gates and
 their power. The repair buffers save 0.38 mW, mostly on the write data,
 whose net now moves on the beats of its band alone after the slice
 registers were held in the west strip.
+
+Sign-off
+--------
+
+``signoff run signoff/sld_decoder_lp.toml --record`` on the layout of
+commit 6289817 gave SIGNOFF PASS: 30 checks passed, and rebuilt, levels,
+faults and record had nothing to judge (no view listed, no hardened block,
+no fault listed yet, and the figures written to ``runs/signoff.csv``). It
+took 41 minutes beside CI trials, 20 of them after every other check had
+ended, in the DRC deck's extra rules on one core.
+
+=============================== ==================== ====================
+Figure                          Revision B           Low-power revision
+=============================== ==================== ====================
+workload power                  33.41 mW             25.58 mW
+workload energy                 7,006 nJ             5,364 nJ
+setup slack, slow corner        +0.904 ns            +0.799 ns
+hold slack, fast corner         +0.088 ns            +0.098 ns
+port skew                       0.076 ns             0.188 ns
+clock latency, slow corner      1.883 ns             2.325 ns
+clock tree buffers and gates    1,036 and 6          907 and 18
+static drop, VDD and VSS        0.031 %, 0.034 %     0.021 %, 0.025 %
+placed standard cells           32,658               32,296
+standard-cell area              534,533 um2          537,235 um2
+signal wire                     2.37 m               2.44 m
+mutants caught                  27 of 30, 17 of 20   26 of 30, 18 of 20
+=============================== ==================== ====================
+
+Revision B's figures are release 1.3's, its clock latency the mean arrival
+at its port reference registers from the integration notes. The worst setup
+path is the read of SRAM (0, 3) into a hold register, as in revision B. The
+port skew is larger because the sticky status bits stay on the free-running
+tree, 0.19 ns ahead of the mean of the port registers, which now sit below
+gates; the limit is 0.5 ns.
+
+Of the four mutants that the default draw leaves in the whole RTL, three
+are revision B's (band 2's valid reset in the stack store, the writer's
+ready term, band 2's gate enable). The fourth holds the writer's gate
+enable at 1, which keeps that gate open and costs only power, so no port
+can see it. It stays listed (verification document).

@@ -55,6 +55,8 @@ release-1.3             final        +0.904 sf  0      +0.088 sf     0        0 
 release-1.3             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  cddba83, 133 MHz grade
 release-1.3             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  cddba83, compact
 release-1.3             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  cddba83, revision C
+lp-power                final        +0.493 sf  0      +0.083 sf     0        0     537,414 sf  9e93e63, first layout
+lp-power                final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  6289817, low-power
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
@@ -64,4 +66,6 @@ frozen, and for those of ECO C, the checks that its record names), and "sf"
 one of a whole sign-off run. Revision C's DRC count is the routing check's,
 and its cells are the derivative's, since no cell changes. The scan enable chain
 (record ``scan-enable-chain``) was found in the run of the regions and has
-no row of its own.
+no row of its own. The low-power revision's second layout (reference slices held, commit
+083e0e6) was judged by its power alone and has no row; its record is
+``lp-power``, with revision B's breakdown in ``power-revision-b``.
