@@ -78,7 +78,8 @@ ci-lp-early: lp-place
 # CI runs its stages in lanes side by side, each lane's stages in order, on 15 cores. The stages of the revisions'
 # patched sources (mutants and revision C's faults, each a testbench run many times over) and those of the
 # low-power revision use nothing that the main lane builds, so each group runs in a lane of its own. A stage runs
-# even when an earlier one fails, and the last line counts them over all lanes.
+# even when an earlier one fails, and the last line counts them over all lanes. On a clean clone with an empty HOME
+# at commit cbe9c96 the main lane took 487 s, the revisions' lane 479 s and the low-power lane 299 s, and CI 490 s.
 CI_STAGES := ci-function ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
 	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed \
 	ci-compact-early
