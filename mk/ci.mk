@@ -59,13 +59,13 @@ ci-compact-early: compact-place
 ci-eco-c-function: eco-c-sources
 	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
 
-# the low-power revision: its lock, design, testbench, coverage and mutants on its patched sources, its flow through
+# the low-power revision: its lock, design, testbench, coverage, mutants and faults on its patched sources, its flow through
 # placement with the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run
 # on the placed DEF
 .PHONY: ci-lp-function ci-lp-place ci-lp-early
 
 ci-lp-function: lp-sources
-	$(SIGNOFF) run signoff/$(LP_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lp_function
+	$(SIGNOFF) run signoff/$(LP_NAME).toml --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/lp_function
 
 ci-lp-place:
 	@start=$$(date +%s); \
