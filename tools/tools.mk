@@ -191,3 +191,4 @@ equivalence-eco:
 		$(MAKE) --no-print-directory eqcheck-eco-$$revision eqcheck-eco-$$revision-layout || status=1; \
 	done; \
 	exit $$status
+include tools/lp_equivalence.mk

@@ -15,6 +15,7 @@ parser.add_argument("--sources", nargs="+", required=True)
 parser.add_argument("--window-columns", default="")
 parser.add_argument("--threads", default="4")
 parser.add_argument("--budget", default="3600")
+parser.add_argument("--set", nargs="*", default=[], metavar="KEY=VALUE")
 arguments = parser.parse_args()
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -77,5 +78,13 @@ values = {
 job = re.sub(r"@(\w+)@", lambda match: values[match.group(1)], template)
 if not scan:
     job = re.sub(r"^constants: \{\}\n", "", job, flags=re.M)
+
+# keys of the caller, each in place of the template's line or added
+for setting in arguments.set:
+    key, value = setting.split("=", 1)
+    line = f"{key}: {value}\n"
+    job, count = re.subn(rf"^{re.escape(key)}: .*\n", lambda match: line, job, flags=re.M)
+    if count == 0:
+        job += line
 open(os.path.join(work, "job.yaml"), "w").write(job)
 print(f"eqcheck job in {work}, scan {'held off' if scan else 'absent'}")
