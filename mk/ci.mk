@@ -132,9 +132,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # whole rebuild and sign-off of the base, both revisions, the 133 MHz grade, the compact derivative and its
-# revision C, and the low-power revision, outside CI. The seven configurations are judged side by side, then the
-# project's own checks run, then the release runs judge each configuration again with the release bars, which take
-# every check.
+# revision C, and the low-power revision, outside CI. The project's own checks run, and the seven configurations
+# are judged side by side, each then again by a release run with the release bars, which take every check.
 SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME) \
 	$(COMPACT_NAME)_eco_c $(LP_NAME)
 SIGNOFF_DIR := build/signoff
@@ -164,13 +163,16 @@ signoff-runs:
 release:
 	$(call signoff_all,--release,$(RELEASE_DIR))
 
+# The project's own checks take a few minutes, so they run first. The first and release runs then share one
+# queue, so that a configuration's release run starts as soon as its first run has ended and a slot is free,
+# instead of waiting for the last first run (seven configurations leave one alone in a third round).
 signoff:
 	$(MAKE) --no-print-directory layout eco grade compact eco-c lp handoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
 		equivalence-compact checks-eco-c checks-lp equivalence-lp || status=1; \
-	$(MAKE) --no-print-directory release || status=1; \
+	scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
+		$(SIGNOFF_CONFIGS) || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status
 

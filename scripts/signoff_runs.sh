@@ -1,0 +1,58 @@
+#!/bin/sh
+# first and release runs of every configuration from one queue, at most JOBS side by side
+# A configuration's release run waits until its first run has ended, since its record check reads the figures
+# that the first run writes. Each run keeps its own folder and log.
+# usage: signoff_runs.sh SIGNOFF JOBS "FIRST_FLAGS" FIRST_DIR RELEASE_DIR CONFIG...
+
+# one run of the queue
+if [ "$1" = "--job" ]; then
+    kind=$2
+    config=$3
+    if [ "$kind" = first ]; then
+        $SIGNOFF_COMMAND run "signoff/$config.toml" $FIRST_FLAGS --out "$FIRST_DIR/$config" \
+            > "$FIRST_DIR/$config.log" 2>&1
+        status=$?
+        touch "$FIRST_DIR/$config.ended"
+    else
+        while [ ! -f "$FIRST_DIR/$config.ended" ]; do
+            sleep 10
+        done
+        $SIGNOFF_COMMAND run "signoff/$config.toml" --release --out "$RELEASE_DIR/$config" \
+            > "$RELEASE_DIR/$config.log" 2>&1
+        status=$?
+    fi
+    echo "$kind run of $config ended at $(date +%H:%M:%S) with exit $status"
+    exit $status
+fi
+
+SIGNOFF_COMMAND=$1
+jobs=$2
+FIRST_FLAGS=$3
+FIRST_DIR=$4
+RELEASE_DIR=$5
+shift 5
+export SIGNOFF_COMMAND FIRST_FLAGS FIRST_DIR RELEASE_DIR
+
+mkdir -p "$FIRST_DIR" "$RELEASE_DIR"
+for config in "$@"; do
+    rm -f "$FIRST_DIR/$config.ended"
+done
+
+# every first run ahead of every release run
+status=0
+{
+    for config in "$@"; do
+        echo "first $config"
+    done
+    for config in "$@"; do
+        echo "release $config"
+    done
+} | xargs -P "$jobs" -L 1 "$0" --job || status=1
+
+for config in "$@"; do
+    echo "$config: $(tail -1 "$FIRST_DIR/$config.log")"
+done
+for config in "$@"; do
+    echo "$config, release: $(tail -1 "$RELEASE_DIR/$config.log")"
+done
+exit $status
