@@ -130,7 +130,7 @@ workload energy                 7,006 nJ             5,364 nJ
 setup slack, slow corner        +0.904 ns            +0.799 ns
 hold slack, fast corner         +0.088 ns            +0.098 ns
 port skew                       0.076 ns             0.188 ns
-clock latency, slow corner      1.883 ns             2.325 ns
+clock arrival, slow corner      1.885 ns             2.259 ns
 clock tree buffers and gates    1,036 and 6          907 and 18
 static drop, VDD and VSS        0.031 %, 0.034 %     0.021 %, 0.025 %
 placed standard cells           32,658               32,296
@@ -139,8 +139,9 @@ signal wire                     2.37 m               2.44 m
 mutants caught                  27 of 30, 17 of 20   26 of 30, 18 of 20
 =============================== ==================== ====================
 
-Revision B's figures are release 1.3's, its clock latency the mean arrival
-at its port reference registers from the integration notes. The worst setup
+Revision B's figures are release 1.3's. The clock arrivals of both are the
+mean at the port reference registers in their hand-off constraints
+(integration notes). The worst setup
 path is the read of SRAM (0, 3) into a hold register, as in revision B. The
 port skew is larger because the sticky status bits stay on the free-running
 tree, 0.19 ns ahead of the mean of the port registers, which now sit below
