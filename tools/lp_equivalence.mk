@@ -34,7 +34,8 @@ define lp_eqcheck
 		echo "eqcheck $(1) exit $$status after $$(( $$(date +%s) - start )) s"; grep 'Verdict' run.log | tail -1; exit $$status
 endef
 
-.PHONY: eqcheck-lp-exact eqcheck-lp-whole $(addprefix eqcheck-lp-stage-,$(LP_STAGE_GATES)) equivalence-lp-rtl
+.PHONY: eqcheck-lp-exact eqcheck-lp-whole $(addprefix eqcheck-lp-stage-,$(LP_STAGE_GATES)) equivalence-lp-rtl \
+	equivalence-lp-exact equivalence-lp-whole $(addprefix equivalence-lp-stage-,$(LP_STAGE_GATES))
 
 # the nine exact gates: all three stage gates in the golden, registers paired
 eqcheck-lp-exact:
@@ -49,6 +50,11 @@ eqcheck-lp-whole:
 $(addprefix eqcheck-lp-stage-,$(LP_STAGE_GATES)): eqcheck-lp-stage-%:
 	$(if $(filter $(LP_STAGE_MODE),$(lp_modes)),,$(error LP_STAGE_MODE is one of $(lp_modes)))
 	$(call lp_eqcheck,$*_$(LP_STAGE_MODE),$(filter-out $*,$(LP_STAGE_GATES)),$(lp_keys_$(LP_STAGE_MODE)))
+
+# neutral names for the rest of the project
+equivalence-lp-exact: eqcheck-lp-exact
+equivalence-lp-whole: eqcheck-lp-whole
+$(addprefix equivalence-lp-stage-,$(LP_STAGE_GATES)): equivalence-lp-stage-%: eqcheck-lp-stage-%
 
 equivalence-lp-rtl:
 	@status=0; for part in exact whole $(addprefix stage-,$(LP_STAGE_GATES)); do \
