@@ -468,3 +468,143 @@ report given for the base plan      the same line
 makes these copies of the routed DEF and of the report and expects each
 failure, and ``make checks-eco-c`` runs it after the check. Revision C's
 layout is not built in CI, so neither runs there.
+
+Low-power revision
+------------------
+
+The low-power revision's sign-off configuration runs revision B's patched
+testbench on the revision's sources and netlists, and proves its synthesized
+and final netlists equal to its own sources. The revision changes nothing at
+the ports, so no directed run is added for it. Its twelve clock gates are
+checked against revision B in two more ways: a proof of its synthesized
+netlist against revision B's sources, and faults of the gates planted in its
+RTL.
+
+Equivalence with revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every part compares the revision's synthesized netlist against a golden made
+from revision B's sources, with ``scan_en`` held low and each library clock
+gate read as the enable of its flip-flops. An exact gate keeps each of its
+registers at revision B's value, so those registers pair with revision B's.
+A stage gate leaves the last pixel's values in its registers, which then
+pair with nothing. The exact part therefore takes a golden with the three
+stage gates added (``tests/cases/equivalence``), and each stage gate is
+tried with the other two in the golden and registers free. The netlist is
+the one that ``make lp-synth`` wrote from the sources of commit 6289817. The
+runs used the recipes of commit 6aecb05, to which commit 34985ae only added
+the names in the table. Each part ran with four threads and a wall budget of
+1,200 s (``LP_EQUIVALENCE_BUDGET``) unless the table gives another. Only
+exit code 0 is a pass, so ``make equivalence-lp-rtl``, which runs the exact
+part, the whole revision and each stage gate in mode ``reset``, fails while
+any stage gate is unproved.
+
+Each part is ``make TARGET LP_STAGE_MODE=MODE``. In mode ``paired`` the
+registers are paired by name. In ``reset`` they are free, and both designs
+start from both resets held for four core edges. ``reset_chosen`` also lets
+a register that no reset sets start from a value chosen after the reset, and
+``settled`` starts from any state with the first 16 ticks unseen.
+
+============== =============================== ================== ========================================
+Part           Target                          Mode               Verdict
+============== =============================== ================== ========================================
+exact gates    ``equivalence-lp-exact``        paired             proved (exit 0), 5 s
+whole revision ``equivalence-lp-whole``        ``paired``         no answer (exit 2), 525 points differ,
+                                                                  20 s
+whole revision ``equivalence-lp-whole``        ``reset``          a difference (exit 1) at ``A_ADDR[3]``
+                                                                  of the row buffer, 793 s
+pixel select   ``equivalence-lp-stage-select`` ``reset``          no answer (exit 2), budget used up at
+                                                                  1,113 s
+pixel select   ``equivalence-lp-stage-select`` ``reset_chosen``   no answer (exit 2), budget used up at
+                                                                  1,053 s
+depth output   ``equivalence-lp-stage-depth``  ``reset``          no answer (exit 2), budget used up at
+                                                                  1,108 s
+depth output   ``equivalence-lp-stage-depth``  ``reset``, 3,600 s no answer (exit 2), budget used up at
+                                                                  2,313 s
+depth output   ``equivalence-lp-stage-depth``  ``reset_chosen``   no answer (exit 2), budget used up at
+                                                                  1,118 s
+depth output   ``equivalence-lp-stage-depth``  ``settled``        no answer (exit 2), no relation found,
+                                                                  344 s
+unwrapper      ``equivalence-lp-stage-unwrap`` ``reset``          a difference (exit 1) at ``A_ADDR[2]``
+                                                                  of the row buffer, 828 s
+============== =============================== ================== ========================================
+
+The exact part proves the nine exact gates: both hold gates, the three write
+buses, the reference slice and write stage, the sequencer settings and the
+status counters. Every register behind them has revision B's value in every
+cycle. The report's verdict lines are kept with the log excerpts in
+``tools/``.
+
+The 525 points that differ in the paired run of the whole revision are all
+registers behind the stage gates: 193 in the pixel select (``band_steps``,
+``even_pixel``, ``odd_index`` and the first and last bits), 282 in the
+unwrapper and 50 in the depth output. No valid bit and no register of
+another unit is among them. The same counts are listed by each stage gate's
+own part.
+
+The stage gates are not proved. For the pixel select and the depth output
+the tool found no relation between the two designs' registers, from the
+reset, with unset registers chosen after the reset, with a longer budget or
+after unseen ticks. The unwrapper cannot be proved in any mode that the tool
+has, and the whole revision fails on it in mode ``reset``, because the tool
+compares the row buffer SRAM at its pins alone. The SRAM's address comes
+from ``buffer_address``, which is behind the gate. That register holds while
+the gate is closed, whereas revision B's loads at every edge, so the address
+pins differ. The gate closes only while ``buffer_enable``, the SRAM's
+enable, is low, so by the RTL the pins differ only in cycles in which the
+SRAM ignores them. The tool's trace of the difference was not examined. The
+stage gates therefore rest on the locked testbench, which checks every port
+in every cycle against the reference model on the revision's RTL and
+netlists in sign-off, and on the faults below.
+
+As a one-off probe, the exact part was also run on a netlist synthesized
+from the revision's sources with ``lp_bus_wrong_band`` applied. It gave no
+answer (exit 2) and named the clock gates of the write buses among its
+suspects. The probe is not kept as a target.
+
+Faults of the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plausible mistake in the enable of a new gate is a patch in
+``tests/cases/faults/`` that edits the revision's patched copy under
+``build/lp/``, and a fault of the revision's sign-off configuration. In
+``signoff run signoff/sld_decoder_lp.toml --only faults`` at commit 400b808
+the testbench caught all eight (8 of 8 items, 112 s). The table gives the
+run in which each first failed, and the first mismatch.
+
+=========================== ==================================== ===== ================== ===================================
+Fault                       Mistake                              Kind  Run                First mismatch
+=========================== ==================================== ===== ================== ===================================
+``lp_hold_one_half``        each hold gate opens on half 0's     exact ``workload``       flags of row 1, pixel 0
+                            capture bit alone
+``lp_bus_wrong_band``       the gate of band b's write bus       exact ``workload``       flags of row 0, pixel 0
+                            decodes band b + 1
+``lp_ref_write_early``      the reference write stage is gated   exact ``workload``       disparity of row 0, pixel 1021
+                            by the slice's load enable
+``lp_settings_no_start``    the settings gate without the        exact ``workload``       flags and frame bit of row 0,
+                            decode start                                                  pixel 0
+``lp_counter_no_reset``     the counter gate without the core    exact ``stalls``         ``ROW_COUNT`` 9 after a core reset,
+                            reset                                                         with 4 rows sent since
+``lp_select_no_band_valid`` the pixel select gate without the    stage ``workload``       a depth pixel with no complete
+                            band valid bits                                               stack behind it
+``lp_unwrap_no_in_valid``   the unwrapper gate without           stage ``workload``       ``stack_ready`` stays low, so the
+                            ``in_valid``                                                  link stops
+``lp_depth_no_valid``       the depth gate without               stage ``workload``       a depth pixel with no complete
+                            ``depth_valid``                                               stack behind it
+=========================== ==================================== ===== ================== ===================================
+
+The following mistakes change nothing that a port can show, so none is
+planted:
+
+- A hold gate without ``~keep``, or without its two capture bits. Both are
+  loaded at the same edge from the same read enables and row parity, and the
+  core reset sets ``keep`` and clears ``capture``, so ``~keep[p]`` equals
+  ``capture[p][0] | capture[p][1]`` in every cycle after a reset.
+- The unwrapper gate without ``buffer_enable``. That bit is high only in the
+  cycle after a read request, which needs ``in_valid``, or a write request,
+  which needs ``absolute_valid``, so ``slice_valid`` or ``checked_valid`` is
+  high with it.
+
+A test enable tied low is not a fault of the testbench, which holds
+``scan_en`` low in every run. Only the scan shift of ``make checks-lp`` would
+see it, and that runs on the final netlist of a layout, so it was not added.
