@@ -552,8 +552,13 @@ from ``buffer_address``, which is behind the gate. That register holds while
 the gate is closed, whereas revision B's loads at every edge, so the address
 pins differ. The gate closes only while ``buffer_enable``, the SRAM's
 enable, is low, so by the RTL the pins differ only in cycles in which the
-SRAM ignores them. The tool's trace of the difference was not examined. The
-stage gates therefore rest on the locked testbench, which checks every port
+SRAM ignores them. That reading is not confirmed. The unwrapper's part was
+run once more with a trace of the difference (12,675 frames after the
+reset, at ``A_ADDR[2]``), but the signals that the trace names do not agree
+with the tool's own comparison: it shows ``depth_valid`` differing in every
+frame, a port at which the tool reports no difference, so the trace could
+not be read by signal name. The difference stays undiagnosed and is listed
+as open. The stage gates therefore rest on the locked testbench, which checks every port
 in every cycle against the reference model on the revision's RTL and
 netlists in sign-off, and on the faults below.
 
