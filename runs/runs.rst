@@ -57,6 +57,13 @@ release-1.3             final        +0.872 sf  0      +0.086 sf     0        0 
 release-1.3             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  cddba83, revision C
 lp-power                final        +0.493 sf  0      +0.083 sf     0        0     537,414 sf  9e93e63, first layout
 lp-power                final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  6289817, low-power
+release-1.4             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  83b2ec1, base
+release-1.4             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  83b2ec1, revision A
+release-1.4             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  83b2ec1, revision B
+release-1.4             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  83b2ec1, 133 MHz grade
+release-1.4             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  83b2ec1, compact
+release-1.4             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  83b2ec1, revision C
+release-1.4             final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  83b2ec1, low-power
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
