@@ -680,4 +680,5 @@ and a branch below the free-running tree, and the spread is 0.37 ns against
 0.27 ns. Global routing overflowed by 3 to 4 tracks of the reserve on as
 many gcell edges, as the base does, and the router left 0 violations and 0
 antenna violations. The figures come from ``make lp`` at commit 6289817,
-whose stages took 34 s on 8 threads (``doc/lp_layout.png``, ``make lp-layout-png``).
+whose layout release 1.4's release run rebuilt byte for byte, and its
+stages took 34 s on 8 threads (``doc/lp_layout.png``, ``make lp-layout-png``).

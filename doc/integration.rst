@@ -409,10 +409,12 @@ use its views and not revision B's. ``make handoff-lp`` writes them to
 ``build/handoff/lp`` from its layout (``build/lp/flow``), with the same
 files and checks as the other revisions.
 
-The revision is not released yet. The figures below come from its layout at
-commit 6289817 (``make lp``, final DEF SHA-256 ``eab680e1``) and are
-compared with revision B's released layout. The release run will replace
-them.
+The figures below come from its layout of release 1.4 (final DEF SHA-256
+``eab680e1``, the same as ``make lp`` at commit 6289817) and are compared
+with revision B's released layout. The release run of release 1.4 rebuilt
+that layout and its hand-off views, and its hand-off check passed every
+line with the port slack within 5, 4 and 3 ps of the layout at the slow,
+typical and fast corners, as below.
 
 Clock arrivals
 ~~~~~~~~~~~~~~

@@ -574,8 +574,10 @@ Each plausible mistake in the enable of a new gate is a patch in
 ``tests/cases/faults/`` that edits the revision's patched copy under
 ``build/lp/``, and a fault of the revision's sign-off configuration. In
 ``signoff run signoff/sld_decoder_lp.toml --only faults`` at commit 400b808
-the testbench caught all eight (8 of 8 items, 112 s). The table gives the
-run in which each first failed, and the first mismatch.
+the testbench caught all eight (8 of 8 items, 112 s), and again in the
+revision's first sign-off run of release 1.4's release run (8 of 8 items,
+105 s). The table gives the run in which each first failed, and the first
+mismatch.
 
 =========================== ==================================== ===== ================== ===================================
 Fault                       Mistake                              Kind  Run                First mismatch
