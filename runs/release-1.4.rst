@@ -46,14 +46,19 @@ The released configurations stand
 The six configurations of release 1.3 keep their RTL, constraints,
 engineering-change patches and testbench: ``git diff --stat cddba83 83b2ec1
 -- rtl/ constraints/ eco/a eco/b eco/c tb/ design.json`` prints nothing.
-No layout script that they read changed. The low-power revision's patch,
-anchors and make file are new files (``eco/lp/``,
-``flow/sld_decoder_lp/anchors.tcl``, ``mk/lp.mk``,
-``scripts/power_breakdown.py``, ``scripts/signoff_runs.sh``,
-``signoff/sld_decoder_lp.toml``); ``Makefile``, ``mk/ci.mk`` and
-``mk/handoff.mk`` name it beside the others, and ``mk/eco_c.mk`` and
-``scripts/check_floorplan.tcl`` gained revision C's own floorplan check,
-which reads the layout and writes nothing to it.
+Over ``flow/`` and ``signoff/`` it lists only new files of the low-power
+revision (``flow/sld_decoder_lp/anchors.tcl``,
+``signoff/sld_decoder_lp.limits.toml``, ``signoff/sld_decoder_lp.toml``),
+so no layout script or sign-off configuration of the six changed. Over the
+make files, scripts and ``tools/`` it lists the low-power revision's new
+files (``mk/lp.mk``, ``scripts/power_breakdown.py``,
+``scripts/signoff_runs.sh``, ``tools/lp_equivalence.mk`` and a log excerpt
+of its proofs), the lines that name it beside the others (``Makefile``,
+``mk/ci.mk``, ``mk/handoff.mk``, ``tools/tools.mk``, ``tools/README.rst``),
+an option of the equivalence job writer in ``tools/`` that only its proofs
+against revision B pass, and revision C's own floorplan check
+and picture (``mk/eco_c.mk``, ``scripts/check_floorplan.tcl``,
+``scripts/eco_image.py``), which read the layout and write nothing to it.
 
 The rebuilt databases are those of release 1.3, byte for byte. The SHA-256
 sums of the final DEF and netlist of the base (``278509d1``, ``1f267dcd``),
