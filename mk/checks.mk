@@ -10,7 +10,7 @@ CELL_VIEWS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 LAST_LAYOUT = $(firstword $(wildcard build/flow/final.v build/flow/final.odb) $(lastword $(sort $(wildcard build/flow/[3-9]_*.odb))) \
 	build/flow/5_dplace.odb)
 
-.PHONY: checks checks-bad scan-check reset-x netlist-figures check-targets
+.PHONY: checks checks-bad scan-check reset-x netlist-figures check-targets clock-activity clock-activity-bad
 
 checks:
 	@status=0; for target in scan-check reset-x netlist-figures check-targets; do \
@@ -67,6 +67,43 @@ netlist-figures:
 	done; \
 	$(PYTHON) scripts/netlist_figures.py $$netlists --runs '$(FIGURE_RUNS)' --limits $(FIGURE_LIMITS) --design $(FIGURE_DESIGN) \
 		--work $(FIGURE_WORK) --simulate '$(call checks_simulate,$(BENCH_TOP),$(FIGURE_BENCH))'
+
+# the share of clock edges that each listed clock gate passes on one testbench run, against its largest share,
+# on the sources and testbench that a configuration's design file lists
+ACTIVITY_LIMITS ?= tests/cases/clock_activity/lp.txt
+ACTIVITY_DESIGN ?= build/lp/design.json
+ACTIVITY_RUN ?= +test=workload
+ACTIVITY_WORK ?= $(CHECKS_DIR)/clock_activity
+# a folder that holds copies of the design file's RTL, to be simulated in their place
+ACTIVITY_SOURCES ?=
+activity_files = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "rtl" else d["bench"]["files"]))' $(ACTIVITY_DESIGN)
+
+clock-activity:
+	@mkdir -p $(ACTIVITY_WORK)
+	@$(PYTHON) scripts/clock_activity.py monitor $(ACTIVITY_LIMITS) $(ACTIVITY_WORK)/monitor.sv
+	@rtl=$$($(activity_files) rtl) && bench=$$($(activity_files) bench) || exit 1; \
+	if [ -n "$(ACTIVITY_SOURCES)" ]; then rtl=$$(for file in $$rtl; do echo $(ACTIVITY_SOURCES)/$$(basename $$file); done); fi; \
+	start=$$(date +%s); \
+	$(call checks_simulate,$(BENCH_TOP) --top clock_activity_monitor,$$rtl $$bench $(ACTIVITY_WORK)/monitor.sv) \
+		$(ACTIVITY_RUN) > $(ACTIVITY_WORK)/run.log 2>&1; \
+	result=$$?; \
+	echo "clock activity: $(ACTIVITY_RUN) on $$(echo $$rtl | wc -w) files from $${rtl%%/rtl/*}..., exit $$result after $$(( $$(date +%s) - start )) s"; \
+	[ $$result -eq 0 ] || { tail -5 $(ACTIVITY_WORK)/run.log; echo "clock activity: FAIL, the run did not end cleanly"; exit 1; }; \
+	$(PYTHON) scripts/clock_activity.py judge $(ACTIVITY_LIMITS) $(ACTIVITY_WORK)/run.log
+
+# the two copies with a gate opened too often (tests/cases/clock_activity_bad.sh) must fail it; the logs are named
+# after the folder above the work folder
+activity_tag = $(notdir $(patsubst %/,%,$(dir $(ACTIVITY_WORK))))
+clock-activity-bad:
+	@mkdir -p $(BAD_DIR)
+	@rtl=$$($(activity_files) rtl) || exit 1; \
+	tests/cases/clock_activity_bad.sh $$(dirname $$(echo $$rtl | cut -d' ' -f1)) $(ACTIVITY_WORK)/bad
+	@for copy in writer_open front_2_inverted; do \
+		gate=$$(echo $$copy | sed 's/_open//; s/_inverted//'); \
+		$(call expect_failure,$(activity_tag)_$$copy,$(CHECKS_MAKE) clock-activity ACTIVITY_LIMITS=$(ACTIVITY_LIMITS) \
+			ACTIVITY_DESIGN=$(ACTIVITY_DESIGN) ACTIVITY_SOURCES=$(ACTIVITY_WORK)/bad/$$copy \
+			ACTIVITY_WORK=$(ACTIVITY_WORK)/bad/$$copy/work,^FAIL $$gate ) || exit 1; \
+	done
 
 # outline, utilization, pin sides, layers and cell count of a placed or final layout
 TARGETS_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/placed.def)

@@ -59,9 +59,9 @@ ci-compact-early: compact-place
 ci-eco-c-function: eco-c-sources
 	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
 
-# the low-power revision: its lock, design, testbench, coverage, mutants and faults on its patched sources, its flow through
-# placement with the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run
-# on the placed DEF
+# the low-power revision: its lock, design, testbench, coverage, mutants and faults on its patched sources, the clock
+# activity of its gates on the workload run with the two copies that must fail it, its flow through placement with
+# the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run on the placed DEF
 .PHONY: ci-lp-function ci-lp-place ci-lp-early
 
 ci-lp-function: lp-sources
@@ -85,8 +85,8 @@ CI_STAGES := ci-function ci-place equivalence-placed ci-early checks ci-grade-fu
 	ci-compact-early
 CI_SIDE_LANES := eco lp
 ci_lane_main := $(CI_STAGES)
-ci_lane_eco := ci-function-eco ci-eco-c-function
-ci_lane_lp := ci-lp-function ci-lp-place equivalence-lp-placed ci-lp-early
+ci_lane_eco := ci-function-eco ci-eco-c-function eco-b-clock-activity
+ci_lane_lp := ci-lp-function lp-clock-activity lp-clock-activity-bad ci-lp-place equivalence-lp-placed ci-lp-early
 
 # The patched trees are written once before the lanes start, because two lanes' stages read the same tree and
 # two makes writing it at once would clash.

@@ -113,4 +113,13 @@ checks-eco: eco
 			FIGURE_BENCH="$$bench" FIGURE_WORK=$$work/figures || status=1; \
 		$(CHECKS_MAKE) check-targets TARGETS_DEF=$(ECO_DIR)/$$revision/final.def TARGETS_WORK=$$work/targets || status=1; \
 	done; \
+	$(CHECKS_MAKE) eco-b-clock-activity || status=1; \
 	exit $$status
+
+# the share of clock edges that each clock gate of revision B passes on the workload run, against its largest share
+# (tests/cases/clock_activity/revision_b.txt), and the two copies with a gate opened too often that must fail it
+.PHONY: eco-b-clock-activity
+
+eco-b-clock-activity: eco-sources
+	@$(CHECKS_MAKE) clock-activity clock-activity-bad ACTIVITY_LIMITS=tests/cases/clock_activity/revision_b.txt \
+		ACTIVITY_DESIGN=$(ECO_DIR)/b/design.json ACTIVITY_WORK=$(CHECKS_DIR)/eco_b/clock_activity

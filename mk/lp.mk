@@ -12,7 +12,7 @@ LP_THREADS ?= 8
 lp_patches := $(eco_patches_b) $(sort $(wildcard eco/lp/*.patch))
 
 .PHONY: lp lp-sources lp-synth lp-place lp-groute lp-ir lp-paths lp-check-floorplan lp-check-floorplan-bad \
-	lp-layout-png checks-lp power-breakdown
+	lp-layout-png checks-lp power-breakdown lp-clock-activity lp-clock-activity-bad
 
 # sources
 $(LP_DIR)/sources.sum: FORCE
@@ -122,7 +122,18 @@ checks-lp: lp
 		FIGURE_WORK=$$work/figures || status=1; \
 	$(CHECKS_MAKE) check-targets TARGETS_DEF=$(LP_FLOW)/final.def TARGETS_FLOORPLAN_DEF=$(LP_FLOW)/1_floorplan.def \
 		TARGETS_WORK=$$work/targets || status=1; \
+	$(CHECKS_MAKE) lp-clock-activity lp-clock-activity-bad || status=1; \
 	exit $$status
+
+# the share of clock edges that each clock gate of the revision passes on the workload run, against its largest
+# share (tests/cases/clock_activity/lp.txt), and the two copies with a gate opened too often that must fail it
+lp-clock-activity: lp-sources
+	@$(CHECKS_MAKE) clock-activity ACTIVITY_LIMITS=tests/cases/clock_activity/lp.txt ACTIVITY_DESIGN=$(LP_DIR)/design.json \
+		ACTIVITY_WORK=$(CHECKS_DIR)/lp/clock_activity
+
+lp-clock-activity-bad: lp-sources
+	@$(CHECKS_MAKE) clock-activity-bad ACTIVITY_LIMITS=tests/cases/clock_activity/lp.txt ACTIVITY_DESIGN=$(LP_DIR)/design.json \
+		ACTIVITY_WORK=$(CHECKS_DIR)/lp/clock_activity
 
 # workload power of a sign-off run by class, by unit and by net
 # POWER_RUN is the run's folder and POWER_NETLIST the final netlist that it judged.
