@@ -91,10 +91,13 @@ Target                       Check
                              cells against 32,000
 ``make check-floorplan``     floorplan and scan targets of the placed design and the flow's
                              settings
+``make clock-activity``      share of clock edges that each listed clock gate passes on the
+                             workload run, against its limit (section Clock activity)
 ============================ ==================================================================
 
 Each check was seen to fail on a broken input made by a script in
-``tests/cases/`` (``make checks-bad`` and ``make check-floorplan-bad``).
+``tests/cases/`` (``make checks-bad``, ``make check-floorplan-bad`` and
+``make clock-activity-bad``).
 
 Results
 -------
@@ -615,3 +618,62 @@ planted:
 A test enable tied low is not a fault of the testbench, which holds
 ``scan_en`` low in every run. Only the scan shift of ``make checks-lp`` would
 see it, and that runs on the final netlist of a layout, so it was not added.
+
+Clock activity
+~~~~~~~~~~~~~~
+
+A gate that opens more often than its enable asks costs power and changes
+nothing at a port, so neither the testbench nor the equivalence proof of the
+revision's netlists against its own sources sees it. Two mutants of that
+kind survive the sign-off command's default draw on the revision's RTL: the
+writer's gate enable held at 1, and band 2's front gate enable with the
+band's output valid bit inverted, which also survives in revision B's draw.
+
+``make lp-clock-activity`` runs the locked testbench's workload run on the
+revision's RTL with a monitor beside it (``scripts/clock_activity.py``,
+which writes the monitor from a list of gates and reads its counts). The
+monitor counts, for each of the revision's 18 gates, the rising edges at its
+clock input and at its gated output over the whole run, and the check fails
+where a gate passes a larger share of its input edges than its limit in
+``tests/cases/clock_activity/lp.txt``, and where a gate is missing from the
+run's log or passed no edge. Each limit is the share that the RTL of release
+1.4 passes, rounded up to the next half point, so the check holds the
+gates to the duties under which the sign-off power figure was measured.
+``make eco-b-clock-activity`` does the same for revision B's six gates
+(``tests/cases/clock_activity/revision_b.txt``). ``make checks-lp`` and
+``make checks-eco`` run them, and CI runs them in the low-power and
+revisions' lanes.
+
+``tests/cases/clock_activity_bad.sh`` writes the two surviving mutants as
+copies of each revision's sources, and ``make lp-clock-activity-bad`` (and
+``clock-activity-bad`` within ``make eco-b-clock-activity``) must see the
+check fail on each. On the copies the testbench passes, and the check fails
+on the writer's gate (100 % against 95 %) and on band 2's front gate (100 %
+against 42.5 %). The sign-off command's mutants check runs the testbench
+alone, so its counts do not change: the two mutants are caught by this
+check and not by the testbench.
+
+=============== ================ ============= ======= =======
+Gate            Instance         Edges passed  Share   Limit
+=============== ================ ============= ======= =======
+control clock   ctrl             12,164        50.00 % 50.0 %
+writer          writer           23,101        94.95 % 95.0 %
+front, each     front_0 to 2     10,338        42.49 % 42.5 %
+correspondence  correspondence   10,754        44.20 % 44.5 %
+write bus, each bus_0 to 2       6,842         29.62 % 30.0 %
+reference       ref_slice,       2,562         11.09 % 11.5 %
+                ref_write
+settings        settings         10,282        42.26 % 42.5 %
+counters        counters         887           3.65 %  4.0 %
+hold, each      hold_0, hold_1   1,712         7.04 %  7.5 %
+pixel select    select           10,278        42.25 % 42.5 %
+unwrapper       unwrap           10,308        42.37 % 42.5 %
+depth output    depth            10,278        42.25 % 42.5 %
+=============== ================ ============= ======= =======
+
+The shares are of 24,329 core edges, and for the write buses and the
+reference stages of the writer's 23,101 gated edges, in ``make
+lp-clock-activity`` at commit 065b5b1; revision B's six gates give the same
+counts. The limits were set from these counts, so the check does not show
+that the duties are the least that the function allows; that rests on the
+enables in the specification and on the planted faults.

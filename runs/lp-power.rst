@@ -151,4 +151,6 @@ Of the four mutants that the default draw leaves in the whole RTL, three
 are revision B's (band 2's valid reset in the stack store, the writer's
 ready term, band 2's gate enable). The fourth holds the writer's gate
 enable at 1, which keeps that gate open and costs only power, so no port
-can see it. It stays listed (verification document).
+can see it. It stays listed as a survivor of the sign-off draw; the
+project's clock activity check added after release 1.4 (commit 065b5b1,
+verification document) fails on it and on band 2's gate enable.
