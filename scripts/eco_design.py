@@ -11,6 +11,9 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                     help="a clock's period for a speed grade")
 parser.add_argument("--sdc", nargs="+", help="the grade's layout constraints")
+parser.add_argument("--add-file", action="append", default=[], metavar="FILE",
+                    help="a source of the tree that the base design does not list, put ahead of the others")
+parser.add_argument("--macros", nargs="+", help="the SRAM macros of a derivative with its own memory plan")
 arguments = parser.parse_args()
 
 tree = os.path.normpath(arguments.tree)
@@ -24,7 +27,7 @@ def moved(path):
     return copied
 
 
-design["files"] = [moved(path) for path in design["files"]]
+design["files"] = [moved(path) for path in arguments.add_file + design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
 for setting in arguments.period:
@@ -33,6 +36,8 @@ for setting in arguments.period:
     if len(clocks) != 1:
         sys.exit(f"eco_design: no clock on port {port}")
     clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+if arguments.macros:
+    design["macros"] = arguments.macros
 if arguments.sdc:
     design["flow"]["sdc"] = arguments.sdc
 json.dump(design, open(arguments.out, "w"), indent=2)
