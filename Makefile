@@ -155,3 +155,4 @@ include mk/grade.mk
 include mk/compact.mk
 include mk/eco_c.mk
 include mk/lp.mk
+include mk/sram1k.mk
