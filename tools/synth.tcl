@@ -3,7 +3,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(SYNTH_THREADS)
 
 # libraries, cells first for the units
+# a derivative with its own memory plan names its macros in SYNTH_MACROS
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
