@@ -650,3 +650,169 @@ control registers behind a gate             55 threshold bits on the half-rate c
 
 The layout side (clock tree, sizing, placement of the busiest nets) is in
 the flow document.
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+The derivative on 1,024 x 64 SRAMs takes the low-power revision's place at
+the first SoC's next tape-out. Its stack store sits on six
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, one per band and half, in place
+of twelve 512 x 64, so the block holds nine macros instead of fifteen. Its
+function, ports, pin positions, pin order, outline, clocks, modes, budgets,
+layers and drop limit are the low-power revision's, and every transfer at
+every port happens at the same edge, so the latency stays 1,054 cycles and
+the row period 2,308 cycles. Its power limit is the low-power revision's
+30.0 mW on the workload run. The reference buffer and the previous-row
+buffer keep their macros, and every other unit is the low-power revision's
+own, with its clock gates.
+
+Memory plan
+~~~~~~~~~~~
+
+=================== ==================================== ===== =====================================
+Memory              Macro                                Count Use
+=================== ==================================== ===== =====================================
+stack store         ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` 6     SRAM (h, b) holds pattern rows 4b to
+                                                               4b + 3 of half h, row 4b + r at
+                                                               addresses 256 r to 256 r + 170
+reference buffer    ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2     unchanged
+previous-row buffer ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1     unchanged
+=================== ==================================== ===== =====================================
+
+Band b is fringe frequency b, so each macro holds the four phase steps of
+one frequency, and word k of a row holds pixels 6k to 6k + 5 as before. The
+address is the row of the band in bits 9 and 8 and the word in bits 7 to 0.
+A macro holds 684 words and leaves 340 unused. The wrapper ``sram_1024x64``
+ties the BIST inputs off, the bit mask to all ones and ``A_DLY`` to 1, as
+the other two wrappers do.
+
+The stack writer is the low-power revision's. Its write-bus slice still
+enables the row pair (2i, 2i + 1) of a half and gives the row's low bit with
+the word, and the stack store forms the macro's address from them: band b's
+macro is written when either of its two pair enables is set, and the pair
+enable of rows 4b + 2 and 4b + 3 gives address bit 9. There is one write per
+beat, as before.
+
+Reads
+~~~~~
+
+The decoder reads each macro of the half it drains four times every six
+pixels, row 4b + r of group g at the edge e(6g + r), where e0 is the edge at
+which band 2's macro writes the stack's last beat. The two edges after row
+3's read are free. In the first group of a row, rows 0 and 1 are not read:
+their words are held in registers (held words, below), and rows 2 and 3 are
+read at e2 and e3, as the even and odd rows were in revision B.
+
+The writer writes only the macros of the half it fills and the decoder reads
+only those of the half it drains, so no macro is read and written in one
+cycle. The assertions in the stack store (each macro) and in the top level
+(each half's write enables against its ownership) are kept.
+
+Each of the 12 pattern rows has a 60-bit hold register, loaded from the two
+macros of its band through a two-to-one half select, and nothing else stands
+between ``A_DOUT`` and the register. The registers of row r of all three
+bands (180 flip-flops) share a clock gate whose enable is
+``~keep[r] | capture[r][0] | capture[r][1]``, open exactly in the cycles in
+which the row loads, as in the low-power revision.
+
+Held words
+~~~~~~~~~~
+
+The first pixel of a row needs all four rows of word 0 of each band. The
+macro of band 2 is written up to the stack's last beat at e0, in every cycle
+while the link is full, so rows 8 and 9 cannot be read ahead of the swap,
+and four reads after e0 would put the first pixel two cycles late. Each band
+therefore keeps word 0 of its rows 0 and 1 in a held word (six registers of
+60 bits), loaded from the band's write-bus slice at the edge at which the
+macro writes that word, whichever half it goes to. Each held word has a
+clock gate of its own whose enable is exactly that write, so it takes three
+edges in a stack of 2,308.
+
+A held word is selected for the first six pixels of a row only, up to e8.
+The next stack writes word 0 of row 4b no earlier than its 257th beat, which
+is written at least 256 edges after the last beat of the stack being decoded,
+so the held words cannot change while they are in use. The decode start
+itself is never late: a stack completes at least 2,308 cycles after the one
+before it, whose row left the pipeline 1,054 cycles after that stack's last
+beat, so ``start`` is high at the edge after the half is marked full. An
+assertion in the stack store checks that no held word loads while it is
+selected.
+
+A core reset alone discards the stack in progress and empties both halves,
+so the next row decoded comes from a stack written entirely after the reset,
+whose words replace every held word and hold register before they are used.
+A word held at the reset is never selected. A control reset alone does not
+reach the core domain.
+
+Pixel select
+~~~~~~~~~~~~
+
+Row r of a band is selected 3 - r cycles ahead of the band's output and
+delayed by 3 - r registers of 10 bits, so the four steps meet at the band's
+output register at the same edge as in revision B. The sequencer gives the
+pixel index, the first and last flags and the held flag (high for pixels 0
+to 5) four cycles ahead of the band's output, and the stack store carries
+them alongside. The whole select stage stays behind the low-power
+revision's select gate.
+
+============ ==== ==== ==== ==== ==== ==== =========================================
+Edge         e0   e1   e2   e3   e4   e5   Event
+============ ==== ==== ==== ==== ==== ==== =========================================
+write        last                          band 2 writes word 170 of row 11
+decode start      x                        ``start``, pixel 0 index set
+read                   r2   r3             rows 2 and 3, word 0 (rows 0, 1 held)
+select row 0           p0                  from the held word
+select row 1                p0             from the held word
+select row 2                     p0        from the hold register loaded at e3
+select row 3                          p0   into the band's output register
+============ ==== ==== ==== ==== ==== ==== =========================================
+
+Group 1 reads rows 0 to 3 at e6 to e9, and each hold register loads at the
+edge at which its row's last select of group 0 takes the old word. The
+pipeline table of revision B holds step for step: the reads and captures of
+the first group take the same three cycles, and the select of rows 0 to 2
+ahead of the band's output is paid for by the held words, so the latency at
+the ports stays 1,054 cycles.
+
+Read budget
+~~~~~~~~~~~
+
+At the slow corner the 1,024 x 64's ``A_CLK`` to ``A_DOUT`` is 7.27 to
+7.58 ns in its Liberty, 7.63 to 7.96 ns with the late derate of 5 %, against
+6.42 to 6.56 ns for the 512 x 64. Of the 8.36 ns left after uncertainty,
+0.40 ns remains for the half select, the wire to the hold register, its
+setup and the clock paths' derates. In the low-power revision the same
+stretch took about 0.62 ns (its +0.80 ns of slack on 6.56 ns), so without a
+change the read misses by about 0.2 ns.
+
+The SRAMs are therefore clocked ahead of their hold registers, as in the
+133 MHz grade (SRAM clock advance): the register tree is built without the
+SRAMs, and the six stack-store SRAMs get a branch of their own off that
+tree's root buffer. A setup credit of 0.4 ns after the early and late
+derates on the two branches leaves about 0.2 ns of slack. In the grade an
+advance of 0.70 to 0.78 ns gave a credit of 0.53 to 0.62 ns. The advance
+comes off the SRAM's input side (addresses, write data and enables), which
+the first placed run measures against it. The hold
+registers are placed in the band's channel against the ``A_DOUT`` pins, and
+no buffer other than the tree's may stand between ``A_DOUT`` and the half
+select.
+
+At the fast corner ``A_CLK`` to ``A_DOUT`` is at least 2.64 ns, far beyond
+the hold registers' hold time, and the advance adds hold margin at the
+SRAM's inputs. The hold registers, the held words and the write-bus slice
+are on gated branches of the register tree, whose hold at the fast corner
+is repaired and checked with the rest.
+
+Power
+~~~~~
+
+The accesses are those of the low-power revision less six reads a row: 2,052
+writes per stack and 2,046 reads per row. In the typical Liberty a read
+costs 91.8 against 68.9 and a write 110.9 against 80.0 (the same units), so
+the stack store's access energy rises by 36 %. The low-power revision's
+4.80 mW of SRAM power, most of it in the stack store, is therefore expected
+near 6.4 mW. The 360 held-word flip-flops load three times a stack behind
+their gates, and the 150 more select flip-flops are on the select gate, for
+about 0.3 mW. The estimate is 27.5 mW against the limit of 30.0 mW. The
+kit's Liberty gives a clock pin no power without an enable, so six fewer
+macros save only their leakage.
