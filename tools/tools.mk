@@ -192,3 +192,4 @@ equivalence-eco:
 	done; \
 	exit $$status
 include tools/lp_equivalence.mk
+include tools/sram1k_equivalence.mk
