@@ -266,3 +266,69 @@ edge of a core reset and no enable unknown after it, the test enable of all
 twelve gates and of both gates in front of the writer's buses in shift, the
 event counters read on the control clock, and the control registers left
 ungated.
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+The specification's section on the derivative on 1,024 x 64 SRAMs got the
+same review, from the requirements and that section with the sections it
+builds on. The reviewer worked the kit's Liberty figures for the read budget
+at both corners. Every fault below is fixed in that section.
+
+== ============================== ======== ================================================ ================================================ ==============================
+#  Fault                          Severity Failing case                                     Fix                                              Covered by
+== ============================== ======== ================================================ ================================================ ==============================
+43 power estimate counted SRAM    high     the access counts and the Liberty's energies     the estimate now takes the sign-off analysis's   sign-off ``power`` on the
+   power by one method only                give 305.6 nJ a row for the low-power revision's own figure for a 512 x 64 at the 1,024 x 64's    built layout, and the
+                                           stack store, 14.6 mW on the workload, against    duty (the previous-row buffer, 0.607 mW) times   estimate's record in the first
+                                           its reported 4.03 mW, so scaling the reported    the energy ratio, 4.95 mW for the six, 26.9 mW   placed run
+                                           figure by the energy ratio alone can miss the    in all, and gives the access energy (5.2 mW
+                                           limit: by the sign-off analysis's own method the more) for the chip's budget.
+                                           doubled duty of each macro weighs in as well.
+44 read budget counted the SRAMs' medium   the low-power revision's +0.80 ns already holds  the budget asks for a credit of 0.5 ns, an       the first placed run's read-
+   early clock twice                       its SRAMs' 0.10 to 0.25 ns of early clock, which advance of about 0.7 ns, and accepts the first   path slack, sign-off ``slack``
+                                           an SRAM branch replaces, and each ``A_DOUT`` now placed run only with +0.1 ns or more on the
+                                           drives four half selects: the read misses by     read.
+                                           about 0.13 ns, and a credit of 0.4 ns leaves
+                                           -0.05 to +0.10 ns, not +0.2 ns.
+45 select gate open too late for  medium   rows 0, 1 and 2 are selected from e2, e3 and e4. the plan states the enable (core reset,          the locked testbench (first
+   rows 0 to 2                             A gate enable carried over from the low-power    ``select_valid``, the three stage valid bits,    pixels of every row, rows back
+                                           revision opens at e4 at the earliest, so pixels  the bands' valid bits), open from e2, as the RTL to back, ``core_reset``), the
+                                           0 to 2 would take the previous row's last pixels has it.                                          lock-step comparison by
+                                           from the delay registers.                                                                         simulation
+46 static drop not derived again  medium   each 1,024 x 64 draws about 2.7 times a 512 x 64 the drop is measured anew on the derivative's    sign-off ``irdrop``, ``make
+                                           of the stack store, 36 % more per unit of area,  grid with its own activity.                      sram1k-ir``
+                                           so the grid over the six macros carries more
+                                           current than the released drop figures.
+47 utilization in the fixed       medium   the macro area falls by 217,552 um2, so the      the floorplan document derives the derivative's  ``make sram1k-check-
+   outline                                 starting utilization in the frozen outline is    own utilization in the frozen outline, and the   floorplan``
+                                           about 43 % and a check against 46 % fails.       floorplan check holds it to that figure.
+48 read-budget figures not like   low      the 512 x 64's range was quoted at one slew and  the budget compares the two at the same table    the specification's read
+   for like                                the 1,024 x 64's over all, and the fast corner's point (0.86 ns) and gives 2.63 ns.               budget
+                                           least clock-to-output is 2.638 ns, not 2.64 ns.
+49 held-word loads miscounted     low      each held word loads once a stack, not three     the plan gives the six beats.                    the held-word assertion in
+                                           times: six loads in all, at beats 256, 427, 940,                                                  every testbench run
+                                           1,111, 1,624 and 1,795.
+50 select flip-flops miscounted   low      the delays of rows 0 to 2 take (3 + 2 + 1) x 10  the plan gives 180 and the 33 of the index and   the synthesis report (4,703
+                                           bits in each band, 180 flip-flops, not 150.      flags.                                           flip-flops)
+51 leakage saving claimed         low      six 1,024 x 64 leak 6 x 792 nW, exactly the      the plan states that leakage does not change.    sign-off ``power``
+                                           twelve 512 x 64's 12 x 396 nW.
+52 reset rule of the new gates    low      the held-word gates and the row gates of the     the plan states that these 1,080 flip-flops have the four-state reset
+                                           hold registers hold no reset term, against the   no reset and need none, since every word is      simulation on the RTL and the
+                                           rule that a gate with reset flip-flops behind it written before it is selected.                   final netlist
+                                           includes the core reset.
+53 SRAM input hold and insertion  low      the SRAM's inputs need up to 0.98 ns of hold at  the plan budgets the slow-corner hold, which the sign-off ``slack`` at both
+   delay                                   the slow corner, and the register tree loses its flow repairs, and the integration notes give the corners, the hand-off checks
+                                           six SRAM sinks, so its insertion delay changes   new arrivals.
+                                           for the chip.
+== ============================== ======== ================================================ ================================================ ==============================
+
+The reviewer also worked these cases without a failure: a read meeting the
+last write of a stack and stacks back to back (the next stack's first write
+to the stack store 257 edges after the swap, the half being decoded read
+until e1023), the first pixel at e5 as in revision B and every later group's
+loads one edge ahead of their first use, a core reset alone and a control
+reset alone in mid-row and in mid-stack with words held, the decode start's
+slack of 1,254 cycles against the held words' overwrite 249 edges after
+their last use, the address map (684 words, 340 free, no overlap), the
+SRAM's input side against the advance, and hold at the fast corner.

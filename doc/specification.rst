@@ -725,8 +725,9 @@ and four reads after e0 would put the first pixel two cycles late. Each band
 therefore keeps word 0 of its rows 0 and 1 in a held word (six registers of
 60 bits), loaded from the band's write-bus slice at the edge at which the
 macro writes that word, whichever half it goes to. Each held word has a
-clock gate of its own whose enable is exactly that write, so it takes three
-edges in a stack of 2,308.
+clock gate of its own whose enable is exactly that write, so it takes one
+edge in a stack of 2,308 (beats 256, 427, 940, 1,111, 1,624 and 1,795 of
+the stack for rows 0, 1, 4, 5, 8 and 9).
 
 A held word is selected for the first six pixels of a row only, up to e8.
 The next stack writes word 0 of row 4b no earlier than its 257th beat, which
@@ -752,8 +753,16 @@ delayed by 3 - r registers of 10 bits, so the four steps meet at the band's
 output register at the same edge as in revision B. The sequencer gives the
 pixel index, the first and last flags and the held flag (high for pixels 0
 to 5) four cycles ahead of the band's output, and the stack store carries
-them alongside. The whole select stage stays behind the low-power
-revision's select gate.
+them alongside. The select stage stays behind one gate, whose enable is
+the core reset, ``select_valid``, the three stage valid bits and the bands'
+valid bits, so it is open from e2, the first select, to the edge that clears
+the last pixel's valid bit. Compared with the low-power revision the stage
+holds 180 more flip-flops for the delays of rows 0 to 2 and 33 for the
+index and flags carried alongside.
+
+The hold registers and the held words have no reset, and need none, because
+every word is written before it is selected. Their gates' enables therefore
+hold no reset term, as the hold gates of the low-power revision.
 
 ============ ==== ==== ==== ==== ==== ==== =========================================
 Edge         e0   e1   e2   e3   e4   e5   Event
@@ -778,41 +787,63 @@ Read budget
 ~~~~~~~~~~~
 
 At the slow corner the 1,024 x 64's ``A_CLK`` to ``A_DOUT`` is 7.27 to
-7.58 ns in its Liberty, 7.63 to 7.96 ns with the late derate of 5 %, against
-6.42 to 6.56 ns for the 512 x 64. Of the 8.36 ns left after uncertainty,
-0.40 ns remains for the half select, the wire to the hold register, its
-setup and the clock paths' derates. In the low-power revision the same
-stretch took about 0.62 ns (its +0.80 ns of slack on 6.56 ns), so without a
-change the read misses by about 0.2 ns.
+7.58 ns in its Liberty over the slews and loads of the design, and at any
+one point of its tables 0.86 ns later than the 512 x 64's. Each ``A_DOUT``
+bit now feeds the half selects of four rows instead of two, about 0.019 pF
+against 0.011 pF, so with the late derate of 5 % the read ends 0.93 ns later
+than in the low-power revision. That revision kept +0.80 ns on this path,
+which already counts its SRAMs' clock arriving 0.10 to 0.25 ns ahead of the
+hold registers, so without a change the read misses by about 0.13 ns.
 
 The SRAMs are therefore clocked ahead of their hold registers, as in the
 133 MHz grade (SRAM clock advance): the register tree is built without the
 SRAMs, and the six stack-store SRAMs get a branch of their own off that
-tree's root buffer. A setup credit of 0.4 ns after the early and late
-derates on the two branches leaves about 0.2 ns of slack. In the grade an
-advance of 0.70 to 0.78 ns gave a credit of 0.53 to 0.62 ns. The advance
-comes off the SRAM's input side (addresses, write data and enables), which
-the first placed run measures against it. The hold
+tree's root buffer. The branch replaces the skew that the low-power
+revision had, so it must give a setup credit of 0.5 ns or more after the
+early and late derates on the two branches, which takes an advance of about
+0.7 ns at the slow corner (in the grade an advance of 0.70 to 0.78 ns gave
+0.53 to 0.62 ns). The first placed run is accepted only with at least
++0.1 ns on this path. The advance comes off the SRAM's input side
+(addresses, write data and enables), whose setup is at most 0.6 ns in the
+Liberty and which has well over 2 ns of slack at 8.62 ns. The hold
 registers are placed in the band's channel against the ``A_DOUT`` pins, and
 no buffer other than the tree's may stand between ``A_DOUT`` and the half
 select.
 
-At the fast corner ``A_CLK`` to ``A_DOUT`` is at least 2.64 ns, far beyond
+At the fast corner ``A_CLK`` to ``A_DOUT`` is at least 2.63 ns, far beyond
 the hold registers' hold time, and the advance adds hold margin at the
-SRAM's inputs. The hold registers, the held words and the write-bus slice
-are on gated branches of the register tree, whose hold at the fast corner
-is repaired and checked with the rest.
+SRAM's inputs. The SRAM's inputs need up to 0.98 ns of hold at the slow
+corner (``A_DIN``), of which the advance covers most, and the flow repairs
+the rest at both corners as before. The hold registers, the held words and
+the write-bus slice are on gated branches of the register tree, whose hold
+at the fast corner is repaired and checked with the rest. The register tree
+loses its six SRAM sinks, so its insertion delay, which the chip balances
+to, is given anew in the integration notes.
 
 Power
 ~~~~~
 
 The accesses are those of the low-power revision less six reads a row: 2,052
 writes per stack and 2,046 reads per row. In the typical Liberty a read
-costs 91.8 against 68.9 and a write 110.9 against 80.0 (the same units), so
-the stack store's access energy rises by 36 %. The low-power revision's
-4.80 mW of SRAM power, most of it in the stack store, is therefore expected
-near 6.4 mW. The 360 held-word flip-flops load three times a stack behind
-their gates, and the 150 more select flip-flops are on the select gate, for
-about 0.3 mW. The estimate is 27.5 mW against the limit of 30.0 mW. The
-kit's Liberty gives a clock pin no power without an enable, so six fewer
-macros save only their leakage.
+costs 91.8 pJ against 68.9 pJ and a write 110.9 pJ against 80.0 pJ, so the
+stack store's access energy rises by 36 %, from 305.6 nJ to 415.5 nJ a row.
+At the workload's rate that is 5.2 mW more.
+
+The power limit is judged by the sign-off command's analysis, which weighs
+the SRAMs' access energy by the probabilities of their enable pins taken one
+at a time (low-power revision, Measures weighed and not taken). It reports
+0.335 mW for each 512 x 64 of the low-power revision's stack store, enabled
+in 14 % of the workload's cycles, and 0.607 mW for the previous-row buffer,
+a 512 x 64 enabled in 28 %. Each 1,024 x 64 is enabled in 28 %, like the
+previous-row buffer, so it is expected at 0.607 mW times the energy ratio of
+1.36, 0.83 mW, and the six at 4.95 mW against the twelve's 4.03 mW. The
+select delays add about 0.3 mW and the held words, loaded six times a stack
+behind their gates, almost nothing. The estimate is therefore 26.9 mW
+against the limit of 30.0 mW, and the chip should budget the stack store
+at the access energy above, 5.2 mW more than the low-power revision, since
+that is what the macros draw. Leakage does not change: six 1,024 x 64 leak
+as much as twelve 512 x 64 (792 nW against 396 nW each, typical).
+
+Each stack-store macro draws about 2.7 times the low-power revision's per
+macro, 36 % more per unit of area, so the static drop is measured anew on
+the derivative's grid with its own activity.
