@@ -60,3 +60,19 @@ equivalence-sram1k-units-bad: sram1k-sources
 	else \
 		echo "equivalence-sram1k-units-bad: the proof of the crossed writer ended without a verdict"; exit 1; \
 	fi
+
+# the derivative against its own sources: its placed and final netlists
+s1k_sources = $$($(call tree_files,$(S1K_DIR)/design.json))
+
+.PHONY: eqcheck-sram1k-placed eqcheck-sram1k-layout equivalence-sram1k-placed equivalence-sram1k
+
+eqcheck-sram1k-placed:
+	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_DB=$(S1K_FLOW)/5_dplace.odb EQCHECK_DIR=$(S1K_DIR)/eqcheck/placed \
+		EQCHECK_SYNTH=$(S1K_DIR)/synth EQCHECK_SOURCES="$(s1k_sources)" MACROS="$(S1K_MACROS)"
+
+eqcheck-sram1k-layout:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(S1K_FLOW)/final.v EQCHECK_DIR=$(S1K_DIR)/eqcheck/layout \
+		EQCHECK_SYNTH=$(S1K_DIR)/synth EQCHECK_SOURCES="$(s1k_sources)" MACROS="$(S1K_MACROS)"
+
+equivalence-sram1k-placed: eqcheck-sram1k-placed
+equivalence-sram1k: eqcheck-sram1k-layout
