@@ -156,3 +156,4 @@ include mk/compact.mk
 include mk/eco_c.mk
 include mk/lp.mk
 include mk/sram1k.mk
+include mk/lockstep.mk

@@ -677,3 +677,204 @@ lp-clock-activity`` at commit 065b5b1; revision B's six gates give the same
 counts. The limits were set from these counts, so the check does not show
 that the duties are the least that the function allows; that rests on the
 enables in the specification and on the planted faults.
+
+Lock-step comparison by simulation
+----------------------------------
+
+The equivalence tool cannot compare the derivative on 1,024 x 64 SRAMs with
+the low-power revision, because the stack store's memory map differs, and it
+leaves the low-power revision's three stage gates undecided (section
+Equivalence with revision B). A comparison by simulation stands in for both.
+The candidate's RTL and the RTL that it must equal run side by side in one
+simulation on the same inputs, and every output port of the two tops is
+compared in every core cycle. Unknown bits count, so a port that is unknown
+in one top and known in the other is a difference. A passing run shows that
+no difference appeared on the traffic that was run. It is not a proof.
+
+========================== ============================== ==================
+Target                     Candidate                      Reference
+========================== ============================== ==================
+``make lockstep-sram1k``   derivative on 1,024 x 64 SRAMs low-power revision
+``make lockstep-lp``       low-power revision             revision B
+========================== ============================== ==================
+
+Each target first writes both patched trees. ``scripts/lockstep_rename.py``
+copies the reference's sources into the run's folder with the prefix
+``reference_`` on every module that they declare, at the declaration and at
+every instantiation. The kit's cells and macros are not declared there and
+keep their names. The script stops on a module that it was told to find and
+did not, on a use of a declared module's name that it would leave unchanged,
+and on a declared module that nothing instantiates.
+
+``tests/lockstep/lockstep_tb.sv`` instantiates ``sld_decoder`` and
+``reference_sld_decoder`` on one set of input nets. The 16 output ports,
+``scan_out`` included, are compared with ``!==`` in the middle of each core
+cycle, which is what the receiver's next edge samples. At the first cycle
+with a difference the testbench prints each port that differs with both
+values and the last reset and stack events, then a line
+``LOCKSTEP FAIL cycle=N seed=S port=P candidate=V reference=V``, and stops
+with ``$fatal``. A failed assertion in either design's RTL makes the
+simulator exit with an error, which also fails the run. A run without a
+difference ends with ``LOCKSTEP PASS cycles=N seed=S``, and the target
+passes only on that line and a zero exit. A run that sends no depth row or
+completes no read or no write fails as too short to compare, as does a run
+of four reset intervals or more in which a domain was never reset.
+
+======================== =========== ==== ==========================================
+Target                   Cycles      Seed Use
+======================== =========== ==== ==========================================
+``lockstep-PAIR``        2,000,000   1    short run
+``lockstep-PAIR-long``   20,000,000  2    release run, in which one wait for a reset
+                                          in 200 lasts 1,500,000 cycles, so that the
+                                          counters carry into their upper halves
+``lockstep-PAIR-bad``    2,000,000   1    the planted fault of
+                                          ``tests/cases/lockstep/`` in a copy of the
+                                          candidate's tree, which must end in a
+                                          difference at a port
+======================== =========== ==== ==========================================
+
+``LOCKSTEP_CYCLES``, ``LOCKSTEP_SEED``, ``LOCKSTEP_LONG_CYCLES``,
+``LOCKSTEP_LONG_SEED`` and ``LOCKSTEP_CALM_CYCLES`` set the lengths and seeds.
+``LOCKSTEP_PLUSARGS=+trace`` prints each reset. A failing run prints the make
+command that repeats it, and each run keeps its log in
+``build/lockstep/TARGET/seed_S/``.
+
+Stimulus
+~~~~~~~~
+
+The clocks are those of the locked testbench: ``core_clk`` at 8.62 ns, a
+fabric clock that rises at every other core edge, and ``ctrl_clk_phase`` high
+in the core cycle that ends with a fabric rising edge. Every input changes a
+quarter period after a core edge, and the AXI4-Lite inputs and
+``ctrl_rst_n`` change only after a fabric rising edge. ``scan_en`` and
+``scan_in`` are held low. One random generator, seeded by ``+seed``, draws
+all of the following.
+
+* Stack contents. Four stacks in five are scenes of eight segments, each with
+  its own disparity, slope, bias and amplitude, some of them dark and some
+  with band 1 off its fringe order, with noise, a drift from row to row and a
+  new scene one stack in eight. One scene in five has a fold in its
+  reference row, which gives pixels more than one crossing. One stack in ten
+  has random phases, and one in ten random values in every field, the
+  reference included. Bits that the block ignores, and the link's data in
+  idle cycles, are random.
+* Stack link. A beat stays on the link until it is taken. Three stacks in
+  five come without a gap, and in the others each cycle before a beat is
+  left idle with a chance of 2 % or of 10 to 49 %. Between stacks the link
+  waits no cycle, up to 39 cycles or 200 to 3,199 cycles. ``stack_frame`` is
+  set on 15 % of the stacks. Of the stacks, 8 % are cut short by the first
+  beat of the next one, and before 4 % of the stack starts comes a run of one
+  to six beats without ``stack_first``.
+* AXI4-Lite. At each fabric rising edge an idle write channel starts a write
+  and an idle read channel a read, each with a chance of 6 %, so reads and
+  writes often overlap. Of the writes, 55 % go to the thresholds, D0 and
+  ``STATUS``, 35 % to an address of the register map or to one of the
+  unlisted addresses 0x008, 0x00C, 0x024, 0x02C, 0x040, 0x011 and 0xFFC, and
+  10 % to a random address. Reads take the same addresses without the bias.
+  Write data are near the working values, a ``STATUS`` write sets a random
+  choice of its three low bits, and one write in ten has random data. One
+  write in five has random strobes. Address and data come together or up to
+  three cycles apart in either order, and 30 % of the responses are held
+  back for up to five cycles.
+* Resets. A reset comes every 7,500 to 22,499 cycles: the core reset alone
+  (45 %), the control reset alone (45 %) or both (10 %). It is aimed at once,
+  at a random beat of a stack being written, at 1 to 1,100 cycles after a
+  stack's last beat, or at a random pixel of a depth row being sent. A core
+  reset lasts 1 to 24 core cycles, one cycle in 30 % of cases, and a control
+  reset 1 to 6 control cycles. When a core reset ends, the link offers beat 0
+  of a new stack, or in 30 % of the resets that met a stack the rest of that
+  stack, which the block discards as orphan beats. When a control reset
+  ends, a request is on offer, either one held through the reset or a new
+  one, and a request that the reset left half taken or unanswered is given
+  up.
+
+The run's summary counts the resets that met a stack being written, a decode
+and a depth row, and the resets after which the first beat or request was
+taken at the first edge at which its port was ready again.
+
+Results
+~~~~~~~
+
+The runs below used two simulator threads, on the trees that ``make
+eco-sources``, ``lp-sources`` and ``sram1k-sources`` write from the
+committed sources and patches. The short runs of both pairs also passed with
+seeds 3 to 10.
+
+============================= =========== ==== ====== ===== ===== ======= ======= =======
+Run                           Cycles      Seed Time   Rows  Core  Control First   Verdict
+                                                      sent  reset reset   access
+============================= =========== ==== ====== ===== ===== ======= ======= =======
+``lockstep-lp``               2,000,000   1    47 s   611   66    68      all     pass
+``lockstep-sram1k``           2,000,000   1    20 s   611   66    68      all     pass
+``lockstep-lp-long``          20,000,000  2    341 s  6,246 538   530     all     pass
+``lockstep-sram1k-long``      20,000,000  2    172 s  6,246 538   530     all     pass
+============================= =========== ==== ====== ===== ===== ======= ======= =======
+
+Both pairs see the same stimulus for the same seed. In a short run 58 core
+and 63 control resets met a stack being written and 39 of each met a decode,
+and in a release run 481 and 475 met a stack being written and 323 and 325 a
+decode. Of the 647,284 pixels of a short run, 153,399 carry no flag. The
+largest counter value read back was 16,641 in a short run and 271,749 in a
+release run. The time is the simulation's alone, with other jobs on the
+machine, and the short runs of the low-power pair took 32 to 48 s over the
+nine seeds.
+
+``make lockstep-lp-bad`` plants ``lp_hold_one_half`` and ``make
+lockstep-sram1k-bad`` plants ``sram1k_held_lost``, each from its copy in
+``tests/cases/lockstep/``, and the comparison found each at cycle 5,493. Every other planted fault of the two candidates was also applied to a
+copy of its tree and run at the short length with seed 1, and the comparison
+found each one: the eight faults of the low-power revision's clock gates
+(section Faults of the clock gates) between cycles 2,414 and 39,215, and the
+eight below between cycles 2,414 and 7,859.
+
+Faults of the derivative's stack store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each patch edits the derivative's patched copy under ``build/sram1k/``. Every
+one was applied to a copy of that tree and run through the 12 runs of the
+derivative's testbench, which all passed on the clean copy, and every run
+failed on every fault.
+
+=============================== ============================================ ==============
+Fault                           Mistake                                      Comparison's
+                                                                             first
+                                                                             difference
+=============================== ============================================ ==============
+``sram1k_row_pair_address``     the macro's row-pair address bit comes from  cycle 2,414
+                                the pair's first enable, so each pattern
+                                row is written at the other pair's address
+``sram1k_wrong_half``           after a row's first read the read enables    cycle 2,414
+                                name the half that is not being decoded
+``sram1k_reads_late``           the reads start one phase early, so every    cycle 2,414
+                                read after the first comes a cycle late
+``sram1k_first_reads_order``    the first group reads row 3 in place of      cycle 2,414
+                                row 2
+``sram1k_held_lost``            the held words load only while half 0 is     cycle 5,493
+                                written
+``sram1k_held_late``            the held words load on the second word of    cycle 7,859
+                                their rows
+``sram1k_held_load_late``       the held-word gates open a cycle after the   cycle 7,859
+                                write of a row's first word
+``sram1k_hold_gate_half0``      each row's hold gate opens on half 0's       cycle 5,493
+                                capture bit alone
+=============================== ============================================ ==============
+
+Not covered
+~~~~~~~~~~~
+
+* Scan shift. ``scan_en`` is held low, and ``scan_out`` is tied low in the
+  RTL of all three designs.
+* Netlists and timing. Only the RTL is compared, with the kit's behavioural
+  models of the SRAMs and of the clock gate cell and without specify blocks,
+  so the macros' access times and timing checks are not exercised.
+* Unknown values beyond the reset values. Each run starts from an unknown
+  state once, at time zero, and a register without a reset is unknown only
+  until it first loads. Later resets do not make registers unknown again, and
+  no input is ever unknown.
+* States that the random stimulus does not reach. ``stack_ready`` never fell
+  outside a core reset in any run, so a link held back by a busy half is not
+  compared. The window width is the RTL's default of 20 columns, the period
+  is the 116 MHz one, and ``ctrl_clk_phase`` has only the supported polarity.
+  No counter wraps at 32 bits.
+* Differences that stay inside. Only the ports are compared, so an internal
+  difference that no port showed during the run is not found.
