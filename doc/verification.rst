@@ -563,7 +563,9 @@ frame, a port at which the tool reports no difference, so the trace could
 not be read by signal name. The difference stays undiagnosed and is listed
 as open. The stage gates therefore rest on the locked testbench, which checks every port
 in every cycle against the reference model on the revision's RTL and
-netlists in sign-off, and on the faults below.
+netlists in sign-off, on the faults below, and on the lock-step comparison
+with revision B's RTL (section Lock-step comparison by simulation), which
+stands in for the missing proof within the limits that that section lists.
 
 As a one-off probe, the exact part was also run on a netlist synthesized
 from the revision's sources with ``lp_bus_wrong_band`` applied. It gave no
@@ -677,6 +679,33 @@ lp-clock-activity`` at commit 065b5b1; revision B's six gates give the same
 counts. The limits were set from these counts, so the check does not show
 that the duties are the least that the function allows; that rests on the
 enables in the specification and on the planted faults.
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+The derivative is checked as the low-power revision is: the locked testbench
+with revision B's patches on its RTL and on its synthesized, placed and
+final netlists, coverage, mutants and the planted faults below in sign-off,
+the scan shift, the four-state reset simulation and the testbench's figures
+on every netlist (``make checks-sram1k``), and the equivalence tool on its
+synthesized, placed and final netlists against its own RTL. The same 12
+testbench runs passed on the derivative's RTL before any layout work.
+
+The equivalence tool cannot compare the derivative with the low-power
+revision as a whole, because the stack store's memory map and schedule
+differ, so three checks stand in. The lock-step comparison below runs both
+RTL designs side by side on random traffic. The ten units that the
+derivative takes unchanged are proved equal to the low-power revision's one
+at a time (``make equivalence-sram1k-units``): each unit is synthesized from
+the derivative's tree with every register kept and proved equal to the same
+unit of the low-power revision's RTL in the strict mode, registers paired,
+after a check that the two source files are the same. All ten passed, in
+11 s on three threads. ``make equivalence-sram1k-units-bad`` runs the proof
+of the writer on a copy whose band gates are crossed
+(``tests/cases/equivalence/sram1k_unit_bad.patch``), and the tool finds it
+not equivalent, as it must. The units that change (stack store, sequencer,
+top level and the new SRAM wrapper) rest on the testbench, the eight faults
+and the lock-step comparison.
 
 Lock-step comparison by simulation
 ----------------------------------
