@@ -486,3 +486,205 @@ the tree builder stops on a dont_touch flip-flop, and its clock pin is tied
 low, so it is on no clock net and on no scan chain. The spares count in the
 utilization, and the equivalence proofs, LVS and the rest of sign-off run
 with them in.
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+.. figure:: sram1k_layout.png
+
+   The routed derivative on 1,024 x 64 SRAMs, drawn as the figures above.
+   Made by ``make sram1k sram1k-layout-png`` (run record
+   ``sram1k-signoff``), which also gave the figures below.
+
+The derivative is the low-power revision with its stack store on six
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros (784.48 x 336.46 um), one per
+band and half, beside the low-power revision's two reference SRAMs and its
+previous-row SRAM. Its netlist is the low-power revision's sources with the
+units of ``eco/sram1k`` in their place (``make sram1k-synth``). Its outline,
+ports, pin positions and pin order are the low-power revision's, and the
+sign-off configuration holds them to that revision's final layout. The
+macro field, the grid over the new SRAMs, the placement of the write buses
+and the clock tree are its own, in the settings folder
+``flow/sld_decoder_sram1k``.
+
+Outline
+~~~~~~~
+
+The die and core are those fixed at RTL freeze. The nine macros take
+1,920,140 um2, 217,552 um2 less than the fifteen of the low-power revision,
+so the synthesized cells at their scan twins' area, 511,739 um2, start at
+42.71 % of the frozen core and reach 43.1 % after placement. The floorplan
+check holds the core to its frozen box and the starting utilization to
+42.7 % within half a point.
+
+Macro field
+~~~~~~~~~~~
+
+A band of two 1,024 x 64 across a channel of 140 um is 812.92 um high, so
+three bands stacked north to south would need 2,439 um of the core's
+1,878.66 um. The three bands therefore stand side by side in one row, band
+0 to the west. In each band the SRAM of half 0 lies above in R0 with its
+pins facing south and the SRAM of half 1 under it in MX with its pins
+facing north, so the ``A_DOUT`` bits of both halves meet at the same x
+across the channel, where the half select and the hold registers sit. The
+three channels line up into one corridor from the west strip to the east
+column. The corridor is centred at y = 945.70 um, the centre of the stack
+link's pins and of the depth stream's, so the stack writer feeds band 0's
+channel straight from the link and the band outputs travel east along the
+corridor.
+
+Three SRAMs with their halos and two column gaps take 2,453.44 um of the
+core width of 3,031.20 um, which leaves 577.76 um for the west strip and the
+east column. In the low-power revision's placed layout the west strip of
+250 um held about 15,500 um2 of cells besides the write-bus branches, and
+in the derivative the regions north and south of band 0 adjoin the strip,
+so 150 um suffice and the rest goes to the east column, which joins the
+corridor, the unwrapper, the correspondence unit and the depth pins.
+
+The channel is sized from its cells. Each band channel of the low-power
+revision held 55,000 to 76,000 um2 of standard cells along 1,628.96 um. The
+derivative's channel is 784.48 um long and holds those cells and the band's
+held words and select delays besides. A channel of 200 um leaves 180 um
+between the halos, about 141,000 um2 a band, and the placed channels hold
+50,100, 79,500 and 73,000 um2 from band 0 to band 2, 36 to 56 % of it.
+
+============================== ============ ==============================================
+Dimension                      Value        Reason
+============================== ============ ==============================================
+west strip                     150 um       link registers and the writer
+macro keep-out (halo)          10 um        as in release 1.0
+column gap                     40 um        between two bands, as in release 1.0
+field width                    2,453.44 um  3 x 784.48 + 2 x 10 + 2 x 40
+east column                    427.76 um    core width less the strip and the field
+band channel                   200 um       the band's cells at 36 to 56 % between halos
+band                           872.92 um    2 x 336.46 + 200
+corridor                       845.50 to    centred on the stack link's pins at 945.70 um
+                               1,045.80 um
+north of the field             505.30 um    reference SRAMs over band 2, control logic
+south of the field             480.14 um    previous-row SRAM and unwrapper under band 2
+gap, band 2 to reference       30.20 um     backs of the macros, no pins
+reference channel              247.46 um    the height left over band 2
+unwrapper area                 298.80 um    band 2's back to the previous-row SRAM's pins
+============================== ============ ==============================================
+
+The figures of the corridor and below are those of the placed macros, whose
+x positions lie on the 0.48 um site grid and y positions on the 0.42 um
+track grid.
+
+======================================== ====== ============================== ========== =======
+Macro                                    Orient x (um)                         y (um)     Band
+======================================== ====== ============================== ========== =======
+``store.g_half[0].g_band[0]`` to ``[2]`` R0     179.04, 1,003.68, 1,828.32     1,045.80   0 to 2
+``store.g_half[1].g_band[0]`` to ``[2]`` MX     179.04, 1,003.68, 1,828.32     509.04     0 to 2
+``match.reference[0].buffer``            R0     1,828.32                       1,778.70   east
+``match.reference[1].buffer``            MX     1,828.32                       1,412.46   east
+``unwrap.previous_row``                  MX     1,828.32                       18.90      east
+======================================== ====== ============================== ========== =======
+
+Positions are the lower left corners of the macros' outlines.
+
+East macros
+~~~~~~~~~~~
+
+The reference and previous-row SRAMs stand in band 2's column, north and
+south of it, because the east column is narrower than an upright SRAM. The
+lower reference SRAM lies in MX with its back to band 2's half 0, 30 um
+away, and the upper one in R0 on the core's north edge, so that no row
+narrower than 14 um, which would get no tap, is left above it. The
+correspondence unit takes the 247.46 um channel between them, whose east
+mouth opens onto the east column and the depth pins. The previous-row SRAM
+lies in MX on the core's south edge with its pins facing north, and the
+unwrapper sits in the 298.80 um between those pins and band 2's back,
+where column gap 1 and the east column bring the band outputs down to it.
+
+Keep-outs and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has a hard blockage 10 um wide around it, with the rows cut
+there. The four column gaps, one in each macro row between two bands, and
+the gap between band 2 and the lower reference SRAM are each under a hard
+blockage taken from the macros as placed. The corridor has none.
+
+The write-bus registers of band b are put in an array at the west end of
+band b's channel, just past the column gap for bands 1 and 2, and those
+that feed several bands 30 um into the west strip, all FIRM through global
+placement (``flow/sld_decoder_sram1k/anchors.tcl``). The buses of bands 1
+and 2 then cross the channels west of them once, as registered wires. The
+reference slice registers stand beside their write data, as in the
+low-power revision. In the placed layout the hold registers, the half
+select, the pixel select and the held words of each band lie in its own
+channel, the correspondence unit in the reference channel and the control
+registers north of band 1 under the AXI4-Lite pins. The CORDIC stages of
+the fronts of bands 0 and 1 are drawn towards the unwrapper, those of band
+0 into the region south of band 1, and band 2's lie in the east column
+(run record ``sram1k-first-placed``).
+
+Pins
+~~~~
+
+The edges, the order along each edge, the layers and the pitches are the
+low-power revision's, and the pins are placed by the same rule around the
+same centres: 945.70 um on the west and east edges and the middle of the
+die on the north and south edges. The placed positions equal the low-power
+revision's pin for pin.
+
+Power grid
+~~~~~~~~~~
+
+The core grid and the Metal5 straps over the SRAMs are release 1.0's. The
+1,024 x 64 has its supply pins where the 512 x 64 has them: strips 2.81 um
+wide on Metal4, upright, 11.24 um apart for each net. The 68 strips of
+``VSS!`` run over the whole height, the 68 of ``VDD!`` over the 38.8 um at
+the pin edge, and the 64 of ``VDDARRAY!`` over the rest. The horizontal
+Metal5 straps, one of each net every 20 um, cross every strip of their net,
+the short ``VDD!`` strips by one or two straps. The grid stage counts, for
+each SRAM and net, the strips that a via from Metal5 reaches and stops when
+any strip is missed. Every SRAM of the layout has all of its 132 strips on
+VDD and 68 on VSS reached, and ``make sram1k-grid-bad`` shows the stage
+stopping when the stack SRAMs are left out of the SRAM grid.
+
+The static drop of the routed layout at the typical corner with 10 %
+activity is 0.14 % on VDD and 0.18 % on VSS (``make sram1k-ir``), and the
+sign-off command's analysis with the workload's activity gives 0.025 % on
+the worse rail, all within the 3 % that this single level holds.
+
+Clock
+~~~~~
+
+The register tree and its settings are the low-power revision's, which
+clock each SRAM one tree level ahead of its registers. For the six
+stack-store SRAMs that is not enough, and they get a branch of their own
+(SRAM clock advance), which ``flow/sld_decoder_sram1k/cts.tcl`` builds
+after the register tree. Taken off the root buffer, as in the 133 MHz
+grade, the branch clocked them 1.73 to 1.75 ns ahead of their hold
+registers at the slow corner, because the derivative's register tree is
+14 levels and 2.65 ns deep. The branch therefore takes its clock from the
+net of the register tree whose arrival keeps the SRAMs at least
+``sram_advance`` ahead, nearest the SRAMs, and its buffer stands beside that
+net's driver. The advance is 0.7 ns, which the specification's read budget
+asks for. The tree's levels lie about 0.2 ns apart, and the branch ends on
+a net in the corridor between bands 0 and 1 that clocks the SRAMs 0.80 to
+0.82 ns ahead at the slow corner and 0.34 to 0.37 ns at the fast corner.
+The read then keeps +0.64 ns on the extracted layout (run record
+``sram1k-clock-branch``).
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make sram1k-check-floorplan`` runs the floorplan check with the plan
+``sram1k`` on the placed layout, and ``make sram1k-check-routed`` on the
+routed one. Besides the checks of release 1.0 (aspect, macro grid and
+overlap, pins facing free core, halos, pin edges and bus order, the 8
+chains and their balance, the scan enable, the routing and supply layers
+and the straps over every SRAM), it holds the layout to this plan: the
+frozen core and 42.7 %, nine macros all in R0 or MX, six stack SRAMs
+by path with half 0 over half 1 across channels of 190 to 210 um, the
+three bands west to east in one row centred on the stack link's pins, the
+reference SRAMs over band 2 and the previous-row SRAM under it, the gap
+between band 2 and the lower reference SRAM and the four column gaps under
+hard blockages. ``make sram1k-check-floorplan-bad`` shows it failing on
+copies of the placed layout with the lower reference SRAM turned up, band
+1 lifted out of the row, band 0's channel narrowed to 170 um, a depth pin
+on the west edge, the column gaps' blockages taken out, and a larger
+floorplan, each time on the line that names the fault and only on the
+lines that the fault must also break.

@@ -16,11 +16,11 @@ proc finish {} {
 
 # plan and inputs
 # FLOORPLAN_PLAN names the plan that the layout is held to. Unset, it is the plan of release 1.0, which its
-# revisions and the 133 MHz grade share.
+# revisions and the 133 MHz grade share. The plan sram1k is the derivative on 1,024 x 64 stack SRAMs.
 set plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : "base"}]
-set settings_folders {base flow/sld_decoder compact flow/sld_decoder_compact}
+set settings_folders {base flow/sld_decoder compact flow/sld_decoder_compact sram1k flow/sld_decoder_sram1k}
 if {![dict exists $settings_folders $plan]} {
-    verdict 0 "floorplan plan \"$plan\" is base or compact"
+    verdict 0 "floorplan plan \"$plan\" is base, compact or sram1k"
     finish
 }
 foreach name {FLOORPLAN_DEF PLACED_DEF} {
@@ -127,9 +127,13 @@ proc centre {box} {
 
 proc read_kit {} {
     ord::clear
-    foreach lef [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
-                     $::sram_lef_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                     $::sram_lef_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
+    set lefs [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
+                  $::sram_lef_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                  $::sram_lef_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+    if {$::plan eq "sram1k"} {
+        lappend lefs $::sram_lef_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+    }
+    foreach lef $lefs {
         read_lef $lef
     }
 }
@@ -268,6 +272,13 @@ set block [load $::env(FLOORPLAN_DEF)]
 if {$plan eq "base"} {
     set start [utilization $block]
     verdict [expr {abs($start - 0.46) <= 0.005}] [format "starting utilization %.1f %% (46 %% wanted)" [expr {100 * $start}]]
+} elseif {$plan eq "sram1k"} {
+    # The derivative keeps the outline that release 1.0 froze for 46 %, and its nine SRAMs take 217,552 um2 less
+    # of it, which gives the 42.7 % that the floorplan document derives.
+    set start [utilization $block]
+    set frozen {19.2 18.9 3050.4 1897.56}
+    verdict [expr {[core_box $block] eq $frozen && abs($start - 0.427) <= 0.005}] [format "starting utilization\
+        %.1f %% in the core %s (42.7 %% in the frozen core %s wanted)" [expr {100 * $start}] [core_box $block] $frozen]
 } else {
     set floorplan_cells [standard_cell_area $block]
     set floorplan_macros [macro_area $block]
@@ -312,13 +323,14 @@ verdict [expr {abs($die_width / $die_height - 1.6) <= 0.02}] \
 
 # The derivative's bound leaves repair and the clock tree 4.5 points over its start, about 180,000 um2, more than
 # three times the area that they added in release 1.0.
-set placed_limit [dict get {base 0.55 compact 0.70} $plan]
+set placed_limit [dict get {base 0.55 compact 0.70 sram1k 0.55} $plan]
 verdict [expr {$placed <= $placed_limit}] [format "placed utilization %.1f %% within %.0f %%" [expr {100 * $placed}] \
     [expr {100 * $placed_limit}]]
 
 # macros: count, orientation, grid, overlap
 set macros [macros_of $block]
-verdict [expr {[llength $macros] == 15}] "[llength $macros] macros (15 wanted)"
+set macro_count [dict get {base 15 compact 15 sram1k 9} $plan]
+verdict [expr {[llength $macros] == $macro_count}] "[llength $macros] macros ($macro_count wanted)"
 set core [core_box $block]
 lassign $core core_x0 core_y0 core_x1 core_y1
 
@@ -382,7 +394,7 @@ foreach inst $macros {
     set box [box_of [$inst getBBox]]
     lassign [$inst getLocation] x y
     lassign $box x0 y0 x1 y1
-    if {[$inst getOrient] ni {R0 MX} && ($plan eq "base" || $inst ni $reference_srams)} {
+    if {[$inst getOrient] ni {R0 MX} && ($plan ne "compact" || $inst ni $reference_srams)} {
         lappend turned "$name [$inst getOrient]"
     }
     if {$x % 5 != 0 || $y % 5 != 0 || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -395,7 +407,7 @@ foreach inst $macros {
     # 100 um beyond the pin edge stay free of macros, so the pins face logic
     set edge [pin_edge $inst]
     set front [front_of $box $edge 100]
-    if {$edge eq "none" || ($plan eq "compact" && ![inside $front $core])} {
+    if {$edge eq "none" || ($plan ne "base" && ![inside $front $core])} {
         lappend blind $name
     }
     foreach other $macros {
@@ -410,7 +422,7 @@ foreach inst $macros {
         }
     }
 }
-if {$plan eq "base"} {
+if {$plan ne "compact"} {
     verdict [expr {[llength $turned] == 0}] "macros in R0 or MX, pins south or north [lrange $turned 0 2]"
 } else {
     verdict [expr {[llength $turned] == 0}] "stack-store and previous-row SRAMs in R0 or MX [lrange $turned 0 2]"
@@ -440,37 +452,104 @@ if {$plan eq "base"} {
     verdict [expr {[llength $blind] == 0}] "macro pins face 100 um of core free of macros [lsort -unique $blind]"
 }
 
-# bands: half 0 above its twin of half 1, across a channel of 130 to 150 um, band f = 0 north
-set stack {}
-foreach inst $macros {
-    if {[regexp {g_half\[(\d)\].*g_macro\[(\d+)\]} [plain [$inst getName]] -> half index]} {
-        dict set stack $half,$index $inst
+# bands of the derivative: half 0 above its twin of half 1 across a channel of 190 to 210 um, bands 0 to 2 from
+# west to east in one row centred on the stack link's pins, and the east SRAMs in band 2's column
+if {$plan eq "sram1k"} {
+    set stack {}
+    foreach inst $macros {
+        if {[regexp {g_half\[(\d)\]\.g_band\[(\d)\]} [plain [$inst getName]] -> half band]} {
+            dict set stack $half,$band $inst
+        }
     }
-}
-verdict [expr {[dict size $stack] == 12}] "[dict size $stack] stack-store SRAMs found by path (12 wanted)"
-set channels {}
-set widths {}
-set unpaired {}
-for {set index 0} {$index < 6 && [dict size $stack] == 12} {incr index} {
-    set upper [dict get $stack 0,$index]
-    set lower [dict get $stack 1,$index]
-    set upper_box [box_of [$upper getBBox]]
-    set lower_box [box_of [$lower getBBox]]
-    set channel [expr {[lindex $upper_box 1] - [lindex $lower_box 3]}]
-    lappend channels [lindex $upper_box 1]
-    lappend widths [format %.1f $channel]
-    if {[lindex $upper_box 0] != [lindex $lower_box 0] || $channel < 130 || $channel > 150
-            || [$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
-        lappend unpaired $index
+    verdict [expr {[dict size $stack] == 6}] "[dict size $stack] stack-store SRAMs found by path (6 wanted)"
+    set widths {}
+    set unpaired {}
+    set channel_rows {}
+    set wests {}
+    for {set band 0} {$band < 3 && [dict size $stack] == 6} {incr band} {
+        set upper [dict get $stack 0,$band]
+        set lower [dict get $stack 1,$band]
+        set upper_box [box_of [$upper getBBox]]
+        set lower_box [box_of [$lower getBBox]]
+        set channel [expr {[lindex $upper_box 1] - [lindex $lower_box 3]}]
+        lappend widths [format %.1f $channel]
+        lappend channel_rows [list [lindex $lower_box 3] [lindex $upper_box 1]]
+        lappend wests [lindex $upper_box 0]
+        if {[lindex $upper_box 0] != [lindex $lower_box 0] || $channel < 190 || $channel > 210
+                || [$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+            lappend unpaired $band
+        }
     }
-}
-verdict [expr {[llength $channels] == 6 && [llength $unpaired] == 0}] \
-    "half 0 (R0) over its twin of half 1 (MX) across channels of $widths um [expr {[llength $unpaired] ? "not: $unpaired" : ""}]"
-if {[llength $channels] == 6} {
-    set ordered [expr {[lindex $channels 0] == [lindex $channels 1] && [lindex $channels 2] == [lindex $channels 3] \
-        && [lindex $channels 4] == [lindex $channels 5] && [lindex $channels 0] > [lindex $channels 2] \
-        && [lindex $channels 2] > [lindex $channels 4]}]
-    verdict $ordered "bands of SRAMs 0-1, 2-3, 4-5 from north to south"
+    verdict [expr {[llength $widths] == 3 && [llength $unpaired] == 0}] \
+        "half 0 (R0) over its twin of half 1 (MX) across channels of $widths um [expr {[llength $unpaired] ? "not: $unpaired" : ""}]"
+
+    set link_ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match stack_* [$bterm getName]]} {
+            lappend link_ys [lindex [centre [box_of [[lindex [$bterm getBPins] 0] getBBox]]] 1]
+        }
+    }
+    set row ""
+    set in_row 0
+    if {[llength $wests] == 3 && [llength $link_ys] > 0} {
+        lassign [lindex $channel_rows 0] row_y0 row_y1
+        set link_y [expr {[tcl::mathop::+ {*}$link_ys] / [llength $link_ys]}]
+        set in_row [expr {[llength [lsort -unique $channel_rows]] == 1 && [lindex $wests 0] < [lindex $wests 1]
+            && [lindex $wests 1] < [lindex $wests 2] && abs(($row_y0 + $row_y1) / 2 - $link_y) <= 1.0}]
+        set row [format "channels %.2f to %.2f um, link pins centred at %.2f um" $row_y0 $row_y1 $link_y]
+    }
+    verdict $in_row "bands 0, 1, 2 from west to east in one row centred on the stack link: $row"
+
+    set column 0
+    set described "not found"
+    if {[dict size $stack] == 6 && [llength $reference_srams] == 2 && [llength $previous_row_srams] == 1} {
+        lassign [box_of [[dict get $stack 0,2] getBBox]] bx0 by0 bx1 by1
+        set below [lindex [box_of [[dict get $stack 1,2] getBBox]] 1]
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $reference_srams] \
+            lower upper
+        lassign [box_of [$lower getBBox]] lx0 ly0 lx1 ly1
+        lassign [box_of [$upper getBBox]] ux0 uy0 ux1 uy1
+        set previous [lindex $previous_row_srams 0]
+        lassign [box_of [$previous getBBox]] px0 py0 px1 py1
+        set column [expr {$lx0 == $bx0 && $ux0 == $bx0 && $px0 == $bx0 && $ly0 > $by1 && $uy0 > $ly1 && $py1 < $below
+            && [$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && [$previous getOrient] eq "MX"}]
+        set described [format "reference channel %.2f um, previous row %.2f um under band 2" [expr {$uy0 - $ly1}] \
+            [expr {$below - $py1}]]
+    }
+    verdict $column "reference SRAMs above band 2 (MX under R0), previous-row SRAM (MX) under it: $described"
+} else {
+    # bands: half 0 above its twin of half 1, across a channel of 130 to 150 um, band f = 0 north
+    set stack {}
+    foreach inst $macros {
+        if {[regexp {g_half\[(\d)\].*g_macro\[(\d+)\]} [plain [$inst getName]] -> half index]} {
+            dict set stack $half,$index $inst
+        }
+    }
+    verdict [expr {[dict size $stack] == 12}] "[dict size $stack] stack-store SRAMs found by path (12 wanted)"
+    set channels {}
+    set widths {}
+    set unpaired {}
+    for {set index 0} {$index < 6 && [dict size $stack] == 12} {incr index} {
+        set upper [dict get $stack 0,$index]
+        set lower [dict get $stack 1,$index]
+        set upper_box [box_of [$upper getBBox]]
+        set lower_box [box_of [$lower getBBox]]
+        set channel [expr {[lindex $upper_box 1] - [lindex $lower_box 3]}]
+        lappend channels [lindex $upper_box 1]
+        lappend widths [format %.1f $channel]
+        if {[lindex $upper_box 0] != [lindex $lower_box 0] || $channel < 130 || $channel > 150
+                || [$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+            lappend unpaired $index
+        }
+    }
+    verdict [expr {[llength $channels] == 6 && [llength $unpaired] == 0}] \
+        "half 0 (R0) over its twin of half 1 (MX) across channels of $widths um [expr {[llength $unpaired] ? "not: $unpaired" : ""}]"
+    if {[llength $channels] == 6} {
+        set ordered [expr {[lindex $channels 0] == [lindex $channels 1] && [lindex $channels 2] == [lindex $channels 3] \
+            && [lindex $channels 4] == [lindex $channels 5] && [lindex $channels 0] > [lindex $channels 2] \
+            && [lindex $channels 2] > [lindex $channels 4]}]
+        verdict $ordered "bands of SRAMs 0-1, 2-3, 4-5 from north to south"
+    }
 }
 
 # keep-outs: no standard cell within 10 um of a macro, none between bands
@@ -514,7 +593,9 @@ foreach upper $macros {
         incr covered [hard_blocked $block [list [lindex $a 0] [lindex $b 3] [lindex $a 2] [lindex $a 1]]]
     }
 }
-verdict [expr {$gaps == 4 && $covered == $gaps}] "$covered of $gaps back-to-back gaps under a hard blockage (4 wanted)"
+set back_gaps [dict get {base 4 compact 4 sram1k 1} $plan]
+verdict [expr {$gaps == $back_gaps && $covered == $gaps}] \
+    "$covered of $gaps back-to-back gaps under a hard blockage ($back_gaps wanted)"
 
 # column gaps: between the two SRAMs of each stack row, under the gap's own blockage and the two halos
 proc hard_covered {block area} {
@@ -555,20 +636,37 @@ proc hard_covered {block area} {
     return 1
 }
 
-if {$plan eq "compact"} {
-    set gaps 0
-    set covered 0
-    for {set index 0} {$index < 6 && [dict size $stack] == 12} {incr index 2} {
-        foreach half {0 1} {
-            lassign [box_of [[dict get $stack $half,$index] getBBox]] wx0 wy0 wx1 wy1
-            lassign [box_of [[dict get $stack $half,[expr {$index + 1}]] getBBox]] ex0 ey0 ex1 ey1
-            if {$ex0 > $wx1 && $wy0 == $ey0 && $wy1 == $ey1} {
-                incr gaps
-                incr covered [hard_covered $block [list $wx1 $wy0 $ex0 $wy1]]
+# Neighbours in a macro row are the two SRAMs of a pair index in the compact plan and of two bands in the
+# derivative's.
+if {$plan ne "base"} {
+    set neighbours {}
+    foreach half {0 1} {
+        if {$plan eq "compact"} {
+            foreach index {0 2 4} {
+                lappend neighbours [list $half,$index $half,[expr {$index + 1}]]
+            }
+        } else {
+            foreach band {0 1} {
+                lappend neighbours [list $half,$band $half,[expr {$band + 1}]]
             }
         }
     }
-    verdict [expr {$gaps == 6 && $covered == $gaps}] "$covered of $gaps column gaps under a hard blockage (6 wanted)"
+    set gaps 0
+    set covered 0
+    foreach neighbour $neighbours {
+        lassign $neighbour west east
+        if {![dict exists $stack $west] || ![dict exists $stack $east]} {
+            continue
+        }
+        lassign [box_of [[dict get $stack $west] getBBox]] wx0 wy0 wx1 wy1
+        lassign [box_of [[dict get $stack $east] getBBox]] ex0 ey0 ex1 ey1
+        if {$ex0 > $wx1 && $wy0 == $ey0 && $wy1 == $ey1} {
+            incr gaps
+            incr covered [hard_covered $block [list $wx1 $wy0 $ex0 $wy1]]
+        }
+    }
+    verdict [expr {$gaps == [llength $neighbours] && $covered == $gaps}] \
+        "$covered of $gaps column gaps under a hard blockage ([llength $neighbours] wanted)"
 }
 
 # ECO room: free sites within 30 um of the crossing select and of the status register, for 200 average cells each
@@ -780,7 +878,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {[llength $broken] == 0}] "8 chains from scan_in to scan_out, lengths $lengths [expr {[llength $broken] ? "broken: $broken" : ""}]"
 verdict [expr {$longest - $shortest <= 1}] "chains balanced within one flip-flop"
-if {$plan eq "base"} {
+if {$plan ne "compact"} {
     verdict [expr {$loose == 0 && $counted > 0}] "$loose of $counted scan flip-flops outside a chain"
 } else {
     verdict [expr {$loose == 0 && $counted > 0}] \
@@ -820,7 +918,7 @@ foreach inst [$block getInsts] {
         incr unreached
     }
 }
-if {$plan eq "base"} {
+if {$plan ne "compact"} {
     verdict [expr {$unreached == 0}] "$unreached of $enables scan and clock-gate enables not fed from scan_en by repeaters"
 } else {
     verdict [expr {$unreached == 0}] "$unreached of $enables scan and clock-gate enables not fed from scan_en by repeaters,\
@@ -906,7 +1004,7 @@ foreach name {VDD VSS} {
             lappend bare [$inst getName]
         }
     }
-    if {$plan eq "base"} {
+    if {$plan ne "compact"} {
         verdict [expr {[llength $bare] == 0}] "every SRAM crossed by two or more Metal5 straps of $name [lrange $bare 0 2]"
     } else {
         verdict [expr {[llength $bare] == 0}] \
@@ -914,7 +1012,7 @@ foreach name {VDD VSS} {
     }
 }
 
-if {$plan eq "base"} {
+if {$plan ne "compact"} {
     finish
 }
 

@@ -99,6 +99,7 @@ def placement(master, x, y, orient):
 
 # macros by master and path
 stack_pattern = re.compile(r"g_half\[(\d+)\].*g_macro\[(\d+)\]")
+band_pattern = re.compile(r"g_half\[(\d+)\]\.g_band\[(\d+)\]")
 reference_pattern = re.compile(r"reference\[(\d+)\]")
 macros = []
 macro_pins = []
@@ -118,6 +119,10 @@ for name, master, x, y, orient in components:
             half, index = (int(field) for field in stack_pattern.search(name).groups())
             text = f"band {index // 2}, half {half}\nrows {2 * index}-{2 * index + 1}"
             macros.append((f"band{index // 2}_half{half}", text, outline))
+        elif master == "RM_IHPSG13_1P_1024x64_c2_bm_bist":
+            half, band = (int(field) for field in band_pattern.search(name).groups())
+            text = f"band {band}, half {half}\nrows {4 * band}-{4 * band + 3}"
+            macros.append((f"band{band}_half{half}", text, outline))
         else:
             raise SystemExit(f"unknown macro {name} ({master})")
         pin_edge = masters[master]["pins"].enlarged(6, 6) & db.DBox(0, 0, width, height)
@@ -126,8 +131,8 @@ for name, master, x, y, orient in components:
         cells.append((name, outline))
 roles = [role for role, text, outline in macros]
 counts = (sum(role.startswith("band") for role in roles), roles.count("reference"), roles.count("previous"))
-if counts != (12, 2, 1):
-    raise SystemExit("expected 12 stack, 2 reference and 1 previous-row SRAMs, found %d, %d and %d" % counts)
+if counts not in ((12, 2, 1), (6, 2, 1)):
+    raise SystemExit("expected 12 or 6 stack, 2 reference and 1 previous-row SRAMs, found %d, %d and %d" % counts)
 
 # layers, bottom first
 layer_style = {}
@@ -242,17 +247,42 @@ for role, text, outline in macros:
 field_x0 = min(outline.left for role, text, outline in macros)
 field_x1 = max(outline.right for role, text, outline in macros if role.startswith("band"))
 writer = label("stack writer", db.Point(field_x0 // 2, unit_centre("writer.").y), 48, rotate=True)
+# Where bands share a channel row, each arrow starts at the label of the band west of it.
+fronts = []
 for band in range(3):
     upper = min(outline.bottom for role, text, outline in macros if role == f"band{band}_half0")
     lower = max(outline.top for role, text, outline in macros if role == f"band{band}_half1")
+    band_x1 = max(outline.right for role, text, outline in macros if role.startswith(f"band{band}_"))
     channel = (upper + lower) // 2
-    front = label(f"phase front {band}", db.Point(field_x1 - 20 * micron, channel), 40, east=True)
-    arrow(db.Point(writer.right + 20 * micron, channel), db.Point(front.left - 20 * micron, channel))
+    front = label(f"phase front {band}", db.Point(band_x1 - 20 * micron, channel), 40, east=True)
+    start = max([writer.right] + [box.right for box in fronts if box.bottom <= channel <= box.top])
+    arrow(db.Point(start + 20 * micron, channel), db.Point(front.left - 20 * micron, channel))
+    fronts.append(front)
 unwrapper = label("unwrapper", unit_centre("unwrap."), 42)
 correspondence = label("correspondence", unit_centre("match."), 42)
-arrow(db.Point(unwrapper.center().x, unwrapper.top + 20 * micron),
-      db.Point(unwrapper.center().x, correspondence.center().y),
-      db.Point(correspondence.left - 20 * micron, correspondence.center().y))
+
+
+# An arrow that would cross a macro goes round the east end of the macros instead, where the east region
+# joins the units.
+def crosses_macro(*points):
+    for start, end in zip(points, points[1:]):
+        segment = db.Box(start, end).enlarged(1, 1)
+        if any(segment.overlaps(outline) for role, text, outline in macros):
+            return True
+    return False
+
+
+east_way = max(outline.right for role, text, outline in macros) + (die_x1 - max(
+    outline.right for role, text, outline in macros)) // 2
+straight = (db.Point(unwrapper.center().x, unwrapper.top + 20 * micron),
+            db.Point(unwrapper.center().x, correspondence.center().y),
+            db.Point(correspondence.left - 20 * micron, correspondence.center().y))
+if crosses_macro(*straight):
+    arrow(db.Point(unwrapper.right + 20 * micron, unwrapper.center().y),
+          db.Point(east_way, unwrapper.center().y), db.Point(east_way, correspondence.center().y),
+          db.Point(correspondence.right + 20 * micron, correspondence.center().y))
+else:
+    arrow(*straight)
 
 # The depth stream leaves at its pins, which need not face the correspondence unit.
 pin_centre = {}
@@ -264,8 +294,14 @@ if correspondence.bottom <= depth_y <= correspondence.top:
     arrow(db.Point(correspondence.right + 20 * micron, depth_y), db.Point(die_x1 - 10 * micron, depth_y))
 else:
     start_y = correspondence.bottom - 20 * micron if depth_y < correspondence.bottom else correspondence.top + 20 * micron
-    arrow(db.Point(correspondence.center().x, start_y), db.Point(correspondence.center().x, depth_y),
-          db.Point(die_x1 - 10 * micron, depth_y))
+    straight = (db.Point(correspondence.center().x, start_y), db.Point(correspondence.center().x, depth_y),
+                db.Point(die_x1 - 10 * micron, depth_y))
+    if crosses_macro(*straight):
+        start = db.Point(correspondence.right + 20 * micron, correspondence.center().y + 30 * micron)
+        arrow(start, db.Point(east_way + 40 * micron, start.y), db.Point(east_way + 40 * micron, depth_y),
+              db.Point(die_x1 - 10 * micron, depth_y))
+    else:
+        arrow(*straight)
 
 label("stack link in", db.Point(-tick - 40 * micron, pin_centre["stack"].y), 48, rotate=True)
 label("depth stream out", db.Point(die_x1 + tick + 40 * micron, depth_y), 48, rotate=True)
