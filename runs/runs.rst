@@ -64,6 +64,12 @@ release-1.4             final        +0.424 sf  0      +0.088 sf     0        0 
 release-1.4             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  83b2ec1, compact
 release-1.4             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  83b2ec1, revision C
 release-1.4             final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  83b2ec1, low-power
+sram1k-first-placed     placement    +0.01      0      -0.63         1        -     536,137     7116616, one-row field
+sram1k-first-placed     placement    -10.52     -853   not noted     not run  -     not noted   trial, not kept
+sram1k-clock-branch     clock tree   +0.00      0      +0.10         not run  -     not noted   trial, one level
+sram1k-clock-branch     clock tree   +0.92      0      +0.10         not run  -     not noted   trial, root branch
+sram1k-signoff          final        +0.385 sf  0      +0.098 sf     1        0     566,889 sf  trial, advance 0.6
+sram1k-signoff          final        +0.654 sf  0      +0.093 sf     2        0     565,195 sf  7116616
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,

@@ -104,3 +104,18 @@ sld_decoder_lp,setup_slack_ns,0.798803
 sld_decoder_lp,synth_cells,25772
 sld_decoder_lp,timed_endpoints,19138
 sld_decoder_lp,wire_length_um,2.44218e+06
+sld_decoder_sram1k,bench_latency_cycles,1054
+sld_decoder_sram1k,bench_latency_spread_cycles,0
+sld_decoder_sram1k,bench_row_cycles,2308
+sld_decoder_sram1k,cell_area_um2,565195
+sld_decoder_sram1k,core_area_um2,5.69459e+06
+sld_decoder_sram1k,die_area_um2,5.88277e+06
+sld_decoder_sram1k,excepted_endpoints,0
+sld_decoder_sram1k,exceptions,2
+sld_decoder_sram1k,hold_slack_ns,0.093264
+sld_decoder_sram1k,period_ns,8.62
+sld_decoder_sram1k,power_mw,28.6103
+sld_decoder_sram1k,setup_slack_ns,0.654118
+sld_decoder_sram1k,synth_cells,26546
+sld_decoder_sram1k,timed_endpoints,20326
+sld_decoder_sram1k,wire_length_um,2.25179e+06
