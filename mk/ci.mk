@@ -75,6 +75,23 @@ ci-lp-place:
 ci-lp-early: lp-place
 	$(SIGNOFF) run signoff/$(LP_NAME).toml --early $(LP_FLOW)/placed.def --out $(CI_DIR)/lp_early
 
+# the derivative on 1,024 x 64 SRAMs: its lock, design, testbench, coverage, mutants and faults on its sources, the
+# proofs of its unchanged units with the copy that must fail, the lock-step comparison with the low-power revision
+# and its planted fault, its flow through placement with the floorplan and grid checks and their bad inputs, the
+# proof of its placed netlist and the early sign-off run on the placed DEF
+.PHONY: ci-sram1k-function ci-sram1k-place ci-sram1k-early
+
+ci-sram1k-function: sram1k-sources
+	$(SIGNOFF) run signoff/$(S1K_NAME).toml --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/sram1k_function
+
+ci-sram1k-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory sram1k-place sram1k-check-floorplan sram1k-check-floorplan-bad sram1k-grid-bad && \
+	echo "ci-sram1k-place: $$(( $$(date +%s) - start )) s"
+
+ci-sram1k-early: sram1k-place
+	$(SIGNOFF) run signoff/$(S1K_NAME).toml --early $(S1K_FLOW)/placed.def --out $(CI_DIR)/sram1k_early
+
 # CI runs its stages in lanes side by side, each lane's stages in order, on 15 cores. The stages of the revisions'
 # patched sources (mutants and revision C's faults, each a testbench run many times over) and those of the
 # low-power revision use nothing that the main lane builds, so each group runs in a lane of its own. A stage runs
@@ -83,14 +100,17 @@ ci-lp-early: lp-place
 CI_STAGES := ci-function ci-place equivalence-placed ci-early checks ci-grade-function ci-grade-place \
 	equivalence-grade-placed ci-grade-early ci-compact-function ci-compact-place equivalence-compact-placed \
 	ci-compact-early
-CI_SIDE_LANES := eco lp
+CI_SIDE_LANES := eco lp sram1k
 ci_lane_main := $(CI_STAGES)
 ci_lane_eco := ci-function-eco ci-eco-c-function eco-b-clock-activity
-ci_lane_lp := ci-lp-function lp-clock-activity lp-clock-activity-bad ci-lp-place equivalence-lp-placed ci-lp-early
+ci_lane_lp := ci-lp-function lp-clock-activity lp-clock-activity-bad ci-lp-place equivalence-lp-placed ci-lp-early \
+	lockstep-lp lockstep-lp-bad
+ci_lane_sram1k := ci-sram1k-function equivalence-sram1k-units equivalence-sram1k-units-bad lockstep-sram1k \
+	lockstep-sram1k-bad ci-sram1k-place equivalence-sram1k-placed ci-sram1k-early
 
 # The patched trees are written once before the lanes start, because two lanes' stages read the same tree and
 # two makes writing it at once would clash.
-CI_TREES := eco-sources eco-c-sources lp-sources
+CI_TREES := eco-sources eco-c-sources lp-sources sram1k-sources
 
 .PHONY: ci $(foreach lane,main $(CI_SIDE_LANES),ci-lane-$(lane))
 
@@ -132,10 +152,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 # whole rebuild and sign-off of the base, both revisions, the 133 MHz grade, the compact derivative and its
-# revision C, and the low-power revision, outside CI. The project's own checks run, and the seven configurations
+# revision C, the low-power revision and its derivative on 1,024 x 64 SRAMs, outside CI. The project's own checks
+# run, with the lock-step comparisons at their release length, and the eight configurations
 # are judged side by side, each then again by a release run with the release bars, which take every check.
 SIGNOFF_CONFIGS = $(DESIGN) $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_eco_$(revision)) $(GRADE_NAME) $(COMPACT_NAME) \
-	$(COMPACT_NAME)_eco_c $(LP_NAME)
+	$(COMPACT_NAME)_eco_c $(LP_NAME) $(S1K_NAME)
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := build/release
 
@@ -165,12 +186,13 @@ release:
 
 # The project's own checks take a few minutes, so they run first. The first and release runs then share one
 # queue, so that a configuration's release run starts as soon as its first run has ended and a slot is free,
-# instead of waiting for the last first run (seven configurations leave one alone in a third round).
+# instead of waiting for the last first run.
 signoff:
-	$(MAKE) --no-print-directory layout eco grade compact eco-c lp handoff
+	$(MAKE) --no-print-directory layout eco grade compact eco-c lp sram1k handoff
 	@status=0; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
-		equivalence-compact checks-eco-c checks-lp equivalence-lp || status=1; \
+		equivalence-compact checks-eco-c checks-lp equivalence-lp checks-sram1k equivalence-sram1k \
+		equivalence-sram1k-units lockstep-lp-long lockstep-sram1k-long || status=1; \
 	scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
 		$(SIGNOFF_CONFIGS) || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \

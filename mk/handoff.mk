@@ -2,10 +2,10 @@
 # Each revision's layout folder holds the final database, DEF, netlist, GDS and extraction under the names that
 # the layout flow gives them. The base is built here by the flow; the ECO revisions are built apart, and a missing
 # one stops make handoff. The compact derivative's sessions and those of its revision C read its settings folder,
-# and the low-power revision's read its own, with revision B's constraints.
+# and the low-power revision's and the derivative on 1,024 x 64 SRAMs read their own, with revision B's constraints.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_REVISIONS := base a b g133 compact c lp
+HANDOFF_REVISIONS := base a b g133 compact c lp sram1k
 HANDOFF_LAYOUT_base ?= $(FLOW_DIR)
 HANDOFF_LAYOUT_a ?= build/eco/a
 HANDOFF_LAYOUT_b ?= build/eco/b
@@ -13,9 +13,11 @@ HANDOFF_LAYOUT_g133 ?= build/g133/flow
 HANDOFF_LAYOUT_compact ?= build/compact/flow
 HANDOFF_LAYOUT_c ?= build/eco/c
 HANDOFF_LAYOUT_lp ?= build/lp/flow
+HANDOFF_LAYOUT_sram1k ?= build/sram1k/flow
 settings_compact := flow/$(DESIGN)_compact
 settings_c := flow/$(DESIGN)_compact
 settings_lp := flow/$(DESIGN)_lp
+settings_sram1k := flow/$(DESIGN)_sram1k
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
