@@ -682,3 +682,82 @@ many gcell edges, as the base does, and the router left 0 violations and 0
 antenna violations. The figures come from ``make lp`` at commit 6289817,
 whose layout release 1.4's release run rebuilt byte for byte, and its
 stages took 34 s on 8 threads (``doc/lp_layout.png``, ``make lp-layout-png``).
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+``make sram1k`` builds the derivative on 1,024 x 64 SRAMs in
+``build/sram1k``. The low-power revision's patched sources are copied to
+``build/sram1k/src`` with the units of ``eco/sram1k`` in place of theirs, and
+synthesized with revision B's constraints and the nine macros' Liberty. The
+layout runs the base flow's stages in ``build/sram1k/flow`` with the
+settings folder ``flow/sld_decoder_sram1k``, which holds its own setup
+(the 1,024 x 64's LEF and Liberty at all three corners), floorplan, grid,
+anchors and clock settings. The pins are placed by the base's rules and come
+out at the low-power revision's positions and order, which the frozen check
+of its sign-off confirms. The floorplan document's section on the
+derivative gives the macro field and its sizes.
+
+Grid
+~~~~
+
+The 1,024 x 64 has its supply pins as Metal4 strips along its south edge,
+like the other macros. ``flow/sld_decoder_sram1k/pdn.tcl`` lays the base's
+Metal5 and TopMetal1 straps and then counts, for every SRAM, the Metal4
+supply strips that a via from a Metal5 strap reaches, and stops the stage
+when a strip of any SRAM is left without one. On the derivative's layout
+every strip of the nine SRAMs is reached (132 ``VDD`` and 68 ``VSS`` strips
+in all). ``tests/cases/grid_bad_sram1k.sh`` runs the stage with settings
+that leave strips unreached, and the stage must stop.
+
+Placement
+~~~~~~~~~
+
+``flow/sld_decoder_sram1k/anchors.tcl`` puts each write-bus register that
+feeds one band's SRAMs alone in an array at the west end of that band's
+channel, and those that feed several bands in the west strip, FIRM through
+global placement, so the buses of bands 1 and 2 cross the channels west of
+them once, as registered wires. The reference slice registers are held
+beside their write data as in the low-power revision. The hold registers
+are left to the placer, which puts each band's in its own channel against
+the ``A_DOUT`` pins of both halves. A region for each phase front over its
+channel was tried and dropped, since the placer keeps every other cell out
+of a region (run record ``sram1k-first-placed``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the low-power revision's, with its gates at the centres of their
+registers, except for the six stack-store SRAMs. ``flow/sld_decoder_sram1k/
+cts.tcl`` takes them off the register tree while it is built and then gives
+them a branch of their own. The branch's buffer takes its clock from the
+register tree's net that still keeps the SRAMs at least ``sram_advance``
+(0.7 ns) ahead of their hold registers at the slow corner, the one nearest
+the SRAMs, and stands beside that net's driver, so the tree's own wires keep
+their length. The tree's levels lie about 0.2 ns apart, and on the layout
+the branch takes ``clknet_leaf_0_core_clk`` and clocks the SRAMs 0.80 to
+0.82 ns ahead at the slow corner (0.34 to 0.37 ns at the fast one). A branch
+off the root buffer, as in the 133 MHz grade, would clock them 1.73 to
+1.75 ns ahead, all of it taken from the SRAMs' inputs, and the low-power
+revision's one tree level gave 0.15 to 0.28 ns, which left the read at
++0.002 ns (run record ``sram1k-clock-branch``). The reference and
+previous-row SRAMs keep the one level.
+
+Results
+~~~~~~~
+
+=========================== ============ ========== ========= ==========
+Point                       Placed cells Setup WNS  Setup TNS Hold WNS
+=========================== ============ ========== ========= ==========
+detailed placement          30,040       +0.01 ns   0         ideal
+after the tree and repair   not noted    +0.58 ns   0         +0.10 ns
+global route, repaired      not noted    +0.61 ns   0         not noted
+final, extracted            31,908       +0.64 ns   0         +0.11 ns
+sign-off                    31,908       +0.654 ns  0         +0.093 ns
+=========================== ============ ========== ========= ==========
+
+The figures come from ``make sram1k`` at commit 7116616 and the sign-off
+run on that layout (run records ``sram1k-clock-branch`` and
+``sram1k-signoff``). The routed layout met every path, so the closure
+stage on the routed database had nothing to repair: stage 8's repair in
+the incremental route found no violation, and no ECO stage is run.
