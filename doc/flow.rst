@@ -758,6 +758,8 @@ sign-off                    31,908       +0.654 ns  0         +0.093 ns
 
 The figures come from ``make sram1k`` at commit 7116616 and the sign-off
 run on that layout (run records ``sram1k-clock-branch`` and
-``sram1k-signoff``). The routed layout met every path, so the closure
-stage on the routed database had nothing to repair: stage 8's repair in
-the incremental route found no violation, and no ECO stage is run.
+``sram1k-signoff``). The routed layout met every path, so the closure on
+the routed database had nothing to repair: stage 8's repair of the
+extracted layout found no setup or hold violation and only padded 111
+endpoints that meet hold narrowly (79 hold buffers, 33 cells resized), and
+no ECO stage is run.
