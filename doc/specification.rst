@@ -797,13 +797,17 @@ hold registers, so without a change the read misses by about 0.13 ns.
 
 The SRAMs are therefore clocked ahead of their hold registers, as in the
 133 MHz grade (SRAM clock advance): the register tree is built without the
-SRAMs, and the six stack-store SRAMs get a branch of their own off that
-tree's root buffer. The branch replaces the skew that the low-power
-revision had, so it must give a setup credit of 0.5 ns or more after the
-early and late derates on the two branches, which takes an advance of about
-0.7 ns at the slow corner (in the grade an advance of 0.70 to 0.78 ns gave
-0.53 to 0.62 ns). The first placed run is accepted only with at least
-+0.1 ns on this path. The advance comes off the SRAM's input side
+six stack-store SRAMs, and they get a branch of their own. The branch
+replaces the skew that the low-power revision had, so it must give a setup
+credit of 0.5 ns or more after the early and late derates on the two
+branches, which takes an advance of about 0.7 ns at the slow corner (in the
+grade an advance of 0.70 to 0.78 ns gave 0.53 to 0.62 ns). A branch off the
+tree's root buffer would give 1.7 ns in this tree of 14 levels, all of it
+taken from the SRAMs' inputs, so the branch takes its clock from the tree
+net that still keeps the SRAMs 0.7 ns ahead. The first placed run is
+accepted only with at least +0.1 ns on this path. On the layout the branch
+clocks the SRAMs 0.80 to 0.82 ns ahead, and the read keeps +0.64 ns on the
+extracted wires (flow document, Derivative on 1,024 x 64 SRAMs). The advance comes off the SRAM's input side
 (addresses, write data and enables), whose setup is at most 0.6 ns in the
 Liberty and which has well over 2 ns of slack at 8.62 ns. The hold
 registers are placed in the band's channel against the ``A_DOUT`` pins, and
