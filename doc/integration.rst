@@ -500,3 +500,118 @@ corner with 10 % activity on every net (93.9 mW), against the base's 0.21 %
 and 0.14 % at 92 mW (section Supplies) and the limit of 3 % of each rail
 for this level. The chip's own drop down to the pins is budgeted on top, as
 for the other revisions.
+
+Derivative on 1,024 x 64 SRAMs
+------------------------------
+
+The derivative on 1,024 x 64 SRAMs is the low-power revision with its stack
+store on six ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (specification, section
+Derivative on 1,024 x 64 SRAMs), laid out again in the same outline, and it
+takes the low-power revision's place in the first SoC. Its ports, pin
+positions, pin order, constraints, port budgets and scan ports are the
+low-power revision's, its TopMetal1 supply straps lie at the same
+positions, and at its ports it behaves as the low-power revision cycle for
+cycle, with the same latency of 1,054 cycles. Its cells, macros, clock tree
+and wires are its own, so the chip must use its views. ``make
+handoff-sram1k`` writes them to ``build/handoff/sram1k`` from its layout
+(``build/sram1k/flow``), with the same files and checks as the other
+revisions, and the check passed every line with the port slack within 4, 3
+and 3 ps of the layout at the slow, typical and fast corners. The figures
+below come from the layout of ``make sram1k`` at commit 7116616 and its
+views.
+
+Macros and their test
+~~~~~~~~~~~~~~~~~~~~~
+
+The block holds nine macros instead of fifteen: six 1,024 x 64 in the stack
+store, the two 256 x 64 of the reference buffer and the 512 x 64 of the
+previous-row buffer, 1,920,140 um2 against 2,137,692 um2. As in every
+revision, the wrappers tie each macro's BIST inputs off, its bit mask to all
+ones and ``A_DLY`` to 1, and no macro pin is a port of the block, so the
+block offers no memory test access of its own, and a chip that tests the
+macros through a wrapper of its own sees six fewer of them. The
+1,024 x 64's GDS and LEF come from the kit, as the others' do, and the
+block's GDS holds them by reference to the kit's cells.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The stack SRAMs hang on a branch of their own, and the register tree, which
+no longer carries them, is deeper, so the registers are clocked later than
+in the low-power revision. The chip's tree must be balanced to the
+derivative's own arrivals at its port reference registers, from its
+hand-off constraints with the 5 % derate:
+
+======== ======== ========== =========== ========== ====================
+Corner   Clock    Mean (ns)  Early (ns)  Late (ns)  Low-power mean (ns)
+======== ======== ========== =========== ========== ====================
+slow     core_clk 2.528      2.402       2.654      2.259
+slow     ctrl_clk 2.485      2.364       2.613      2.243
+typical  core_clk 1.579      1.500       1.658      1.413
+typical  ctrl_clk 1.561      1.485       1.641      1.414
+fast     core_clk 1.035      0.983       1.087      0.931
+fast     ctrl_clk 1.035      0.985       1.088      0.944
+======== ======== ========== =========== ========== ====================
+
+Clock to output over all outputs is 2.879 to 4.159 ns at the slow corner
+(low-power revision 2.619 to 3.718 ns), 1.803 to 2.518 ns at the typical
+one (1.651 to 2.260 ns) and 1.194 to 1.588 ns at the fast one (1.104 to
+1.436 ns). The port skew at the port registers is 0.080 ns (low-power
+revision 0.188 ns).
+
+Port slack
+~~~~~~~~~~
+
+Worst slack of the routed layout with the project's constraints, at the
+slow corner in the functional mode, in ns:
+
+============== ===== ========= =========
+Ports          Check Low-power Derivative
+============== ===== ========= =========
+stack inputs   setup 1.676     2.016
+stack inputs   hold  0.434     0.428
+stack_ready    setup 3.413     2.848
+stack_ready    hold  0.983     1.307
+depth outputs  setup 2.782     3.053
+depth outputs  hold  0.544     0.488
+AXI inputs     setup 4.877     5.332
+AXI inputs     hold  0.358     0.391
+AXI outputs    setup 7.553     7.603
+AXI outputs    hold  0.444     0.440
+south inputs   setup 1.353     0.991
+south inputs   hold  0.255     0.641
+scan outputs   setup 2.226     2.875
+scan outputs   hold  0.925     0.596
+============== ===== ========= =========
+
+Every group keeps positive slack in both modes at all three corners.
+
+Scan
+~~~~
+
+The scan chains hold the derivative's 4,703 flip-flops in eight chains of
+587 and 588, stitched by location (``make sram1k``). Every clock gate,
+the ten new ones of the stack store included, has ``scan_en`` on its test
+enable.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+On the testbench's workload run of 209,714 ns the derivative draws 28.61 mW
+at the typical corner, against the low-power revision's 25.58 mW and the
+specification's limit of 30.0 mW (run record ``sram1k-signoff``). Of it,
+the SRAMs draw 7.09 mW (4.80 mW) and the clock tree 4.91 mW (4.71 mW). The
+sign-off analysis weighs an SRAM's access energy by its enable pins'
+probabilities taken one at a time, which is below the macros' energy per
+access times the accesses. Counted by the accesses and the typical
+Liberty's energies, the six 1,024 x 64 draw about 5.2 mW more on the
+workload than the twelve 512 x 64, and a chip's power budget should take
+that figure.
+
+The supply pins are the same TopMetal1 straps as the low-power revision's,
+84 ``VDD`` and 80 ``VSS`` shapes where the macros now split them
+differently. The sign-off command's static drop on its workload is 0.025 %
+on the worse rail, and ``make sram1k-ir`` gives 0.14 % on ``VDD`` and
+0.18 % on ``VSS`` at the typical corner with 10 % activity on every net,
+against the low-power revision's 0.22 % and 0.20 % and the limit of 3 %
+of each rail for this level.
