@@ -608,9 +608,10 @@ Liberty's energies, the six 1,024 x 64 draw about 5.2 mW more on the
 workload than the twelve 512 x 64, and a chip's power budget should take
 that figure.
 
-The supply pins are the same TopMetal1 straps as the low-power revision's,
-84 ``VDD`` and 80 ``VSS`` shapes where the macros now split them
-differently. The sign-off command's static drop on its workload is 0.025 %
+The supply pins are TopMetal1 straps at the low-power revision's
+positions. The abstract counts 84 ``VDD`` and 80 ``VSS`` shapes on them,
+against 80 and 84, because the straps end at other places over the new
+macro field. The sign-off command's static drop on its workload is 0.025 %
 on the worse rail, and ``make sram1k-ir`` gives 0.14 % on ``VDD`` and
 0.18 % on ``VSS`` at the typical corner with 10 % activity on every net,
 against the low-power revision's 0.22 % and 0.20 % and the limit of 3 %
