@@ -609,9 +609,11 @@ workload than the twelve 512 x 64, and a chip's power budget should take
 that figure.
 
 The supply pins are TopMetal1 straps at the low-power revision's
-positions. The abstract counts 84 ``VDD`` and 80 ``VSS`` shapes on them,
-against 80 and 84, because the straps end at other places over the new
-macro field. The sign-off command's static drop on its workload is 0.025 %
+positions, 4.0 um wide at a pitch of 37.8 um. Two ``VDD`` straps, at x =
+989.16 and 1,803.12 um, have two more segments over the band macros, and a
+``VSS`` segment of the low-power revision at x = 1,084.92 um is gone, so the
+abstract counts 84 ``VDD`` and 80 ``VSS`` shapes against 80 and 84. The
+sign-off command's static drop on its workload is 0.025 %
 on the worse rail, and ``make sram1k-ir`` gives 0.14 % on ``VDD`` and
 0.18 % on ``VSS`` at the typical corner with 10 % activity on every net,
 against the low-power revision's 0.22 % and 0.20 % and the limit of 3 %
