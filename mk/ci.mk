@@ -106,7 +106,8 @@ ci_lane_eco := ci-function-eco ci-eco-c-function eco-b-clock-activity
 ci_lane_lp := ci-lp-function lp-clock-activity lp-clock-activity-bad ci-lp-place equivalence-lp-placed ci-lp-early \
 	lockstep-lp lockstep-lp-bad
 ci_lane_sram1k := ci-sram1k-function equivalence-sram1k-units equivalence-sram1k-units-bad lockstep-sram1k \
-	lockstep-sram1k-bad ci-sram1k-place equivalence-sram1k-placed ci-sram1k-early
+	lockstep-sram1k-bad sram1k-clock-activity sram1k-clock-activity-bad ci-sram1k-place equivalence-sram1k-placed \
+	ci-sram1k-early
 
 # The patched trees are written once before the lanes start, because two lanes' stages read the same tree and
 # two makes writing it at once would clash.

@@ -13,7 +13,8 @@ S1K_UNITS := $(sort $(wildcard eco/sram1k/*.sv))
 S1K_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: sram1k sram1k-sources sram1k-synth sram1k-place sram1k-groute sram1k-ir sram1k-paths sram1k-check-floorplan \
-	sram1k-check-routed sram1k-check-floorplan-bad sram1k-grid-bad sram1k-layout-png sram1k-congestion-png checks-sram1k
+	sram1k-check-routed sram1k-check-floorplan-bad sram1k-grid-bad sram1k-layout-png sram1k-congestion-png checks-sram1k \
+	sram1k-clock-activity sram1k-clock-activity-bad
 
 # sources
 $(S1K_DIR)/sources.sum: FORCE
@@ -161,4 +162,15 @@ checks-sram1k: sram1k
 	FLOORPLAN_PLAN=sram1k $(S1K_CHECKS_MAKE) check-targets TARGETS_DEF=$(S1K_FLOW)/final.def \
 		TARGETS_FLOORPLAN_DEF=$(S1K_FLOW)/1_floorplan.def TARGETS_WORK=$$work/targets || status=1; \
 	$(MAKE) --no-print-directory sram1k-check-routed sram1k-check-floorplan-bad sram1k-grid-bad || status=1; \
+	$(MAKE) --no-print-directory sram1k-clock-activity sram1k-clock-activity-bad || status=1; \
 	exit $$status
+
+# the share of clock edges that each clock gate of the derivative passes on the workload run, against its largest
+# share (tests/cases/clock_activity/sram1k.txt), and the two copies with a gate opened too often that must fail it
+sram1k-clock-activity: sram1k-sources
+	@$(S1K_CHECKS_MAKE) clock-activity ACTIVITY_LIMITS=tests/cases/clock_activity/sram1k.txt \
+		ACTIVITY_DESIGN=$(S1K_DIR)/design.json ACTIVITY_WORK=$(CHECKS_DIR)/sram1k/clock_activity
+
+sram1k-clock-activity-bad: sram1k-sources
+	@$(S1K_CHECKS_MAKE) clock-activity-bad ACTIVITY_LIMITS=tests/cases/clock_activity/sram1k.txt \
+		ACTIVITY_DESIGN=$(S1K_DIR)/design.json ACTIVITY_WORK=$(CHECKS_DIR)/sram1k/clock_activity
