@@ -707,6 +707,16 @@ not equivalent, as it must. The units that change (stack store, sequencer,
 top level and the new SRAM wrapper) rest on the testbench, the eight faults
 and the lock-step comparison.
 
+The clock activity check (section Clock activity) holds the derivative's 26
+gates to ``tests/cases/clock_activity/sram1k.txt``, whose limits are its
+RTL's own shares on the workload run rounded up to the next half point:
+the low-power revision's 16 gates that it keeps at their shares, the four
+row gates of the hold registers at 7.00 to 7.04 % (limit 7.5 %), and the
+six held-word gates at 12 edges each, one a stack (limit 0.5 %). ``make
+sram1k-clock-activity-bad`` writes the same two copies as for the
+low-power revision from the derivative's tree, and each fails it (writer
+100 % against 95.0 %, band 2's front 100 % against 42.5 %).
+
 Lock-step comparison by simulation
 ----------------------------------
 
