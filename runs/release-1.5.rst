@@ -1,0 +1,145 @@
+Release 1.5
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+e8e34b4, in a folder beside the locked limits so that the lock check ran,
+rebuilt synthesis and the layouts of the base, revision A, revision B, the
+133 MHz grade, the compact derivative, its revision C, the low-power
+revision and the derivative on 1,024 x 64 SRAMs, wrote and checked the
+hand-off views of all eight, and passed the project's own checks and
+equivalence proofs on each, with the proofs of the derivative's ten
+unchanged units and both lock-step comparisons at 20,000,000 cycles. The
+sign-off command then ran on the eight configurations and its release run
+on each, from one queue of three slots. The whole run took 170 minutes
+(00:26 to 03:16): the builds and hand-off views 13 minutes, the own checks
+and proofs 18 minutes, and the sixteen sign-off runs 139 minutes. Other
+sign-off runs of the derivative's mutants check and a CI run on a clean
+clone ran beside it for part of the time. It ended with exit code 2,
+because the derivative's first run failed.
+
+::
+
+    sld_decoder: SIGNOFF PASS sld_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    sld_decoder_eco_a: SIGNOFF PASS sld_decoder_eco_a: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_eco_b: SIGNOFF PASS sld_decoder_eco_b: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_133: SIGNOFF PASS sld_decoder_133: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact: SIGNOFF PASS sld_decoder_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact_eco_c: SIGNOFF PASS sld_decoder_compact_eco_c: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_lp: SIGNOFF PASS sld_decoder_lp: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_sram1k: SIGNOFF FAIL sld_decoder_sram1k (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, record
+
+The release runs, each of every check with the release bars, then gave::
+
+    sld_decoder, release: SIGNOFF PASS sld_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sld_decoder_eco_a, release: SIGNOFF PASS sld_decoder_eco_a: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_eco_b, release: SIGNOFF PASS sld_decoder_eco_b: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_133, release: SIGNOFF PASS sld_decoder_133: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact, release: SIGNOFF PASS sld_decoder_compact: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact_eco_c, release: SIGNOFF PASS sld_decoder_compact_eco_c: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_lp, release: SIGNOFF PASS sld_decoder_lp: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_sram1k, release: SIGNOFF PASS sld_decoder_sram1k: 32 passed; not applicable: rebuilt, levels
+
+The derivative's first run failed its mutants check alone: 25 of 30
+caught against 26, because the check left mutant 29 undecided, the select
+gate's enable without its three stage valid bits, a term that every valid
+run of 1,024 pixels makes redundant. The check's reachability step for that
+mutant runs under a budget of 12 s, and in this run it did not finish. In
+the derivative's release run, about an hour later, the same step proved it
+equivalent, the check drew a replacement and counted 26 of 30, and the run
+passed. The two whole runs of record ``sram1k-signoff`` also proved it.
+``signoff/pending`` lists the check with a reason that starts 'tool:'
+since commit 5567278; the release run's checkout, commit e8e34b4, had no
+such row.
+
+The first runs of the seven released configurations wrote their figures
+to ``runs/signoff.csv``, which did not change, and their release runs'
+record check compared every figure with those rows. The derivative's
+failed first run wrote no figures, and its release run compared its
+figures with the rows of its earlier run on the same layout.
+
+The released configurations stand
+---------------------------------
+
+The seven configurations of release 1.4 keep their RTL, constraints,
+patches and testbench: ``git diff --stat 83b2ec1 e8e34b4 -- rtl/
+constraints/ eco/a eco/b eco/c eco/lp tb/ design.json`` prints nothing.
+Over ``flow/`` and ``signoff/`` it lists only the derivative's new
+files (``flow/sld_decoder_sram1k/``, its limits and configuration). Over
+the make files, scripts and ``tools/`` it lists the derivative's new
+files, the clock activity check of commit 065b5b1, the lines that name the
+derivative beside the others, the option of ``scripts/eco_design.py`` that
+only the derivative passes, the synthesis script's macro list, which keeps
+the released configurations' two macros as its default, and the floorplan
+check's and layout picture's new plan, which read a layout and write
+nothing to it. A synthesis of the low-power revision with the changed
+script gave a netlist with the same SHA-256 as before.
+
+The rebuilt databases are those of release 1.4, byte for byte. The SHA-256
+sums of the final DEF and netlist of the base (``278509d1``,
+``1f267dcd``), revision A (``74a3b37b``, ``6edcc71b``), revision B
+(``c1c4f259``, ``ab65442d``), the 133 MHz grade (``c2511ceb``,
+``45da4fc1``), the compact derivative (``d4e6b216``, ``c12b8b3d``),
+revision C (``f579f4b2``, ``9e85ed5f``) and the low-power revision
+(``eab680e1``, ``85a3c8fb``) equal those of release 1.4. The
+derivative's final DEF (``69965869``) and netlist (``23645c7b``) equal
+those of ``make sram1k`` at commit 7116616, the layout of its sign-off
+runs (``runs/sram1k-signoff.rst``).
+
+Figures
+-------
+
+``make release-figures`` on the first runs:
+
+::
+
+    figure                              sld_decoder          sld_decoder_eco_a          sld_decoder_eco_b            sld_decoder_133        sld_decoder_compact  sld_decoder_compact_eco_c             sld_decoder_lp         sld_decoder_sram1k
+    verdict                                    PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       FAIL
+    core clock period                       8.62 ns                    8.62 ns                    8.62 ns                    7.50 ns                    8.62 ns                    8.62 ns                    8.62 ns                    8.62 ns
+    setup slack, slow                     +0.899 ns                  +0.899 ns                  +0.904 ns                  +0.424 ns                  +0.872 ns                  +0.880 ns                  +0.799 ns                  +0.654 ns
+    hold slack                            +0.089 ns                  +0.090 ns                  +0.088 ns                  +0.088 ns                  +0.086 ns                  +0.086 ns                  +0.098 ns                  +0.093 ns
+    port skew                              0.081 ns                   0.077 ns                   0.076 ns                   0.158 ns                   0.089 ns                   0.087 ns                   0.188 ns                   0.080 ns
+    clock skew                             0.239 ns                   0.243 ns                   0.237 ns                   0.261 ns                   0.254 ns                   0.248 ns                   0.378 ns                   0.265 ns
+    clock latency                          1.936 ns                   1.937 ns                   1.938 ns                   2.050 ns                   1.888 ns                   1.889 ns                   2.325 ns                   2.588 ns
+    workload power                         33.37 mW                   33.39 mW                   33.41 mW                   39.35 mW                   33.73 mW                   33.75 mW                   25.58 mW                   28.61 mW
+      clock                                 6.90 mW                    6.91 mW                    6.92 mW                    8.87 mW                    7.34 mW                    7.35 mW                    4.71 mW                    4.91 mW
+      SRAMs                                 4.80 mW                    4.80 mW                    4.80 mW                    5.53 mW                    4.80 mW                    4.80 mW                    4.80 mW                    7.09 mW
+      leakage                              0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.013 mW                   0.013 mW
+    workload time                        209,714 ns                 209,714 ns                 209,714 ns                 182,466 ns                 209,714 ns                 209,714 ns                 209,714 ns                 209,714 ns
+    workload energy                      6,997.4 nJ                 7,001.5 nJ                 7,005.9 nJ                 7,179.3 nJ                 7,073.6 nJ                 7,077.9 nJ                 5,364.1 nJ                 6,000.0 nJ
+    static drop                             0.034 %                    0.034 %                    0.034 %                    0.076 %                    0.042 %                    0.042 %                    0.025 %                    0.025 %
+      VDD, VSS                       0.031, 0.034 %             0.031, 0.034 %             0.031, 0.034 %             0.076, 0.037 %             0.042, 0.026 %             0.042, 0.026 %             0.021, 0.025 %             0.025, 0.019 %
+    placed cells                             32,481                     32,562                     32,658                     33,483                     33,238                     33,238                     32,296                     31,908
+    cell area                           532,535 um2                533,566 um2                534,533 um2                543,279 um2                541,580 um2                541,580 um2                537,235 um2                565,195 um2
+    die area                          5,882,766 um2              5,882,766 um2              5,882,766 um2              5,882,766 um2              4,168,149 um2              4,168,149 um2              5,882,766 um2              5,882,766 um2
+    utilization, routed                      46.9 %                     46.9 %                     46.9 %                     47.1 %                     66.8 %                     66.8 %                     47.0 %                     43.6 %
+    wire length                        2,354,914 um               2,361,509 um               2,373,800 um               2,427,803 um               2,298,368 um               2,300,181 um               2,442,178 um               2,251,787 um
+    row period                                2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308
+    latency                                   1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054
+    latency spread                                0                          0                          0                          0                          0                          0                          0                          0
+    lines, branches                 100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %
+    mutants, control                     90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 87 %, 90 %                 83 %, 90 %
+    cells added, moved                            -                      81, 0                     105, 0                          -                          -                       0, 0                          -                          -
+
+The seven released configurations' figures equal those of release 1.4.
+The derivative's column is its failed first run's, on the layout that its
+release run then passed. The router and the DRC decks found no violation
+in any configuration, LVS was clean on all eight, and the fault check
+caught 6 of 6 faults in revision A, 8 of 8 in revision B, 13 of 13 in
+revision C, 8 of 8 in the low-power revision and 8 of 8 in the derivative.
+
+Project checks
+--------------
+
+Every own check passed on the eight configurations: the scan shift through
+all chains, the four-state reset simulation on the RTL and final netlist,
+the testbench's row period and latency on every netlist, the layout
+targets, the floorplan checks with their bad copies, the clock activity
+checks of revision B and the low-power revision with their bad copies, the
+equivalence proofs, the proofs of the derivative's ten unchanged units
+(each EQUIVALENT, strict, registers paired), the derivative's floorplan and
+grid checks with six bad layouts and bad grid settings, and both lock-step
+comparisons (derivative against the low-power revision, low-power revision
+against revision B), each LOCKSTEP PASS at 20,000,000 cycles with seed 2.
+Every hand-off check passed (``port check: all passed`` for all eight).
+The derivative's clock activity check came after commit e8e34b4 and did
+not run here.
