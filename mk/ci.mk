@@ -167,11 +167,17 @@ RELEASE_DIR := build/release
 # stayed above 13 GB for 16 minutes. Four runs would need about 63 GB of the machine's 48 GB, so three stay the
 # limit. Four whole runs at once did run out of memory in DRC once, and two of them were killed.
 SIGNOFF_JOBS ?= 3
+# Each run takes the machine's 15 cores divided among the runs side by side (its -j). A run left at its default takes
+# all 15, so three side by side kept 45 tool processes on 15 cores, and the mutants check's reachability proofs, each
+# held to a fixed time on the processor, ran slower: on the derivative's redundant select-gate term (mutant 29) the
+# proof ended undecided in every run made beside others that way, while three mutants runs of the derivative at
+# -j 5 side by side on an idle machine each proved it (runs/release-1.5.rst).
+SIGNOFF_CORES ?= $(shell echo $$(( 15 / $(SIGNOFF_JOBS) )))
 
 define signoff_all
 	@mkdir -p $(2); \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
-		sh -c '$(SIGNOFF) run signoff/CONFIG.toml $(1) --out $(2)/CONFIG > $(2)/CONFIG.log 2>&1'; \
+		sh -c '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(1) --out $(2)/CONFIG > $(2)/CONFIG.log 2>&1'; \
 	status=$$?; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -1 $(2)/$$config.log)"; done; \
 	[ $$status -eq 0 ]
@@ -194,7 +200,7 @@ signoff:
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
 		equivalence-compact checks-eco-c checks-lp equivalence-lp checks-sram1k equivalence-sram1k \
 		equivalence-sram1k-units lockstep-lp-long lockstep-sram1k-long || status=1; \
-	scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
+	scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) $(SIGNOFF_CORES) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
 		$(SIGNOFF_CONFIGS) || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status

@@ -2,14 +2,15 @@
 # first and release runs of every configuration from one queue, at most JOBS side by side
 # A configuration's release run waits until its first run has ended, since its record check reads the figures
 # that the first run writes. Each run keeps its own folder and log.
-# usage: signoff_runs.sh SIGNOFF JOBS "FIRST_FLAGS" FIRST_DIR RELEASE_DIR CONFIG...
+# Each run is given CORES cores (its -j), so that JOBS runs side by side never ask for more than the machine has.
+# usage: signoff_runs.sh SIGNOFF JOBS CORES "FIRST_FLAGS" FIRST_DIR RELEASE_DIR CONFIG...
 
 # one run of the queue
 if [ "$1" = "--job" ]; then
     kind=$2
     config=$3
     if [ "$kind" = first ]; then
-        $SIGNOFF_COMMAND run "signoff/$config.toml" $FIRST_FLAGS --out "$FIRST_DIR/$config" \
+        $SIGNOFF_COMMAND run "signoff/$config.toml" -j "$CORES" $FIRST_FLAGS --out "$FIRST_DIR/$config" \
             > "$FIRST_DIR/$config.log" 2>&1
         status=$?
         touch "$FIRST_DIR/$config.ended"
@@ -17,7 +18,7 @@ if [ "$1" = "--job" ]; then
         while [ ! -f "$FIRST_DIR/$config.ended" ]; do
             sleep 10
         done
-        $SIGNOFF_COMMAND run "signoff/$config.toml" --release --out "$RELEASE_DIR/$config" \
+        $SIGNOFF_COMMAND run "signoff/$config.toml" -j "$CORES" --release --out "$RELEASE_DIR/$config" \
             > "$RELEASE_DIR/$config.log" 2>&1
         status=$?
     fi
@@ -27,11 +28,15 @@ fi
 
 SIGNOFF_COMMAND=$1
 jobs=$2
-FIRST_FLAGS=$3
-FIRST_DIR=$4
-RELEASE_DIR=$5
-shift 5
-export SIGNOFF_COMMAND FIRST_FLAGS FIRST_DIR RELEASE_DIR
+CORES=$3
+FIRST_FLAGS=$4
+FIRST_DIR=$5
+RELEASE_DIR=$6
+shift 6
+case "$jobs$CORES" in
+    ''|*[!0-9]*) echo "signoff_runs.sh: JOBS and CORES must be whole numbers, not '$jobs' and '$CORES'" >&2; exit 2 ;;
+esac
+export SIGNOFF_COMMAND CORES FIRST_FLAGS FIRST_DIR RELEASE_DIR
 
 mkdir -p "$FIRST_DIR" "$RELEASE_DIR"
 for config in "$@"; do
