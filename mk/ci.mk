@@ -8,26 +8,31 @@ SIGNOFF_CONFIG := signoff/sld_decoder.toml
 
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+# cores for each sign-off run of a CI stage (its -j). The ci target runs four lanes side by side and gives the main
+# lane 3 and each side lane 4, so that the four lanes' sign-off runs together ask for the machine's 15 cores and no
+# more; a stage run alone takes all 15.
+CI_CORES ?= 15
+
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
 # the same checks on both revisions' patched sources, so that a change to a patch is tested when it lands
 ci-function-eco: eco-sources
 	@status=0; for revision in $(ECO_REVISIONS); do \
-		$(SIGNOFF) run signoff/$(DESIGN)_eco_$$revision.toml --only $(CI_FUNCTION_CHECKS) \
+		$(SIGNOFF) run signoff/$(DESIGN)_eco_$$revision.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) \
 			--out $(CI_DIR)/function_eco_$$revision || status=1; \
 	done; \
 	exit $$status
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out $(CI_DIR)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early build/flow/placed.def --out $(CI_DIR)/early
 
 # the 133 MHz grade: its testbench at 7.50 ns, its flow through placement with the floorplan check, the proof of
 # its placed netlist and the early sign-off run on the placed DEF
 .PHONY: ci-grade-function ci-grade-place ci-grade-early
 
 ci-grade-function: grade-sources
-	$(SIGNOFF) run signoff/$(GRADE_NAME).toml --only lock,design,bench --out $(CI_DIR)/grade_function
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/grade_function
 
 ci-grade-place:
 	@start=$$(date +%s); \
@@ -35,14 +40,14 @@ ci-grade-place:
 	echo "ci-grade-place: $$(( $$(date +%s) - start )) s"
 
 ci-grade-early: grade-place
-	$(SIGNOFF) run signoff/$(GRADE_NAME).toml --early $(GRADE_FLOW)/placed.def --out $(CI_DIR)/grade_early
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml -j $(CI_CORES) --early $(GRADE_FLOW)/placed.def --out $(CI_DIR)/grade_early
 
 # the compact derivative: its lock, design and testbench on revision B's sources, its flow through placement with
 # the floorplan check and its bad inputs, the proof of its placed netlist and the early sign-off run on the placed DEF
 .PHONY: ci-compact-function ci-compact-place ci-compact-early
 
 ci-compact-function: eco-sources
-	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --only lock,design,bench --out $(CI_DIR)/compact_function
+	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/compact_function
 
 ci-compact-place:
 	@start=$$(date +%s); \
@@ -51,13 +56,13 @@ ci-compact-place:
 	echo "ci-compact-place: $$(( $$(date +%s) - start )) s"
 
 ci-compact-early: compact-place
-	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW)/placed.def --out $(CI_DIR)/compact_early
+	$(SIGNOFF) run signoff/$(COMPACT_NAME).toml -j $(CI_CORES) --early $(COMPACT_FLOW)/placed.def --out $(CI_DIR)/compact_early
 
 # revision C of the compact derivative: its lock, design and testbench on its patched sources, and its faults
 .PHONY: ci-eco-c-function
 
 ci-eco-c-function: eco-c-sources
-	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
+	$(SIGNOFF) run signoff/$(COMPACT_NAME)_eco_c.toml -j $(CI_CORES) --only lock,design,bench,faults --out $(CI_DIR)/eco_c_function
 
 # the low-power revision: its lock, design, testbench, coverage, mutants and faults on its patched sources, the clock
 # activity of its gates on the workload run with the two copies that must fail it, its flow through placement with
@@ -65,7 +70,7 @@ ci-eco-c-function: eco-c-sources
 .PHONY: ci-lp-function ci-lp-place ci-lp-early
 
 ci-lp-function: lp-sources
-	$(SIGNOFF) run signoff/$(LP_NAME).toml --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/lp_function
+	$(SIGNOFF) run signoff/$(LP_NAME).toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/lp_function
 
 ci-lp-place:
 	@start=$$(date +%s); \
@@ -73,7 +78,7 @@ ci-lp-place:
 	echo "ci-lp-place: $$(( $$(date +%s) - start )) s"
 
 ci-lp-early: lp-place
-	$(SIGNOFF) run signoff/$(LP_NAME).toml --early $(LP_FLOW)/placed.def --out $(CI_DIR)/lp_early
+	$(SIGNOFF) run signoff/$(LP_NAME).toml -j $(CI_CORES) --early $(LP_FLOW)/placed.def --out $(CI_DIR)/lp_early
 
 # the derivative on 1,024 x 64 SRAMs: its lock, design, testbench, coverage, mutants and faults on its sources, the
 # proofs of its unchanged units with the copy that must fail, the lock-step comparison with the low-power revision
@@ -82,7 +87,7 @@ ci-lp-early: lp-place
 .PHONY: ci-sram1k-function ci-sram1k-place ci-sram1k-early
 
 ci-sram1k-function: sram1k-sources
-	$(SIGNOFF) run signoff/$(S1K_NAME).toml --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/sram1k_function
+	$(SIGNOFF) run signoff/$(S1K_NAME).toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS),faults --out $(CI_DIR)/sram1k_function
 
 ci-sram1k-place:
 	@start=$$(date +%s); \
@@ -90,7 +95,7 @@ ci-sram1k-place:
 	echo "ci-sram1k-place: $$(( $$(date +%s) - start )) s"
 
 ci-sram1k-early: sram1k-place
-	$(SIGNOFF) run signoff/$(S1K_NAME).toml --early $(S1K_FLOW)/placed.def --out $(CI_DIR)/sram1k_early
+	$(SIGNOFF) run signoff/$(S1K_NAME).toml -j $(CI_CORES) --early $(S1K_FLOW)/placed.def --out $(CI_DIR)/sram1k_early
 
 # CI runs its stages in lanes side by side, each lane's stages in order, on 15 cores. The stages of the revisions'
 # patched sources (mutants and revision C's faults, each a testbench run many times over) and those of the
@@ -133,9 +138,9 @@ ci:
 	trees_failed=0; \
 	$(MAKE) --no-print-directory $(CI_TREES) || { trees_failed=1; echo "ci: the patched trees could not be written"; }; \
 	for lane in $(CI_SIDE_LANES); do \
-		$(MAKE) --no-print-directory ci-lane-$$lane > $(CI_DIR)/lane_$$lane.log 2>&1 & \
+		$(MAKE) --no-print-directory ci-lane-$$lane CI_CORES=4 > $(CI_DIR)/lane_$$lane.log 2>&1 & \
 	done; \
-	$(MAKE) --no-print-directory ci-lane-main; \
+	$(MAKE) --no-print-directory ci-lane-main CI_CORES=3; \
 	wait; \
 	passed=0; failed=$$trees_failed; \
 	for lane in $(CI_SIDE_LANES); do \
@@ -173,6 +178,12 @@ SIGNOFF_JOBS ?= 3
 # proof ended undecided in every run made beside others that way, while three mutants runs of the derivative at
 # -j 5 side by side on an idle machine each proved it (runs/release-1.5.rst).
 SIGNOFF_CORES ?= $(shell echo $$(( 15 / $(SIGNOFF_JOBS) )))
+# The derivative on 1,024 x 64 SRAMs has its first and release runs after the others, with no run beside them. Its
+# mutants check proves mutant 29 equivalent in about 9 to 11 s of the 12 s that the check allows the proof on the
+# processor, and how long depends on what else runs: in release 1.5's run at commit 6899d51 its first run proved
+# it in 9.96 s beside two other runs, its release run, beside two others in DRC and LVS, left it undecided, and the
+# same release run repeated alone proved it in 8.69 s (runs/release-1.5.rst).
+SIGNOFF_ALONE ?= $(S1K_NAME)
 
 define signoff_all
 	@mkdir -p $(2); \
@@ -200,7 +211,7 @@ signoff:
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
 		equivalence-compact checks-eco-c checks-lp equivalence-lp checks-sram1k equivalence-sram1k \
 		equivalence-sram1k-units lockstep-lp-long lockstep-sram1k-long || status=1; \
-	scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) $(SIGNOFF_CORES) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
+	SIGNOFF_ALONE="$(SIGNOFF_ALONE)" scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) $(SIGNOFF_CORES) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
 		$(SIGNOFF_CONFIGS) || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
 	exit $$status

@@ -3,6 +3,8 @@
 # A configuration's release run waits until its first run has ended, since its record check reads the figures
 # that the first run writes. Each run keeps its own folder and log.
 # Each run is given CORES cores (its -j), so that JOBS runs side by side never ask for more than the machine has.
+# A configuration named in SIGNOFF_ALONE (a list in the environment) has its first and then its release run after
+# the queue has ended, with no other run beside them.
 # usage: signoff_runs.sh SIGNOFF JOBS CORES "FIRST_FLAGS" FIRST_DIR RELEASE_DIR CONFIG...
 
 # one run of the queue
@@ -43,16 +45,36 @@ for config in "$@"; do
     rm -f "$FIRST_DIR/$config.ended"
 done
 
+queued=
+alone=
+for config in "$@"; do
+    case " $SIGNOFF_ALONE " in
+        *" $config "*) alone="$alone $config" ;;
+        *) queued="$queued $config" ;;
+    esac
+done
+for config in $SIGNOFF_ALONE; do
+    case " $* " in
+        *" $config "*) ;;
+        *) echo "signoff_runs.sh: $config in SIGNOFF_ALONE is not among the configurations" >&2; exit 2 ;;
+    esac
+done
+
 # every first run ahead of every release run
 status=0
 {
-    for config in "$@"; do
+    for config in $queued; do
         echo "first $config"
     done
-    for config in "$@"; do
+    for config in $queued; do
         echo "release $config"
     done
 } | xargs -P "$jobs" -L 1 "$0" --job || status=1
+
+for config in $alone; do
+    "$0" --job first "$config" || status=1
+    "$0" --job release "$config" || status=1
+done
 
 for config in "$@"; do
     echo "$config: $(tail -1 "$FIRST_DIR/$config.log")"
