@@ -518,8 +518,9 @@ handoff-sram1k`` writes them to ``build/handoff/sram1k`` from its layout
 revisions, and the check passed every line with the port slack within 4, 3
 and 3 ps of the layout at the slow, typical and fast corners. The figures
 below come from the layout of ``make sram1k`` at commit 7116616 and its
-views. The release run of release 1.5 rebuilt that layout byte for byte
-(final DEF SHA-256 ``69965869``), and its hand-off check passed every line.
+views. Both release runs of release 1.5 (commits e8e34b4 and 6899d51)
+rebuilt that layout byte for byte (final DEF SHA-256 ``69965869``), and
+the hand-off check passed every line in each.
 
 Macros and their test
 ~~~~~~~~~~~~~~~~~~~~~

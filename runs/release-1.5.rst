@@ -1,8 +1,193 @@
 Release 1.5
 ===========
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-e8e34b4, in a folder beside the locked limits so that the lock check ran,
+Release 1.5 is commit 6899d51. ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of that commit, in a folder beside the locked limits so that
+the lock check ran, rebuilt synthesis and the layouts of the base, revision
+A, revision B, the 133 MHz grade, the compact derivative, its revision C,
+the low-power revision and the derivative on 1,024 x 64 SRAMs, wrote and
+checked the hand-off views of all eight, and passed the project's own
+checks and equivalence proofs on each, with the proofs of the derivative's
+ten unchanged units, its clock activity check and both lock-step
+comparisons at 20,000,000 cycles. The sign-off command then ran on the
+eight configurations and its release run on each, from one queue of three
+slots, each run with 5 of the 15 cores (``-j 5``, commit 6899d51). The
+whole run took 152 minutes (03:53 to 06:25): the builds, hand-off views,
+own checks and proofs 25 minutes, and the sixteen sign-off runs 127
+minutes (04:18 to 06:25). Nothing else ran beside it. It ended with exit
+code 2, because the derivative's release run failed.
+
+The first runs gave::
+
+    sld_decoder: SIGNOFF PASS sld_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    sld_decoder_eco_a: SIGNOFF PASS sld_decoder_eco_a: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_eco_b: SIGNOFF PASS sld_decoder_eco_b: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_133: SIGNOFF PASS sld_decoder_133: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact: SIGNOFF PASS sld_decoder_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact_eco_c: SIGNOFF PASS sld_decoder_compact_eco_c: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_lp: SIGNOFF PASS sld_decoder_lp: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_sram1k: SIGNOFF PASS sld_decoder_sram1k: 31 passed; not applicable: rebuilt, levels, record
+
+The release runs, each of every check with the release bars, then gave::
+
+    sld_decoder, release: SIGNOFF PASS sld_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sld_decoder_eco_a, release: SIGNOFF PASS sld_decoder_eco_a: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_eco_b, release: SIGNOFF PASS sld_decoder_eco_b: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_133, release: SIGNOFF PASS sld_decoder_133: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact, release: SIGNOFF PASS sld_decoder_compact: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact_eco_c, release: SIGNOFF PASS sld_decoder_compact_eco_c: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_lp, release: SIGNOFF PASS sld_decoder_lp: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_sram1k, release: SIGNOFF FAIL sld_decoder_sram1k (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+
+The derivative's release run failed its mutants check alone: 25 of 30
+caught against the bar of 26, because the check left mutant 29 undecided
+(the select gate's enable without its three stage valid bits, a term that
+every valid run of 1,024 pixels makes redundant). The check gives the
+reachability proof of that mutant 12 s on the processor. The derivative's
+first run, beside two other first runs, had proved it in 9.96 s (the time
+that the proof's own log gives) and counted 26 of 30; the release run
+asked at 06:20, beside the release runs of revision C and the low-power
+revision, and its proof's log stops at 8.45 s without a verdict. The
+``signoff/pending`` row of the check (reason 'tool:') does not cover a
+release run, which must have nothing open.
+
+The derivative's release run was then repeated alone on the same checkout
+and layout, with nothing else on the machine, as ``signoff run
+signoff/sld_decoder_sram1k.toml -j 5 --release --out
+build/release/sld_decoder_sram1k`` (06:38 to 06:54), and gave::
+
+    sld_decoder_sram1k, release, repeated: SIGNOFF PASS sld_decoder_sram1k: 32 passed; not applicable: rebuilt, levels
+
+with mutant 29 proved equivalent in 8.69 s and 26 of 30 caught. So every
+first run and every release run of the eight configurations gave SIGNOFF
+PASS on the layouts that this one ``make signoff`` built, the derivative's
+release run at its second try; ``make signoff`` itself did not end with
+exit code 0. Since commit 8f8e606 it runs the derivative's first and
+release runs after the queue with no run beside them (``SIGNOFF_ALONE``);
+no whole ``make signoff`` has been run with that order.
+
+Why the proof depends on the load
+---------------------------------
+
+The mutants check gives each reachability proof a fixed time on the
+processor (12 s for this design's model), and mutant 29's proof needs 9 to
+11 s of it. The proof's logs give, for the same model:
+
+================================================================ ===============================
+Run                                                              mutant 29's proof
+================================================================ ===============================
+``--only mutants -j 4``, alone on the machine                    proved, 10.02 s
+three ``--only mutants -j 5`` side by side                       proved, 11.06, 9.86 and 10.03 s
+first run in this release run, beside two first runs             proved, 9.96 s
+release run in this release run, beside two runs in DRC and LVS  undecided
+the same release run repeated alone                              proved, 8.69 s
+release run of commit e8e34b4, every run at its default          undecided in the first run,
+``-j 15``, three side by side and other runs beside them         proved in the release run
+================================================================ ===============================
+
+The first two rows are ``signoff run signoff/sld_decoder_sram1k.toml
+--only mutants`` on the layout of ``build/sram1k`` in the working checkout
+before this release run, made to test whether the load decides the
+verdict; the times are those of the proofs' logs
+(``mutants/proofs/spread29.log``). With every run at its default, three
+runs side by side kept up to 45 tool processes on 15 cores, which is why
+each run now takes ``-j 5``; the failure in this run shows that 15 busy
+cores can still leave the proof short.
+
+The released configurations stand
+---------------------------------
+
+The seven configurations of release 1.4 keep their RTL, constraints,
+patches and testbench: ``git diff --stat 83b2ec1 6899d51 -- rtl/
+constraints/ eco/a eco/b eco/c eco/lp tb/ design.json`` prints nothing.
+Over ``flow/`` and ``signoff/`` it lists only the derivative's new files
+(``flow/sld_decoder_sram1k/``, its limits and configuration) and the
+``signoff/pending`` row. Over the make files, scripts and ``tools/`` it
+lists the derivative's new files, the clock activity checks, the lines
+that name the derivative beside the others, the option of
+``scripts/eco_design.py`` that only the derivative passes, the synthesis
+script's macro list, which keeps the released configurations' two macros
+as its default, the floorplan check's and layout picture's new plan, which
+read a layout and write nothing to it, and the cores that ``make signoff``
+gives each sign-off run.
+
+The rebuilt databases are those of release 1.4, byte for byte. The SHA-256
+sums of the final DEF and netlist of the base (``278509d1``,
+``1f267dcd``), revision A (``74a3b37b``, ``6edcc71b``), revision B
+(``c1c4f259``, ``ab65442d``), the 133 MHz grade (``c2511ceb``,
+``45da4fc1``), the compact derivative (``d4e6b216``, ``c12b8b3d``),
+revision C (``f579f4b2``, ``9e85ed5f``) and the low-power revision
+(``eab680e1``, ``85a3c8fb``) equal those of release 1.4. The
+derivative's final DEF (``69965869``) and netlist (``23645c7b``) equal
+those of ``make sram1k`` at commit 7116616, the layout of its sign-off
+runs (``runs/sram1k-signoff.rst``), and those of the earlier release run
+below.
+
+Figures
+-------
+
+``make release-figures`` on the first runs:
+
+::
+
+    figure                              sld_decoder          sld_decoder_eco_a          sld_decoder_eco_b            sld_decoder_133        sld_decoder_compact  sld_decoder_compact_eco_c             sld_decoder_lp         sld_decoder_sram1k
+    verdict                                    PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       PASS
+    core clock period                       8.62 ns                    8.62 ns                    8.62 ns                    7.50 ns                    8.62 ns                    8.62 ns                    8.62 ns                    8.62 ns
+    setup slack, slow                     +0.899 ns                  +0.899 ns                  +0.904 ns                  +0.424 ns                  +0.872 ns                  +0.880 ns                  +0.799 ns                  +0.654 ns
+    hold slack                            +0.089 ns                  +0.090 ns                  +0.088 ns                  +0.088 ns                  +0.086 ns                  +0.086 ns                  +0.098 ns                  +0.093 ns
+    port skew                              0.081 ns                   0.077 ns                   0.076 ns                   0.158 ns                   0.089 ns                   0.087 ns                   0.188 ns                   0.080 ns
+    clock skew                             0.239 ns                   0.243 ns                   0.237 ns                   0.261 ns                   0.254 ns                   0.248 ns                   0.378 ns                   0.265 ns
+    clock latency                          1.936 ns                   1.937 ns                   1.938 ns                   2.050 ns                   1.888 ns                   1.889 ns                   2.325 ns                   2.588 ns
+    workload power                         33.37 mW                   33.39 mW                   33.41 mW                   39.35 mW                   33.73 mW                   33.75 mW                   25.58 mW                   28.61 mW
+      clock                                 6.90 mW                    6.91 mW                    6.92 mW                    8.87 mW                    7.34 mW                    7.35 mW                    4.71 mW                    4.91 mW
+      SRAMs                                 4.80 mW                    4.80 mW                    4.80 mW                    5.53 mW                    4.80 mW                    4.80 mW                    4.80 mW                    7.09 mW
+      leakage                              0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.013 mW                   0.013 mW
+    workload time                        209,714 ns                 209,714 ns                 209,714 ns                 182,466 ns                 209,714 ns                 209,714 ns                 209,714 ns                 209,714 ns
+    workload energy                      6,997.4 nJ                 7,001.5 nJ                 7,005.9 nJ                 7,179.3 nJ                 7,073.6 nJ                 7,077.9 nJ                 5,364.1 nJ                 6,000.0 nJ
+    static drop                             0.034 %                    0.034 %                    0.034 %                    0.076 %                    0.042 %                    0.042 %                    0.025 %                    0.025 %
+      VDD, VSS                       0.031, 0.034 %             0.031, 0.034 %             0.031, 0.034 %             0.076, 0.037 %             0.042, 0.026 %             0.042, 0.026 %             0.021, 0.025 %             0.025, 0.019 %
+    placed cells                             32,481                     32,562                     32,658                     33,483                     33,238                     33,238                     32,296                     31,908
+    cell area                           532,535 um2                533,566 um2                534,533 um2                543,279 um2                541,580 um2                541,580 um2                537,235 um2                565,195 um2
+    die area                          5,882,766 um2              5,882,766 um2              5,882,766 um2              5,882,766 um2              4,168,149 um2              4,168,149 um2              5,882,766 um2              5,882,766 um2
+    utilization, routed                      46.9 %                     46.9 %                     46.9 %                     47.1 %                     66.8 %                     66.8 %                     47.0 %                     43.6 %
+    wire length                        2,354,914 um               2,361,509 um               2,373,800 um               2,427,803 um               2,298,368 um               2,300,181 um               2,442,178 um               2,251,787 um
+    row period                                2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308
+    latency                                   1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054
+    latency spread                                0                          0                          0                          0                          0                          0                          0                          0
+    lines, branches                 100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %
+    mutants, control                     90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 87 %, 90 %                 87 %, 90 %
+    cells added, moved                            -                      81, 0                     105, 0                          -                          -                       0, 0                          -                          -
+
+The seven released configurations' figures equal those of release 1.4,
+and the derivative's those of the earlier release run below, but for its
+mutants (26 of 30 here, 25 of 30 there). The router and the DRC decks
+found no violation in any configuration, LVS was clean on all eight, and
+the fault check caught 6 of 6 faults in revision A, 8 of 8 in revision B,
+13 of 13 in revision C, 8 of 8 in the low-power revision and 8 of 8 in the
+derivative. The ``--record`` first runs left ``runs/signoff.csv`` as it
+was.
+
+Project checks
+--------------
+
+Every own check passed on the eight configurations: the scan shift through
+all chains, the four-state reset simulation on the RTL and final netlist,
+the testbench's row period and latency on every netlist, the layout
+targets, the floorplan checks with their bad copies, the clock activity
+checks of revision B, the low-power revision and the derivative (26 gates)
+with their bad copies, the equivalence proofs, the proofs of the
+derivative's ten unchanged units (each EQUIVALENT, strict, registers
+paired), the derivative's floorplan and grid checks with six bad layouts
+and bad grid settings, and both lock-step comparisons (derivative against
+the low-power revision, low-power revision against revision B), each
+LOCKSTEP PASS at 20,000,000 cycles with seed 2. Every hand-off check
+passed (``port check: all passed`` for all eight).
+
+Earlier release run at commit e8e34b4
+-------------------------------------
+
+The first ``make signoff SIGNOFF_FLAGS=--record``, on a clean checkout of
+commit e8e34b4, in a folder beside the locked limits so that the lock check ran,
 rebuilt synthesis and the layouts of the base, revision A, revision B, the
 133 MHz grade, the compact derivative, its revision C, the low-power
 revision and the derivative on 1,024 x 64 SRAMs, wrote and checked the
@@ -57,89 +242,6 @@ record check compared every figure with those rows. The derivative's
 failed first run wrote no figures, and its release run compared its
 figures with the rows of its earlier run on the same layout.
 
-The released configurations stand
----------------------------------
-
-The seven configurations of release 1.4 keep their RTL, constraints,
-patches and testbench: ``git diff --stat 83b2ec1 e8e34b4 -- rtl/
-constraints/ eco/a eco/b eco/c eco/lp tb/ design.json`` prints nothing.
-Over ``flow/`` and ``signoff/`` it lists only the derivative's new
-files (``flow/sld_decoder_sram1k/``, its limits and configuration). Over
-the make files, scripts and ``tools/`` it lists the derivative's new
-files, the clock activity check of commit 065b5b1, the lines that name the
-derivative beside the others, the option of ``scripts/eco_design.py`` that
-only the derivative passes, the synthesis script's macro list, which keeps
-the released configurations' two macros as its default, and the floorplan
-check's and layout picture's new plan, which read a layout and write
-nothing to it. A synthesis of the low-power revision with the changed
-script gave a netlist with the same SHA-256 as before.
-
-The rebuilt databases are those of release 1.4, byte for byte. The SHA-256
-sums of the final DEF and netlist of the base (``278509d1``,
-``1f267dcd``), revision A (``74a3b37b``, ``6edcc71b``), revision B
-(``c1c4f259``, ``ab65442d``), the 133 MHz grade (``c2511ceb``,
-``45da4fc1``), the compact derivative (``d4e6b216``, ``c12b8b3d``),
-revision C (``f579f4b2``, ``9e85ed5f``) and the low-power revision
-(``eab680e1``, ``85a3c8fb``) equal those of release 1.4. The
-derivative's final DEF (``69965869``) and netlist (``23645c7b``) equal
-those of ``make sram1k`` at commit 7116616, the layout of its sign-off
-runs (``runs/sram1k-signoff.rst``).
-
-Figures
--------
-
-``make release-figures`` on the first runs:
-
-::
-
-    figure                              sld_decoder          sld_decoder_eco_a          sld_decoder_eco_b            sld_decoder_133        sld_decoder_compact  sld_decoder_compact_eco_c             sld_decoder_lp         sld_decoder_sram1k
-    verdict                                    PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       FAIL
-    core clock period                       8.62 ns                    8.62 ns                    8.62 ns                    7.50 ns                    8.62 ns                    8.62 ns                    8.62 ns                    8.62 ns
-    setup slack, slow                     +0.899 ns                  +0.899 ns                  +0.904 ns                  +0.424 ns                  +0.872 ns                  +0.880 ns                  +0.799 ns                  +0.654 ns
-    hold slack                            +0.089 ns                  +0.090 ns                  +0.088 ns                  +0.088 ns                  +0.086 ns                  +0.086 ns                  +0.098 ns                  +0.093 ns
-    port skew                              0.081 ns                   0.077 ns                   0.076 ns                   0.158 ns                   0.089 ns                   0.087 ns                   0.188 ns                   0.080 ns
-    clock skew                             0.239 ns                   0.243 ns                   0.237 ns                   0.261 ns                   0.254 ns                   0.248 ns                   0.378 ns                   0.265 ns
-    clock latency                          1.936 ns                   1.937 ns                   1.938 ns                   2.050 ns                   1.888 ns                   1.889 ns                   2.325 ns                   2.588 ns
-    workload power                         33.37 mW                   33.39 mW                   33.41 mW                   39.35 mW                   33.73 mW                   33.75 mW                   25.58 mW                   28.61 mW
-      clock                                 6.90 mW                    6.91 mW                    6.92 mW                    8.87 mW                    7.34 mW                    7.35 mW                    4.71 mW                    4.91 mW
-      SRAMs                                 4.80 mW                    4.80 mW                    4.80 mW                    5.53 mW                    4.80 mW                    4.80 mW                    4.80 mW                    7.09 mW
-      leakage                              0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.013 mW                   0.013 mW
-    workload time                        209,714 ns                 209,714 ns                 209,714 ns                 182,466 ns                 209,714 ns                 209,714 ns                 209,714 ns                 209,714 ns
-    workload energy                      6,997.4 nJ                 7,001.5 nJ                 7,005.9 nJ                 7,179.3 nJ                 7,073.6 nJ                 7,077.9 nJ                 5,364.1 nJ                 6,000.0 nJ
-    static drop                             0.034 %                    0.034 %                    0.034 %                    0.076 %                    0.042 %                    0.042 %                    0.025 %                    0.025 %
-      VDD, VSS                       0.031, 0.034 %             0.031, 0.034 %             0.031, 0.034 %             0.076, 0.037 %             0.042, 0.026 %             0.042, 0.026 %             0.021, 0.025 %             0.025, 0.019 %
-    placed cells                             32,481                     32,562                     32,658                     33,483                     33,238                     33,238                     32,296                     31,908
-    cell area                           532,535 um2                533,566 um2                534,533 um2                543,279 um2                541,580 um2                541,580 um2                537,235 um2                565,195 um2
-    die area                          5,882,766 um2              5,882,766 um2              5,882,766 um2              5,882,766 um2              4,168,149 um2              4,168,149 um2              5,882,766 um2              5,882,766 um2
-    utilization, routed                      46.9 %                     46.9 %                     46.9 %                     47.1 %                     66.8 %                     66.8 %                     47.0 %                     43.6 %
-    wire length                        2,354,914 um               2,361,509 um               2,373,800 um               2,427,803 um               2,298,368 um               2,300,181 um               2,442,178 um               2,251,787 um
-    row period                                2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308
-    latency                                   1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054
-    latency spread                                0                          0                          0                          0                          0                          0                          0                          0
-    lines, branches                 100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %
-    mutants, control                     90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 90 %, 85 %                 87 %, 90 %                 83 %, 90 %
-    cells added, moved                            -                      81, 0                     105, 0                          -                          -                       0, 0                          -                          -
-
-The seven released configurations' figures equal those of release 1.4.
-The derivative's column is its failed first run's, on the layout that its
-release run then passed. The router and the DRC decks found no violation
-in any configuration, LVS was clean on all eight, and the fault check
-caught 6 of 6 faults in revision A, 8 of 8 in revision B, 13 of 13 in
-revision C, 8 of 8 in the low-power revision and 8 of 8 in the derivative.
-
-Project checks
---------------
-
-Every own check passed on the eight configurations: the scan shift through
-all chains, the four-state reset simulation on the RTL and final netlist,
-the testbench's row period and latency on every netlist, the layout
-targets, the floorplan checks with their bad copies, the clock activity
-checks of revision B and the low-power revision with their bad copies, the
-equivalence proofs, the proofs of the derivative's ten unchanged units
-(each EQUIVALENT, strict, registers paired), the derivative's floorplan and
-grid checks with six bad layouts and bad grid settings, and both lock-step
-comparisons (derivative against the low-power revision, low-power revision
-against revision B), each LOCKSTEP PASS at 20,000,000 cycles with seed 2.
-Every hand-off check passed (``port check: all passed`` for all eight).
-The derivative's clock activity check came after commit e8e34b4 and did
-not run here.
+Its figures are those above, but for the derivative's mutants, 25 of 30
+in its failed first run. The derivative's clock activity check came after
+commit e8e34b4 and did not run there.

@@ -70,14 +70,14 @@ sram1k-clock-branch     clock tree   +0.00      0      +0.10         not run  - 
 sram1k-clock-branch     clock tree   +0.92      0      +0.10         not run  -     not noted   trial, root branch
 sram1k-signoff          final        +0.385 sf  0      +0.098 sf     1        0     566,889 sf  trial, advance 0.6
 sram1k-signoff          final        +0.654 sf  0      +0.093 sf     2        0     565,195 sf  7116616
-release-1.5             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  e8e34b4, base
-release-1.5             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  e8e34b4, revision A
-release-1.5             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  e8e34b4, revision B
-release-1.5             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  e8e34b4, 133 MHz grade
-release-1.5             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  e8e34b4, compact
-release-1.5             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  e8e34b4, revision C
-release-1.5             final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  e8e34b4, low-power
-release-1.5             final        +0.654 sf  0      +0.093 sf     2        0     565,195 sf  e8e34b4, 1,024 x 64
+release-1.5             final        +0.899 sf  0      +0.089 sf     0        0     532,535 sf  6899d51, base
+release-1.5             final        +0.899 sf  0      +0.090 sf     0        0     533,566 sf  6899d51, revision A
+release-1.5             final        +0.904 sf  0      +0.088 sf     0        0     534,533 sf  6899d51, revision B
+release-1.5             final        +0.424 sf  0      +0.088 sf     0        0     543,279 sf  6899d51, 133 MHz grade
+release-1.5             final        +0.872 sf  0      +0.086 sf     0        0     541,580 sf  6899d51, compact
+release-1.5             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  6899d51, revision C
+release-1.5             final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  6899d51, low-power
+release-1.5             final        +0.654 sf  0      +0.093 sf     2        0     565,195 sf  6899d51, 1,024 x 64
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
@@ -90,3 +90,6 @@ and its cells are the derivative's, since no cell changes. The scan enable chain
 no row of its own. The low-power revision's second layout (reference slices held, commit
 083e0e6) was judged by its power alone and has no row; its record is
 ``lp-power``, with revision B's breakdown in ``power-revision-b``.
+The rows of ``release-1.5`` are those of its run at commit 6899d51; its
+first release run, at commit e8e34b4, gave the same figures on the same
+layouts.
