@@ -8,10 +8,16 @@ SIGNOFF_CONFIG := signoff/sld_decoder.toml
 
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# cores for each sign-off run of a CI stage (its -j). The ci target runs four lanes side by side and gives the main
-# lane 3 and each side lane 4, so that the four lanes' sign-off runs together ask for the machine's 15 cores and no
-# more; a stage run alone takes all 15.
+# cores for each sign-off run of a CI stage (its -j); a stage run alone takes all 15. The ci target runs four lanes
+# side by side and gives each lane its share (ci_cores_LANE), so that their sign-off runs together ask for the
+# machine's 15 cores and no more. With 3 for the main lane and 4 for each side lane, CI on a clean clone at commit
+# 8f8e606 took 650 s, the revisions' lane the longest (648 s against the low-power lane's 392 s and the derivative's
+# 399 s), so that lane takes one core from the low-power lane.
 CI_CORES ?= 15
+ci_cores_main := 3
+ci_cores_eco := 5
+ci_cores_lp := 3
+ci_cores_sram1k := 4
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
@@ -138,9 +144,10 @@ ci:
 	trees_failed=0; \
 	$(MAKE) --no-print-directory $(CI_TREES) || { trees_failed=1; echo "ci: the patched trees could not be written"; }; \
 	for lane in $(CI_SIDE_LANES); do \
-		$(MAKE) --no-print-directory ci-lane-$$lane CI_CORES=4 > $(CI_DIR)/lane_$$lane.log 2>&1 & \
+		$(MAKE) --no-print-directory ci-lane-$$lane CI_CORES=$$(case $$lane in eco) echo $(ci_cores_eco);; \
+			lp) echo $(ci_cores_lp);; sram1k) echo $(ci_cores_sram1k);; esac) > $(CI_DIR)/lane_$$lane.log 2>&1 & \
 	done; \
-	$(MAKE) --no-print-directory ci-lane-main CI_CORES=3; \
+	$(MAKE) --no-print-directory ci-lane-main CI_CORES=$(ci_cores_main); \
 	wait; \
 	passed=0; failed=$$trees_failed; \
 	for lane in $(CI_SIDE_LANES); do \
