@@ -12,7 +12,8 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # side by side and gives each lane its share (ci_cores_LANE), so that their sign-off runs together ask for the
 # machine's 15 cores and no more. With 3 for the main lane and 4 for each side lane, CI on a clean clone at commit
 # 8f8e606 took 650 s, the revisions' lane the longest (648 s against the low-power lane's 392 s and the derivative's
-# 399 s), so that lane takes one core from the low-power lane.
+# 399 s), so that lane takes one core from the low-power lane: at commit 6d137ad CI took 551 s, the lanes 511, 549,
+# 510 and 423 s.
 CI_CORES ?= 15
 ci_cores_main := 3
 ci_cores_eco := 5
