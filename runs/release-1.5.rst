@@ -70,8 +70,9 @@ Why the proof depends on the load
 ---------------------------------
 
 The mutants check gives each reachability proof a fixed time on the
-processor (12 s for this design's model), and mutant 29's proof needs 9 to
-11 s of it. The proof's logs give, for the same model:
+processor (12 s for this design's model), and mutant 29's proof needs about
+9 to 11 s of it (8.69 to 11.06 s where it finished). The proof's logs give,
+for the same model:
 
 ================================================================ ===============================
 Run                                                              mutant 29's proof

@@ -11,6 +11,10 @@
 if [ "$1" = "--job" ]; then
     kind=$2
     config=$3
+    case "$kind:$config" in
+        first:?*|release:?*) ;;
+        *) echo "signoff_runs.sh: a job is 'first CONFIG' or 'release CONFIG', not '$kind $config'" >&2; exit 2 ;;
+    esac
     if [ "$kind" = first ]; then
         $SIGNOFF_COMMAND run "signoff/$config.toml" -j "$CORES" $FIRST_FLAGS --out "$FIRST_DIR/$config" \
             > "$FIRST_DIR/$config.log" 2>&1
@@ -69,7 +73,7 @@ status=0
     for config in $queued; do
         echo "release $config"
     done
-} | xargs -P "$jobs" -L 1 "$0" --job || status=1
+} | xargs -r -P "$jobs" -L 1 "$0" --job || status=1
 
 for config in $alone; do
     "$0" --job first "$config" || status=1
