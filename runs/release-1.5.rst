@@ -63,8 +63,24 @@ first run and every release run of the eight configurations gave SIGNOFF
 PASS on the layouts that this one ``make signoff`` built, the derivative's
 release run at its second try; ``make signoff`` itself did not end with
 exit code 0. Since commit 8f8e606 it runs the derivative's first and
-release runs after the queue with no run beside them (``SIGNOFF_ALONE``);
-no whole ``make signoff`` has been run with that order.
+release runs after the queue with no run beside them (``SIGNOFF_ALONE``).
+That order was run for the derivative alone on the same checkout and
+layouts with the queue script of commit 15632ea, as
+``SIGNOFF_ALONE=sld_decoder_sram1k scripts/signoff_runs.sh signoff 3 5
+--record build/alone/first build/alone/release sld_decoder_sram1k``: the first run
+07:37 to 08:12 and the release run 08:12 to 08:28, with nothing else on
+the machine, gave::
+
+    sld_decoder_sram1k: SIGNOFF PASS sld_decoder_sram1k: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_sram1k, release: SIGNOFF PASS sld_decoder_sram1k: 32 passed; not applicable: rebuilt, levels
+
+with mutant 29 proved in 9.19 and 8.93 s. No whole ``make signoff`` has
+been run with that order; it should take about 190 minutes, the 14 runs
+of the seven released configurations in the queue and then the
+derivative's two, 35 and 16 minutes alone. The first try of that script
+run, before commit 15632ea, hung: with every configuration alone the
+queue was empty and the queue's job ran once without a configuration;
+that commit mends it.
 
 Why the proof depends on the load
 ---------------------------------
@@ -82,6 +98,7 @@ three ``--only mutants -j 5`` side by side                       proved, 11.06, 
 first run in this release run, beside two first runs             proved, 9.96 s
 release run in this release run, beside two runs in DRC and LVS  undecided
 the same release run repeated alone                              proved, 8.69 s
+first and release run, alone, by the queue script                proved, 9.19 and 8.93 s
 release run of commit e8e34b4, every run at its default          undecided in the first run,
 ``-j 15``, three side by side and other runs beside them         proved in the release run
 ================================================================ ===============================
