@@ -110,7 +110,9 @@ module ctrl_regs #(
   assign read_now = s_axil_arvalid & s_axil_arready;
   assign data_waits = ~rst & (read_now | (s_axil_rvalid & ~s_axil_rready));
 
-  // the port reset moves the readies at the same edges as the registered reset
+  // The port reset clears the readies and the response valids at the first
+  // edge that samples it, one edge before the registered reset, as AXI4 asks
+  // of a slave during reset.
   always_ff @(posedge clk) begin
     s_axil_awready <= ~rst_next & address_ready_next;
     s_axil_wready <= ~rst_next & data_ready_next;
@@ -118,7 +120,7 @@ module ctrl_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rdata <= 32'd0;

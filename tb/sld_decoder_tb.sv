@@ -596,14 +596,14 @@ module sld_decoder_tb;
       if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00)
         fail($sformatf("responses bresp %b rresp %b are not OKAY", s_axil_bresp, s_axil_rresp));
 
-      // valid outputs follow from the last two edges
-      want_bvalid = ctrl_port[2] && response_expected;
-      want_rvalid = ctrl_port[2] && data_expected;
+      // valid outputs are low from the first edge that samples the control reset low
+      want_bvalid = ctrl_port[1] && ctrl_port[2] && response_expected;
+      want_rvalid = ctrl_port[1] && ctrl_port[2] && data_expected;
       if (s_axil_bvalid !== want_bvalid)
         fail($sformatf("bvalid is %b, model %b", s_axil_bvalid, want_bvalid));
       if (s_axil_rvalid !== want_rvalid)
         fail($sformatf("rvalid is %b, model %b", s_axil_rvalid, want_rvalid));
-      if (!ctrl_port[2]) begin
+      if (!ctrl_port[1] || !ctrl_port[2]) begin
         response_expected = 0;
         data_expected = 0;
       end
