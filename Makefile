@@ -157,3 +157,4 @@ include mk/eco_c.mk
 include mk/lp.mk
 include mk/sram1k.mk
 include mk/lockstep.mk
+include mk/ctrl_reset.mk

@@ -119,7 +119,7 @@ ci_lane_lp := ci-lp-function lp-clock-activity lp-clock-activity-bad ci-lp-place
 	lockstep-lp lockstep-lp-bad
 ci_lane_sram1k := ci-sram1k-function equivalence-sram1k-units equivalence-sram1k-units-bad lockstep-sram1k \
 	lockstep-sram1k-bad sram1k-clock-activity sram1k-clock-activity-bad ci-sram1k-place equivalence-sram1k-placed \
-	ci-sram1k-early
+	ci-sram1k-early ctrl-reset-all ctrl-reset-bad
 
 # The patched trees are written once before the lanes start, because two lanes' stages read the same tree and
 # two makes writing it at once would clash.
@@ -218,7 +218,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory checks checks-eco equivalence-eco checks-grade equivalence-grade checks-compact \
 		equivalence-compact checks-eco-c checks-lp equivalence-lp checks-sram1k equivalence-sram1k \
-		equivalence-sram1k-units lockstep-lp-long lockstep-sram1k-long || status=1; \
+		equivalence-sram1k-units lockstep-lp-long lockstep-sram1k-long ctrl-reset-all ctrl-reset-bad \
+		ctrl-reset-netlists || status=1; \
 	SIGNOFF_ALONE="$(SIGNOFF_ALONE)" scripts/signoff_runs.sh $(SIGNOFF) $(SIGNOFF_JOBS) $(SIGNOFF_CORES) "$(SIGNOFF_FLAGS)" $(SIGNOFF_DIR) $(RELEASE_DIR) \
 		$(SIGNOFF_CONFIGS) || status=1; \
 	$(MAKE) --no-print-directory release-figures || status=1; \
