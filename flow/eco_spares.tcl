@@ -29,6 +29,16 @@ proc q_net {pattern} {
     pin_net [find_inst $pattern] Q
 }
 
+# net of an input port as the logic reads it, behind its input buffer
+proc port_data_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    }
+    return $net
+}
+
 proc d_net {pattern} {
     pin_net [find_inst $pattern] D
 }
@@ -391,10 +401,33 @@ proc hook_flop {inst data reference} {
             set leaf_distance $gap
         }
     }
-    if {$leaf eq ""} {
-        error "no leaf of $source has room and a chain place for [$inst getName]"
+    if {$leaf ne ""} {
+        lassign [scan_place $leaf $place] previous successor
+    } else {
+        # Where the leaves with room hold no flip-flop of a shortest chain, the flip-flop joins the nearest leaf
+        # with room and takes its chain place after the nearest such flip-flop on another leaf of the same clock.
+        set chain_place {}
+        set chain_distance 0
+        foreach net $leaves {
+            set gap [distance [centre [[net_driver $net] getInst]] $place]
+            if {[load_count $net] < $::clock_cluster_size && ($leaf eq "" || $gap < $leaf_distance)} {
+                set leaf $net
+                set leaf_distance $gap
+            }
+            set candidate [scan_place $net $place]
+            if {$candidate ne ""} {
+                set gap [distance [centre [lindex $candidate 0]] $place]
+                if {$chain_place eq "" || $gap < $chain_distance} {
+                    set chain_place $candidate
+                    set chain_distance $gap
+                }
+            }
+        }
+        if {$leaf eq "" || $chain_place eq ""} {
+            error "no leaf of $source has room, or none holds a chain place, for [$inst getName]"
+        }
+        lassign $chain_place previous successor
     }
-    lassign [scan_place $leaf $place] previous successor
 
     set enables {}
     set ones {}

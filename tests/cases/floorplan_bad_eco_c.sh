@@ -57,7 +57,10 @@ def write(name, text, original):
 
 # the strobe flip-flop taken out of chain 6 and put ahead of the first flip-flop of chain 7, which the first
 # attempt of ECO C did with both new flip-flops
-flop = "spare_status_55"
+strobe = re.search(r"^  (spare_\S+), ctrl_clock_gate\.gate_cell, \S+, \S+, \S+, chain 6,", report, re.M)
+if strobe is None:
+    sys.exit("no strobe flip-flop on chain 6 in the spare report")
+flop = strobe.group(1)
 before, _ = net_with(routed, f"( {flop} SCD )")
 after, after_text = net_with(routed, f"( {flop} Q )")
 successor = re.search(r"\( (\S+) SCD \)", after_text)
