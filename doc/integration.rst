@@ -30,7 +30,11 @@ corner (mean arrivals of 1.838 and 1.883 ns).
 Both resets are synchronous and active low. ``core_rst_n`` must be driven
 from the ``core_clk`` domain and ``ctrl_rst_n`` from the control clock's
 domain. Each is registered once inside the block, and either may be
-asserted alone.
+asserted alone. ``ctrl_rst_n`` is the reset of the AXI4-Lite interface
+(ARESETn), so the fabric's master must be reset with it. A control reset
+drops the half of a write that the block holds, and a master that carried
+on would pair the other half with its next write (interface specification,
+section Resets).
 
 The port budgets count from the clock arrival at the block's own
 registers, not from the ``core_clk`` pin. The chip's clock tree must

@@ -88,14 +88,24 @@ Resets
 Both resets are synchronous and active low. ``core_rst_n`` is sampled by
 ``core_clk`` and ``ctrl_rst_n`` by ``ctrl_clk``. Each is registered once, so
 the block's internal reset of a domain follows its port by one clock of that
-domain. The ports may be asserted alone or together, at any time.
+domain. The ports may be asserted alone or together, at any time, and either
+may be as short as one clock of its domain. After a core reset of one clock,
+``stack_ready`` in the first core cycle after it is worked out from registers
+that the reset has not cleared yet. It is low for that cycle when no stack
+was in progress and the half that the next stack would fill was still in use,
+and it is unknown after power-up, so the first core reset after power-up must
+last at least two core clocks.
 
 ============================= ======================================================
 While the core reset is held  Effect
 ============================= ======================================================
 stack link                    ``stack_ready`` is low. No beat is accepted.
 stack in progress             discarded. Both halves of the stack store are empty.
-decode in progress            stopped. No further depth pixel is sent.
+decode in progress            stopped. The pixel loaded into the output register
+                              at the first core edge that samples ``core_rst_n``
+                              low is still sent, and is not counted. The depth
+                              outputs are low from the next core edge, and no
+                              further pixel is sent.
 depth stream                  ``depth_valid`` and every other depth output are low.
 counters and ``STATUS``       cleared to zero.
 row-above check               disabled for the first stack after the reset.
@@ -105,16 +115,26 @@ control registers             keep their values, and stay readable and writable.
 ============================= ======================================================
 While the control reset held  Effect
 ============================= ======================================================
-AXI4-Lite                     every ready and valid output is low. No request is
-                              accepted, and a pending response is dropped.
+AXI4-Lite                     every ready and valid output is low from the first
+                              control edge that samples ``ctrl_rst_n`` low, and a
+                              response not taken at that edge is dropped. No
+                              request is accepted after that edge (section
+                              AXI4-Lite transfers).
 threshold and offset          return to their reset values. A row already being
 registers                     decoded keeps the values copied at its decode start.
 core domain                   keeps running. Counters and ``STATUS`` keep their
                               values.
 ============================= ======================================================
 
-The first cycle after a reset ends is a normal cycle. ``stack_ready`` is high
-in the first core cycle after the internal core reset is released, and the
+``ctrl_rst_n`` is the reset of the AXI4-Lite interface (ARESETn), and the
+fabric's master must be reset with it. A control reset drops the half of a
+write that the slave holds. A master that carried on would send the other
+half after the reset, where it would be paired with the next write, and data
+would go to the wrong register.
+
+The first cycle after a reset ends is a normal cycle. After a core reset of
+two clocks or more, ``stack_ready`` is high in the first core cycle after the
+internal core reset is released, and the
 AXI4-Lite slave accepts a request in the first control cycle after the
 internal control reset is released.
 
@@ -156,7 +176,8 @@ The block counts the beats of each stack. It finds two framing errors.
   ``stack_first`` high. Only the first beat of such a run counts as an error.
 
 Each error sets ``STATUS.FRAMING_ERROR`` and adds one to
-``FRAMING_ERROR_COUNT``. A discarded stack produces no depth pixels. Discarded
+``FRAMING_ERROR_COUNT`` at the second core edge after the edge that accepts
+the erroneous beat. A discarded stack produces no depth pixels. Discarded
 beats are still accepted by the handshake.
 
 The first complete stack after a framing error, and the first after a core
@@ -168,11 +189,12 @@ Flow control
 ~~~~~~~~~~~~
 
 The stack store has two halves. A complete stack fills one half, which is then
-decoded while the next stack fills the other. ``stack_ready`` is low when the
-next beat would need a half that is still being decoded, and during the core
-reset. A stack is decoded in 1,024 pixel cycles, so a source that sends a beat
-every cycle is never stopped: a stack then takes 2,308 cycles, which is the row
-period.
+decoded while the next stack fills the other. The half of a discarded stack is
+filled by the next stack. ``stack_ready`` is low when the next beat would need
+a half that is still being decoded, and during the core reset. A stack is
+decoded in 1,024 pixel cycles, so a source that keeps to the stack format is
+never stopped outside the core reset, even when it sends a beat every cycle. A
+stack then takes 2,308 cycles, which is the row period.
 
 Depth stream
 ------------
@@ -227,7 +249,11 @@ Address     Register                 Access Reset        Contents
 ``0x014``   ``RESIDUAL_THRESHOLD``   RW     4096         [14:0] largest rounding residual
 ``0x018``   ``ROW_THRESHOLD``        RW     2048         [19:0] largest absolute-phase step to
                                                          the pixel above
-``0x01C``   ``DISPARITY_OFFSET``     RW     -W/2         [7:0] D0, two's complement
+``0x01C``   ``DISPARITY_OFFSET``     RW     -W/2         [7:0] D0, two's complement, from -128
+                                                         to 127 - (W - 1), which is 108 for
+                                                         W = 20. A larger D0 is not
+                                                         supported, because the integer part
+                                                         of ``depth_disparity`` would wrap.
 ``0x020``   ``STATUS``               W1C    0            [0] ``FRAMING_ERROR``, sticky
                                                          [1] ``INCONSISTENT``, sticky
                                                          (revisions B and C)
@@ -242,6 +268,9 @@ Address     Register                 Access Reset        Contents
 The RW registers are in the control domain and reset by the control reset.
 ``STATUS`` and the counters are in the core domain, reset by the core reset
 only. Counters wrap. ``ROW_COUNT`` counts a row when its pixel 1023 is sent.
+This counter, ``AMBIGUOUS_COUNT``, ``INCONSISTENT_COUNT`` and ``STATUS`` bits 1
+and 2 change at the core edge at which the receiver takes the pixel, and read
+the new value from the next core cycle.
 In the base design and in revision A, ``STATUS`` bit 1 is reserved and
 reads zero. In revision B it is ``INCONSISTENT``, sticky and W1C like bit 0:
 it is set when a pixel is sent with ``depth_flags[0]`` low and
@@ -278,7 +307,10 @@ channel's transfer until its write response has been taken, and
 accepted until its data has been taken. ``s_axil_rvalid`` rises in the cycle
 after the read is accepted, with the data, and stays high until
 ``s_axil_rready``. A request is never accepted while the control reset is
-held, and a response that was waiting is dropped.
+held, except at the first control edge that samples ``ctrl_rst_n`` low,
+because the readies are registered. A request whose last handshake falls at
+that edge is carried out (a ``STATUS`` clear there takes effect), and its
+response is dropped. From the next edge no request is accepted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -291,13 +323,17 @@ cycle, same register                         write
 write of 1 to ``STATUS.FRAMING_ERROR``       the bit is cleared at exactly one core
                                              edge, the first after the control edge
                                              that accepts the write
-new framing error at that same core edge     the error wins, and the bit stays set
-new framing error at any later core edge     the bit is set again
+a framing error that sets the bit at that    the error wins, and the bit stays set
+same core edge
+a framing error that sets the bit at any     the bit is set again
+later core edge
 write of 1 to ``STATUS.INCONSISTENT``        as for ``FRAMING_ERROR``, with a
-(revision B)                                 modulated, inconsistent pixel as the
-                                             event that wins
+(revision B)                                 modulated, inconsistent pixel taken at
+                                             that same core edge as the event that
+                                             wins
 write of 1 to ``STATUS.AMBIGUOUS``           as for ``FRAMING_ERROR``, with a pixel
-(revision C)                                 sent with ``depth_flags[3]`` high as the
+(revision C)                                 sent with ``depth_flags[3]`` high and
+                                             taken at that same core edge as the
                                              event that wins
 counter event in any core cycle              counted, whatever the control clock's
                                              phase
@@ -305,7 +341,8 @@ threshold write during a row                 takes effect from the next row
 control reset during a row                   the row keeps its copied values, and the
                                              next row gets the reset values
 core reset during a row                      the row is lost, and its remaining
-                                             pixels are not sent
+                                             pixels after the one in the output
+                                             register are not sent
 a framing error during the decode of the     the decoding row keeps its row-above
 previous row                                 check. The next complete stack has none.
 ============================================ =========================================

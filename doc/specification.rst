@@ -262,8 +262,9 @@ pixels 1 to 1023                                               1,023
 total                                                          1,053
 ============================================================== ======
 
-The 7 spare cycles up to the limit of 1,060 are the whole margin for wire. A
-stage added later is paid for by removing one elsewhere.
+The 6 spare cycles between the latency of 1,054 at the ports and the limit of
+1,060 are the whole margin for wire. A stage added later is paid for by
+removing one elsewhere.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -293,9 +294,11 @@ south inputs      4.3 ns   8.62 ns  4.06 ns      register or clock gate
 ================= ======== ======== ============ ================================
 
 "Inside" is the period less the budget and the uncertainty. Input minimum
-delays are 0 ns, so each input register needs more delay in front of it than
-the clock's insertion delay plus 50 ps of hold uncertainty at the fast
-corner. The flow adds that delay in front of the registers.
+delays are 0 ns from the mean clock arrival, so each input register needs
+more delay in front of it than the lateness of its own clock against that
+mean arrival, plus its hold time and 50 ps of hold uncertainty, at the fast
+corner. The clock's insertion delay does not enter. The flow adds that delay
+in front of the registers.
 
 The SRAMs need up to 0.35 ns of hold on their address, control and data
 inputs at the fast corner (0.85 ns at the slow one), so the write bus and the
