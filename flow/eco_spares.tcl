@@ -391,29 +391,25 @@ proc hook_flop {inst data reference} {
             lappend leaves $net
         }
     }
+    # The flip-flop joins the nearest leaf with room, since it stays where the spare stands and a long branch
+    # would break the clock slew limit. Its chain place follows the nearest flip-flop of a shortest chain on that
+    # leaf, or else on another leaf of the same clock.
     set leaf ""
     set leaf_distance 0
     foreach net $leaves {
         set gap [distance [centre [[net_driver $net] getInst]] $place]
-        if {[load_count $net] < $::clock_cluster_size && [scan_place $net $place] ne ""
-                && ($leaf eq "" || $gap < $leaf_distance)} {
+        if {[load_count $net] < $::clock_cluster_size && ($leaf eq "" || $gap < $leaf_distance)} {
             set leaf $net
             set leaf_distance $gap
         }
     }
-    if {$leaf ne ""} {
-        lassign [scan_place $leaf $place] previous successor
-    } else {
-        # Where the leaves with room hold no flip-flop of a shortest chain, the flip-flop joins the nearest leaf
-        # with room and takes its chain place after the nearest such flip-flop on another leaf of the same clock.
-        set chain_place {}
+    if {$leaf eq ""} {
+        error "no leaf of $source has room for [$inst getName]"
+    }
+    set chain_place [scan_place $leaf $place]
+    if {$chain_place eq ""} {
         set chain_distance 0
         foreach net $leaves {
-            set gap [distance [centre [[net_driver $net] getInst]] $place]
-            if {[load_count $net] < $::clock_cluster_size && ($leaf eq "" || $gap < $leaf_distance)} {
-                set leaf $net
-                set leaf_distance $gap
-            }
             set candidate [scan_place $net $place]
             if {$candidate ne ""} {
                 set gap [distance [centre [lindex $candidate 0]] $place]
@@ -423,11 +419,11 @@ proc hook_flop {inst data reference} {
                 }
             }
         }
-        if {$leaf eq "" || $chain_place eq ""} {
-            error "no leaf of $source has room, or none holds a chain place, for [$inst getName]"
-        }
-        lassign $chain_place previous successor
     }
+    if {$chain_place eq ""} {
+        error "no flip-flop of a shortest chain on a leaf of $source for [$inst getName]"
+    }
+    lassign $chain_place previous successor
 
     set enables {}
     set ones {}
