@@ -13,8 +13,9 @@ scan ports are on the south edge.
    The routed design: the SRAMs by band, half and role, the standard cells
    in grey, the TopMetal1 and Metal5 straps faintly, the pins on their edges
    and the data flow from the stack link in the west to the depth stream in
-   the east. Made by ``make layout layout-png`` at commit 8db9693, which also
-   gave the figures in the tables below.
+   the east. Made by ``make layout layout-png`` at commit 0e6c79d. The
+   figures in the tables below come from the layout of commit 8db9693,
+   before the AXI4-Lite valids change laid the base out again.
 
 Die and core
 ------------

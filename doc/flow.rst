@@ -485,37 +485,42 @@ script does not depend on the synthesized gate names.
 ================ ============================================== ===================================
 Function         Logic                                          Spares
 ================ ============================================== ===================================
-flag             D of ``match.index_ambiguous`` = NOR(NOT        ``inv_1``, ``nor2_1``
-                 count, ``k_valid``), where the count test is
-                 the register's old data and ``k_valid`` the
-                 gate that reads ``encode_first`` and
+flag             D of ``match.index_ambiguous`` = NOT NAND(      ``nand2_1``, ``inv_1``
+                 count, NOT ``k_valid``), where the count test
+                 is the register's old data and NOT ``k_valid``
+                 the gate that reads ``encode_first`` and
                  ``previous_usable``
-clear strobe     NOR(STATUS write term, NOT data bit 2), the     ``inv_1``, ``nor2_1``,
-                 write term (low active) being bit 1's and the   ``sdfrbpq_1``
-                 data bit 2 after the control reset the
-                 thresholds'
+clear strobe     NOR(STATUS write term, NOT data bit 2), the     ``a22oi_1``, ``nor2_1``,
+                 write term (low active) being bit 1's and NOT   ``sdfrbpq_1``
+                 data bit 2 a copy of bit 1's held-or-port
+                 select with bit 2's inputs
 sticky bit       NOR(core reset, A21OI(bit, NAND(strobe, NOT     ``inv_1``, ``nand2_1``,
                  phase), event)), as bit 1 is built, with the    ``a21oi_1``, ``nor2_1``,
                  event ``depth.ambiguous_event`` and the phase   ``sdfrbpq_1``
                  from the control clock gate's enable net
-read select      NAND3 of the two terms of read value bit 2      ``nand2_1``, ``nand3_1``
-                 and NAND(STATUS select, bit), into the
-                 ``s_axil_rdata[2]`` select in place of the
-                 old value
+read select      NOR(NOT NAND3(the two terms of read value bit   ``nand2_1``, ``nand3_1``,
+                 2, NAND(STATUS select, bit)), read enable)      ``inv_1``, ``nor2_1``
+                 into the ``s_axil_rdata[2]`` hold gate in
+                 place of its old value term
 ================ ============================================== ===================================
 
 The flag's two terms are both decoded from the encode-stage registers and
 set the index-stage register ``match.index_ambiguous``, whose output feeds
 only the flag's pipeline to ``depth_flags[3]`` and the ambiguous event (and
-its scan successor). The data bit 2 of the clear strobe is the write data
-mux of bit 2 (held data or the port) after the control reset, the net that
-the thresholds' bit 2 take. The phase is ``ctrl_clk_phase`` itself, behind
-its input buffer and two inverters, which the control clock gate takes as
-its enable, and a spare inverter gives it the polarity of bit 1's. The patch
-script checks the cell type and pins of each gate that it taps (the
-``k_valid`` gate a ``nor2b_1`` with ``previous_usable`` on ``B_N``, bit 1's
-strobe a ``nor2b_1``, the read value a ``nand2``) and stops otherwise, and
-the equivalence proofs judge the whole.
+its scan successor). Synthesis puts the control reset into the select of
+held data or the port of bit 1's clear strobe, so bit 2's data term is a
+spare AND-OR-invert with bit 1's select nets and bit 2's held and port data.
+The read value of bit 2 is the AND pair of the AND-OR-invert that also
+takes the read enable, so a NAND3 of that pair and the STATUS term, an
+inverter and a NOR with the enable stand in for it. The phase is
+``ctrl_clk_phase`` itself, behind its input buffer and two inverters, which
+the control clock gate takes as its enable, and a spare inverter gives it
+the polarity of bit 1's. The patch script checks the cell type and pins of
+each gate that it taps and stops on a form it does not know. It takes both
+forms that synthesis has given each gate (the ``k_valid`` gate a
+``nor2b_1`` or its complement a ``nand2b_1``, bit 1's strobe a ``nor2b_1``
+or a ``nor2_1``, the read value a ``nand2`` or the AND pair of an
+``a21oi_1``), and the equivalence proofs judge the whole.
 
 Each spare is the nearest free one of its type to the middle of the cells
 that it joins, so a function can take cells of two groups. A spare is
@@ -528,36 +533,39 @@ Spares, leaves and chain places
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============== =================================== ===========================================
-Function        Spares (group, distance)            Joins
+Function        Spares (distance)                   Joins
 =============== =================================== ===========================================
-flag            ``spare_crossing_34``,              the crossing select's fourth group, 76 and
-                ``_37`` (crossing 4)                82 um from the flag register and its gates
-clear strobe    ``spare_status_55`` (status 1),     ``ctrl_clk`` leaf ``clknet_leaf_8__00961_``
-                ``_57``, ``_59`` (status 2)         (7 sinks, 8 after), chain 6 after
-                                                    ``registers.residual_threshold[2]``
-sticky bit      ``spare_status_77``, ``_70``,       ungated ``core_clk`` leaf
-                ``_72`` (status 3), ``_58``         ``clknet_leaf_378_core_clk`` (4 sinks, 5
-                (status 2), ``_79`` (status 4)      after), 245 um south, chain 5 after
-                                                    ``sequencer.row_modulation_threshold[5]``
-read select     ``spare_status_80``, ``_85``        108 and 125 um from the read select
-                (status 4)
+flag            ``spare_crossing_36``, ``_34``      the crossing select, 69 and 66 um from the
+                                                    flag register and its gates
+clear strobe    ``spare_status_73``, ``_81``,       ``ctrl_clk`` leaf ``clknet_leaf_9__00961_``
+                ``_88`` (56, 38 and 62 um)          (7 sinks, 8 after), chain 6 after
+                                                    ``registers.residual_threshold[4]``
+sticky bit      ``spare_status_77``, ``_67``,       ungated ``core_clk`` leaf
+                ``_69``, ``_72``, ``_70`` (16 to    ``clknet_leaf_155_core_clk`` (7 sinks, 8
+                24 um)                              after), chain 5 after
+                                                    ``sequencer.row_disparity_offset[4]``
+read select     ``spare_status_58``, ``_63``,       155 to 192 um from the read select
+                ``_79``, ``_48``
 =============== =================================== ===========================================
 
 A flip-flop's leaf is the nearest one with fewer than 8 sinks of the branch
 that clocks its reference register (bit 1's strobe register behind the
-control clock gate, bit 1's register on the ungated ``core_clk``) that also
-holds a flip-flop of one of the shortest scan chains, whose output wiring
-stays below Via4. The new flip-flop follows that flip-flop in its chain, so
-the link's two ends share a leaf and the chains stay balanced within one
-flip-flop. The status registers all lie in chain 7, so the sticky bit takes
-a leaf 245 um south, in chain 5, and the strobe one in chain 6. Its scan
-enable is the nearest scan enable net with fewer than 8 loads (``net7358``
-and ``net6297``), and its ``RESET_B`` joins a neighbour's constant 1
-(``net394`` and ``net453``). The distances are from the middle of the cells
-that each spare joins, as ``build/eco/c/eco.spares.rpt`` gives them. Chains
-5, 6 and 7 hold 524 flip-flops after the change and the other five 523.
-Twelve of the 330 spares are taken, 2 of the 30 spare flip-flops among
-them, and 54 spares have a pin under other wiring.
+control clock gate, bit 1's register on the ungated ``core_clk``), because
+the spare stays where it stands and a long branch breaks the clock slew
+limit. The new flip-flop follows the nearest flip-flop of one of the
+shortest scan chains whose output wiring stays below Via4, on its own leaf
+or, when that leaf holds none, on another leaf of the same clock, so the
+chains stay balanced within one flip-flop. The control leaves with room
+hold flip-flops of chain 7 only, so the strobe's chain place is a
+flip-flop of chain 6 on a neighbouring control leaf. Its scan enable is the
+nearest scan enable net with fewer than 8 loads (``net5277`` for both), and
+its ``RESET_B`` joins a neighbour's constant 1 (``net477`` and ``net466``).
+The distances are from the middle of the cells that each spare joins, as
+``build/eco/c/eco.spares.rpt`` gives them. Chains 5, 6 and 7 hold 524
+flip-flops after the change and the other five 523. Fourteen of the 330
+spares are taken, 2 of the 30 spare flip-flops among them, and 58 spares of
+the types that the patch asked for were passed over with a pin under other
+wiring.
 
 Routing below the held layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,8 +580,8 @@ like the others but for the wire segment on Metal2 to Metal4, at least 2 um
 long, nearest to its new pins. A net of its own joins the new pins to a
 block pin drawn on that segment, so the new wiring ends on the old wire
 without a new cut over an old one, and the splice adds it to the net's
-wiring. One net is so branched, the event ``depth.ambiguous_event``, from
-a Metal4 segment 35 um long. The router's reports
+wiring. Three nets are so branched: the event ``depth.ambiguous_event``,
+the phase and the core reset of the sticky bit. The router's reports
 between a branch and its own net's held wiring (the segment's end vias on
 the block pin) are one net in the layout and are set aside, and any other
 violation stops the stage. A net that loses a pin and reaches Via4 stops
@@ -581,15 +589,15 @@ the logic stage, since it could not be routed again below the held layers.
 The splice writes each whole net's new wiring, adds each branch to its
 net's wiring, and stops if a net it expects is missing.
 
-Expected changes are Metal1 to Metal4 and Via1 to Via3 on 38 nets, 37 routed
-whole and one branch, and none
+Expected changes are Metal1 to Metal4 and Via1 to Via3 on 44 nets, 41 routed
+whole and three branched, and none
 on Via4, Metal5, TopVia1 and TopMetal1, which the configuration's frozen
 table holds. The old read value net of ``s_axil_rdata[2]`` loses its only
 load and its wiring. No repair follows the change, since repair would add or
 resize cells: the finish stage stops on a negative setup or hold slack at
 either corner, and the antenna check of sign-off judges the new wiring, to
 which no diode can be added. The derivative has no metal fill, so there is
-none to keep. The dont_touch of the 12 spares and of the tie nets that they
+none to keep. The dont_touch of the 14 spares and of the tie nets that they
 leave is lifted while they are rewired, and the finish stage sets it again
 on every unused spare gate and tie.
 

@@ -93,11 +93,36 @@ Target                       Check
                              settings
 ``make clock-activity``      share of clock edges that each listed clock gate passes on the
                              workload run, against its limit (section Clock activity)
+``make ctrl-reset``          directed AXI4-Lite transfers across a control reset, on the RTL
+                             of every source set (``ctrl-reset-all``) and on every final
+                             netlist (``ctrl-reset-netlists``), section Control reset
 ============================ ==================================================================
 
 Each check was seen to fail on a broken input made by a script in
-``tests/cases/`` (``make checks-bad``, ``make check-floorplan-bad`` and
-``make clock-activity-bad``).
+``tests/cases/`` (``make checks-bad``, ``make check-floorplan-bad``,
+``make clock-activity-bad`` and ``make ctrl-reset-bad``).
+
+Control reset
+~~~~~~~~~~~~~
+
+The testbench in ``tests/ctrl_reset`` drives the AXI4-Lite port alone, with
+the stack link idle, and checks the readies and valids at every control
+edge around a control reset. It runs seven cases: a write response or read
+data waiting through a reset of one control cycle, with ``s_axil_bready``
+and ``s_axil_rready`` raised with the reset or after its first edge, a
+held write address and a held write data half through the reset, and both
+responses waiting through a reset of two cycles. No response may be taken
+after the first edge that samples ``ctrl_rst_n`` low, the readies must be
+low after that edge and high after the one that ends the reset, and a write
+and a read of ``MODULATION_THRESHOLD`` offered in the first control cycle
+after the reset must be accepted there, answered with OKAY and read back
+as the reset value 32. With the register of the valids cleared by the
+registered reset alone (``tests/cases/ctrl_reset_bad.patch``), the cases
+with the readies raised after the first edge fail on ``s_axil_bvalid`` and
+``s_axil_rvalid``. The cases with the readies high at that edge pass on
+such a copy too, because the waiting response is taken there. The
+testbench does not reset the core, does not check ``s_axil_rdata`` while
+``s_axil_rvalid`` is low, and uses one register with full strobes.
 
 Results
 -------

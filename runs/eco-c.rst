@@ -167,8 +167,10 @@ bad copies that fail it             none                      6
 The picture of the change (``doc/eco_c_layout.png``, ``make eco-c-png``)
 shows the status registers' region, 220 x 240 um, with a key and a 20 um
 scale bar. The new wiring is drawn by layer in colour and the wiring kept
-thin and grey. Ten of the 12 spares taken are in view, and the two of the
-flag lie by the crossing select, about 740 um south and 170 um east.
+thin and grey. It is drawn from the layout that ECO C gives on the
+derivative laid out again with the AXI4-Lite valids change (commit
+0e6c79d), where 14 spares are taken: twelve are in view, and the two of
+the flag lie by the crossing select, south and east of the window.
 
 .. image:: ../doc/eco_c_layout.png
    :width: 600
