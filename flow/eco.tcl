@@ -111,10 +111,21 @@ proc source_net {source} {
             if {[llength $loads] == 1} {
                 set buffer [[lindex $loads 0] getInst]
                 if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-                    set net [[output_iterm $buffer] getNet]
+                    return [[output_iterm $buffer] getNet]
                 }
             }
-            return $net
+
+            # A port whose load is not one buffer (repair may leave an inverter there) gets a buffer for the
+            # patch, since sign-off allows no logic on a port net.
+            set port [lindex $source 1]
+            if {![dict exists $::port_buffers $port]} {
+                set buffer [new_cell sg13g2_buf_1 ${::prefix}_port_[dict size $::port_buffers]]
+                eco_connect [$buffer findITerm A] $net
+                set output [new_net [$buffer getName]_net]
+                eco_connect [output_iterm $buffer] $output
+                dict set ::port_buffers $port $output
+            }
+            return [dict get $::port_buffers $port]
         }
     }
     error "cone input $source has no net"
@@ -451,6 +462,7 @@ set removed_cells [dict create]
 set touched_nets [dict create]
 set routed_nets [dict create]
 set clock_sources [dict create]
+set port_buffers [dict create]
 set tie_count 0
 
 set start_nets [dict create]

@@ -20,8 +20,8 @@ sdc = ["constraints/sld_decoder_shift.sdc"]
 [frozen]
 start = "build/eco/a/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["depth.modulated_inconsistent_event$_DFF_P_", "registers.status_inconsistency_clear$_DFF_P_", "status.inconsistency$_DFFE_PP_", "_23823_", "_23824_", "_23825_", "_23826_", "_23827_", "_23829_", "_23830_", "_23831_", "_23832_"]
-reason = "macros, pins, outline, the placed cells and the clock tree are frozen after netlist freeze. The ECO's new flip-flops join existing clock leaves, which adds sinks to the tree but no tree cell. ECO B removes the nine gates of the old read select of s_axil_rdata[1], which the new one replaces."
+except = ["depth.modulated_inconsistent_event$_DFF_P_", "registers.status_inconsistency_clear$_DFF_P_", "status.inconsistency$_DFFE_PP_", "_24096_", "_24098_", "_24101_", "_24102_", "_24103_", "_24104_", "_24105_"]
+reason = "macros, pins, outline, the placed cells and the clock tree are frozen after netlist freeze. The ECO's new flip-flops join existing clock leaves, which adds sinks to the tree but no tree cell. ECO B removes the seven gates of the old read select of s_axil_rdata[1], which the new one replaces."
 
 # item 8 of the requirements: at most 200 cells added and 1 % of the frozen placed cells moved
 [[goal]]
