@@ -10,9 +10,9 @@ and revision B (revision A with ECO B). They share the outline, the pins, the
 macros and the clock tree, and differ only in the logic of their engineering
 changes. Release 1.1 adds a 133 MHz grade of revision B in the same outline,
 and release 1.2 a compact derivative of revision B for a second SoC, each
-described in its own section below. The figures below come from the release run, ``make signoff`` on a
-clean checkout of commit 2b81fb3, whose base database is that of netlist
-freeze (run records ``runs/release-1.0.rst`` and ``runs/signoff-3.rst``).
+described in its own section below. The figures below come from the release run of release 1.5,
+``make signoff`` on a clean checkout of commit e813f59 (run record
+``runs/release-1.5.rst``).
 
 Clocks and resets
 -----------------
@@ -24,8 +24,8 @@ register, high in the core cycle that ends with a rising edge of the
 fabric's control clock, as the waveform in the interface specification
 (section Clocks) shows. The fabric's control clock must be divided from the
 same core clock and balanced with the block's control clock, whose
-registers see it 0.045 ns before the core clock's registers at the slow
-corner (mean arrivals of 1.838 and 1.883 ns).
+registers see it 0.022 ns after the core clock's registers at the slow
+corner (mean arrivals of 1.889 and 1.867 ns).
 
 Both resets are synchronous and active low. ``core_rst_n`` must be driven
 from the ``core_clk`` domain and ``ctrl_rst_n`` from the control clock's
@@ -43,18 +43,18 @@ block's registers and the chip's registers that talk to it are clocked
 together. The timing views carry that delay as clock tree arcs. The arrivals
 below are those of the base at its port reference register, with the 5 %
 derate, as the hand-off constraints give them. Revision A's lie within 1 ps
-of them, revision B's within 2 ps for ``core_clk`` and 9 ps for
+of them, revision B's within 2 ps for ``core_clk`` and 5 ps for
 ``ctrl_clk``.
 
 ======== ======== ========== =========== ==========
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
 ======== ======== ========== =========== ==========
-slow     core_clk 1.883      1.789       1.977
-slow     ctrl_clk 1.838      1.749       1.933
-typical  core_clk 1.173      1.114       1.231
-typical  ctrl_clk 1.158      1.102       1.218
-fast     core_clk 0.767      0.729       0.805
-fast     ctrl_clk 0.768      0.730       0.807
+slow     core_clk 1.867      1.773       1.960
+slow     ctrl_clk 1.889      1.795       1.984
+typical  core_clk 1.171      1.112       1.229
+typical  ctrl_clk 1.193      1.133       1.252
+fast     core_clk 0.780      0.741       0.819
+fast     ctrl_clk 0.800      0.760       0.840
 ======== ======== ========== =========== ==========
 
 Port budgets
@@ -80,7 +80,7 @@ every port                                       shift core_clk 40 ns    10.0   
 ================================================ ===== ======== ======== ========== =========== ======
 
 Every input is driven by ``sg13g2_buf_4`` in these budgets. The port
-registers of each clock lie within 0.081 ns of its mean arrival, where at
+registers of each clock lie within 0.099 ns of its mean arrival, where at
 most 0.5 ns is allowed.
 
 The views give each port's arcs with the block's own clock tree included.
@@ -89,16 +89,16 @@ Clock to output over all outputs:
 ======== ============= ============= ============= ============= ============= =============
 Corner   Base, first   Base, last    A, first      A, last       B, first      B, last
 ======== ============= ============= ============= ============= ============= =============
-slow     2.221         3.770         2.221         3.770         2.229         3.773
-typical  1.394         2.277         1.394         2.277         1.399         2.279
-fast     0.923         1.428         0.923         1.428         0.926         1.429
+slow     2.314         3.791         2.315         3.791         2.318         3.791
+typical  1.454         2.296         1.455         2.296         1.457         2.296
+fast     0.972         1.455         0.972         1.455         0.973         1.455
 ======== ============= ============= ============= ============= ============= =============
 
 The figures are in ns. A timing view carries no on-chip derate in its clock
 to output arcs, while its setup and hold arcs include it. A top must derate
 the block's cell delays by 5 % either way, as the hand-off constraints do.
-Without that derate the outputs read 0.12 to 0.16 ns optimistic at the slow
-corner.
+Without that derate the outputs of release 1.0's views (commit 2b81fb3) read
+0.12 to 0.16 ns optimistic at the slow corner.
 
 Supplies
 --------
@@ -119,18 +119,18 @@ at 1.2 V) to this single level, and the block was judged with its TopMetal1
 pins as ideal sources. The drop of the chip's grid from its pads down to
 these pins is not included and must be budgeted by the chip on top of the
 block's. At the typical corner with 10 % activity (92 mW, of which the SRAMs
-draw 61 mW) the block drops 0.21 % on VDD and 0.14 % on VSS (``make ir``).
-The sign-off command's drop on its workload (33.4 mW) is 0.031 % and
-0.034 %.
+draw 61 mW) the block drops 0.14 % on VDD and 0.20 % on VSS (``make ir``).
+The sign-off command's drop on its workload (33.3 mW) is 0.029 % and
+0.047 %.
 
 Scan
 ----
 
 The base holds 8 scan chains of 522 flip-flops each, 4,176 in all, and every
 flip-flop is on a chain. Each engineering change puts its new flip-flops into
-the chain nearest them, so revision A has 4,182 flip-flops with chains 3 and
-5 at 523 and 527, and revision B 4,185 with chains 3, 5 and 7 at 523, 528
-and 524. The order of every chain of a revision is in its ECO report. Chain i runs from ``scan_in[i]`` to
+the chain nearest them, so revision A has 4,182 flip-flops with chains 2 and
+5 at 523 and 527, and revision B 4,185 with chains 2, 3, 5 and 7 at 523,
+523, 527 and 524. The order of every chain of a revision is in its ECO report. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]`` without inversion. With ``scan_en`` high, every flip-flop
 shifts on ``core_clk`` at 25 MHz and every clock gate is forced open,
 the control clock gate included. ``scan_en`` must be low in functional mode.
@@ -199,7 +199,7 @@ signal pins of the abstract against the netlist    219 of 219
 pins of the pin order file against the abstract    219 of 219
 each timing view, ports                            219 of 219, each corner
 clock to output, fast under typical under slow     yes, earliest and latest
-worst port slack, hand-off files against layout    within 6 ps, tolerance 20 ps
+worst port slack, hand-off files against layout    within 3 ps, tolerance 20 ps
 ================================================== ==========================================
 
 The port check takes the worst setup and hold slack of each port group
@@ -214,37 +214,39 @@ constraints is compared there. With a register as reference, sign-off also
 credits the clock path that a launching register shares with the reference
 register, which a plain figure cannot carry. The hand-off files are
 therefore compared with the layout's slack less that credit, and read the
-outputs more pessimistically than sign-off by it, at most 0.166 ns on
+outputs more pessimistically than sign-off by it, at most 0.164 ns on
 ``s_axil_*`` at the slow corner. The check fails on a slow SDC written with
-the mean arrival in every budget (``make handoff-check-bad``), 85 to 98 ps
-off in each of the 14 groups.
+the mean arrival in every budget (``make handoff-check-bad``), which on
+release 1.0's base views (commit 2b81fb3) was 85 to 98 ps off in each of
+the 14 groups.
 
 ============== ===== ====== ====== ====== ======
 Ports          Check Layout Credit Plain  View
 ============== ===== ====== ====== ====== ======
-stack inputs   setup 0.949  0.000  0.949  0.952
-stack inputs   hold  0.613  0.000  0.613  0.610
-stack_ready    setup 3.607  0.061  3.546  3.543
-stack_ready    hold  0.767  0.061  0.707  0.710
-depth outputs  setup 2.965  0.061  2.904  2.901
-depth outputs  hold  0.398  0.061  0.338  0.341
-AXI inputs     setup 4.882  0.000  4.882  4.882
-AXI inputs     hold  0.352  0.000  0.352  0.348
-AXI outputs    setup 7.523  0.151  7.372  7.367
-AXI outputs    hold  0.450  0.166  0.285  0.288
-south inputs   setup 1.236  0.000  1.236  1.239
-south inputs   hold  0.445  0.000  0.445  0.441
-scan outputs   setup 1.817  0.061  1.756  1.750
-scan outputs   hold  0.975  0.061  0.914  0.917
+stack inputs   setup 2.194  0.000  2.194  2.195
+stack inputs   hold  0.358  0.000  0.358  0.357
+stack_ready    setup 2.995  0.046  2.949  2.948
+stack_ready    hold  1.276  0.046  1.230  1.231
+depth outputs  setup 2.851  0.077  2.773  2.772
+depth outputs  hold  0.617  0.046  0.572  0.573
+AXI inputs     setup 4.442  0.000  4.442  4.441
+AXI inputs     hold  0.340  0.000  0.340  0.339
+AXI outputs    setup 7.496  0.163  7.333  7.331
+AXI outputs    hold  0.458  0.164  0.294  0.295
+south inputs   setup 1.480  0.000  1.480  1.480
+south inputs   hold  0.362  0.000  0.361  0.360
+scan outputs   setup 1.788  0.046  1.742  1.741
+scan outputs   hold  1.179  0.046  1.133  1.134
 ============== ===== ====== ====== ====== ======
 
 The table gives the base at the slow corner in the functional mode, in ns.
 The largest distance from the layout's slack less its credit, over all
-groups, is 5, 4 and 3 ps at the slow, typical and fast corners for the base,
-6, 3 and 3 ps for revision A and 5, 4 and 3 ps for revision B. Each
+groups, is 2, 1 and 1 ps at the slow, typical and fast corners for the base,
+1, 1 and 1 ps for revision A and 3, 3 and 3 ps for revision B. Each
 ``check_ports.log`` in the hand-off folders holds every table.
 
-OpenSTA 3.1.0, run by hand on the slow hand-off SDC, gave the same slack on
+OpenSTA 3.1.0, run by hand on the slow hand-off SDC of release 1.0 (commit
+2b81fb3), gave the same slack on
 the ``core_clk`` ports and in the shift mode, and 0.135 ns more on the
 ``ctrl_clk`` ports, since it credits the shared clock path up to the
 control clock's gate even with ``-source_latency_included``. The views were
@@ -263,22 +265,23 @@ wires are its own, so its views differ from revision B's and must be used
 with it. ``make handoff-g133`` writes them to ``build/handoff/g133`` from
 the grade's layout (``build/g133/flow``), with the same files and checks as
 the other revisions. The figures below come from the release run of release
-1.1, ``make signoff`` on a clean checkout of commit cadbc29 (run record
-``runs/release-1.1.rst``).
+1.5, ``make signoff`` on a clean checkout of commit e813f59 (run record
+``runs/release-1.5.rst``).
 
-The grade's clock insertion is longer than revision B's, so the chip's
-clock tree must be balanced to these arrivals at the grade's port reference
-registers, taken from its hand-off constraints with the 5 % derate:
+The grade's clock insertion is longer than revision B's, except for the
+control clock at the fast corner, so the chip's clock tree must be balanced
+to these arrivals at the grade's port reference registers, taken from its
+hand-off constraints with the 5 % derate:
 
 ======== ======== ========== =========== ==========
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
 ======== ======== ========== =========== ==========
-slow     core_clk 1.970      1.872       2.069
-slow     ctrl_clk 1.952      1.854       2.049
-typical  core_clk 1.237      1.175       1.299
-typical  ctrl_clk 1.233      1.172       1.295
-fast     core_clk 0.824      0.783       0.865
-fast     ctrl_clk 0.827      0.786       0.869
+slow     core_clk 1.948      1.850       2.045
+slow     ctrl_clk 1.949      1.852       2.047
+typical  core_clk 1.212      1.151       1.272
+typical  ctrl_clk 1.216      1.155       1.276
+fast     core_clk 0.794      0.754       0.834
+fast     ctrl_clk 0.792      0.752       0.831
 ======== ======== ========== =========== ==========
 
 ================================================ ===== ======== ======== ========== =========== ======
@@ -296,8 +299,8 @@ The budgets are those of the grade's sign-off limits
 (``signoff/sld_decoder_133.limits.toml``), counted as for the other
 revisions. The SRAMs are clocked from branches of their own, ahead of the
 registers, but no port path touches an SRAM, so the port skew is that of the
-register tree. Clock to output over all outputs is 2.359 to 3.746 ns at the
-slow corner, 1.485 to 2.269 ns at the typical one and 0.993 to 1.442 ns at
+register tree. Clock to output over all outputs is 2.342 to 3.972 ns at the
+slow corner, 1.462 to 2.395 ns at the typical one and 0.958 to 1.496 ns at
 the fast one. The hand-off files' port slack lies within 3, 2 and 2 ps of the
 layout's at the slow, typical and fast corners, against the tolerance of
 20 ps. The scan chains hold 4,185 flip-flops, seven of 523 and chain 7 of
@@ -319,8 +322,8 @@ and the south pins lie in a 38.4 um group at a pitch of 1.92 um, from 925 to
 ``make handoff-compact`` writes its views to ``build/handoff/compact`` from
 its layout (``build/compact/flow``), with the same files and checks as the
 other revisions. The figures below come from the release run of release
-1.2, ``make signoff`` on a clean checkout of commit 4e7524f (run record
-``runs/release-1.2.rst``).
+1.5, ``make signoff`` on a clean checkout of commit e813f59 (run record
+``runs/release-1.5.rst``).
 
 Its clock tree is its own, so the chip's clock tree must be balanced to
 these arrivals at its port reference registers, taken from its hand-off
@@ -329,17 +332,17 @@ constraints with the 5 % derate:
 ======== ======== ========== =========== ==========
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
 ======== ======== ========== =========== ==========
-slow     core_clk 1.831      1.739       1.922
-slow     ctrl_clk 1.776      1.688       1.865
-typical  core_clk 1.143      1.086       1.200
-typical  ctrl_clk 1.117      1.061       1.173
-fast     core_clk 0.751      0.713       0.788
-fast     ctrl_clk 0.740      0.703       0.777
+slow     core_clk 1.909      1.814       2.005
+slow     ctrl_clk 1.874      1.789       1.977
+typical  core_clk 1.186      1.126       1.245
+typical  ctrl_clk 1.170      1.116       1.234
+fast     core_clk 0.768      0.730       0.807
+fast     ctrl_clk 0.764      0.729       0.805
 ======== ======== ========== =========== ==========
 
-Clock to output over all outputs is 2.129 to 3.687 ns at the slow corner,
-1.340 to 2.221 ns at the typical one and 0.894 to 1.400 ns at the fast one.
-The hand-off files' port slack lies within 10, 8 and 6 ps of the layout's at
+Clock to output over all outputs is 2.184 to 3.781 ns at the slow corner,
+1.367 to 2.289 ns at the typical one and 0.902 to 1.434 ns at the fast one.
+The hand-off files' port slack lies within 11, 10 and 7 ps of the layout's at
 the slow, typical and fast corners, against the tolerance of 20 ps. The scan
 chains hold the 4,185 flip-flops of revision B, seven of 523 and chain 7 of
 524, in an order of their own. The 30 spare flip-flops are on no chain.
@@ -362,9 +365,9 @@ Against the compact derivative, these masks change:
 =================== ============================================================
 Masks               Change
 =================== ============================================================
-Metal1, Via1        new connections onto the pins of 12 spare cells and of the
+Metal1, Via1        new connections onto the pins of 14 spare cells and of the
                     cells that the rewired nets join
-Metal2, Via2,       the wiring of 37 nets routed again and of one branch
+Metal2, Via2,       the wiring of 41 nets routed again and of three branches
 Metal3, Via3,
 Metal4
 every other layer   none: the base layers (wells, diffusion, poly, contacts),
@@ -372,24 +375,24 @@ every other layer   none: the base layers (wells, diffusion, poly, contacts),
 =================== ============================================================
 
 Its clock tree keeps the derivative's cells, but two leaves carry a new
-flip-flop and the control clock's leaf ``clknet_leaf_8__00961_`` is routed
+flip-flop and the control clock's leaf ``clknet_leaf_9__00961_`` is routed
 again, so the chip balances to revision C's own arrivals at its port
 reference registers, from its hand-off constraints with the 5 % derate
-(release run of release 1.3, ``runs/release-1.3.rst``):
+(release run of release 1.5 at commit e813f59, ``runs/release-1.5.rst``):
 
 ======== ======== ========== =========== ==========
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)
 ======== ======== ========== =========== ==========
-slow     core_clk 1.831      1.739       1.923
-slow     ctrl_clk 1.788      1.699       1.877
-typical  core_clk 1.143      1.086       1.201
-typical  ctrl_clk 1.123      1.067       1.179
-fast     core_clk 0.751      0.713       0.788
-fast     ctrl_clk 0.744      0.707       0.781
+slow     core_clk 1.910      1.814       2.005
+slow     ctrl_clk 1.890      1.805       1.995
+typical  core_clk 1.186      1.127       1.245
+typical  ctrl_clk 1.179      1.125       1.244
+fast     core_clk 0.768      0.730       0.807
+fast     ctrl_clk 0.769      0.734       0.811
 ======== ======== ========== =========== ==========
 
-The control clock's mean arrives 12 ps later at the slow corner than in the
-derivative (1.776 ns). The hand-off files' port slack lies within 10 ps of
+The control clock's mean arrives 16 ps later at the slow corner than in the
+derivative (1.874 ns). The hand-off files' port slack lies within 11 ps of
 the layout's at the slow corner, against the tolerance of 20 ps.
 
 The sign-off command's frozen check compares the final layout with the
@@ -413,20 +416,20 @@ use its views and not revision B's. ``make handoff-lp`` writes them to
 ``build/handoff/lp`` from its layout (``build/lp/flow``), with the same
 files and checks as the other revisions.
 
-The figures below come from its layout of release 1.4 (final DEF SHA-256
-``eab680e1``, the same as ``make lp`` at commit 6289817) and are compared
-with revision B's released layout. The release run of release 1.4 rebuilt
-that layout and its hand-off views, and its hand-off check passed every
-line with the port slack within 5, 4 and 3 ps of the layout at the slow,
-typical and fast corners, as below.
+The figures below come from its layout of release 1.5 (final DEF SHA-256
+``23f179a3``), built with its hand-off views by ``make signoff`` on a clean
+checkout of commit e813f59 (run record ``runs/release-1.5.rst``), and are
+compared with revision B's layout of the same run. Its hand-off check
+passed every line with the port slack within 4, 3 and 3 ps of the layout at
+the slow, typical and fast corners, as below.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
 
 Most registers now sit below a clock gate and a branch of their own under
 the free-running tree, so the clock reaches them later than in revision B.
-At the slow corner the mean insertion delay over the registers is 2.26 ns
-against 1.89 ns, and the spread of ``core_clk`` is 0.37 ns against 0.27 ns
+At the slow corner the mean insertion delay over the registers is 2.01 ns
+against 1.87 ns, and the spread of ``core_clk`` is 0.27 ns against 0.23 ns
 (final clock report of ``make lp``, against revision B's ECO clock report).
 The chip's clock tree must be balanced to the revision's own arrivals at its
 port reference registers, taken from its hand-off constraints with the 5 %
@@ -435,23 +438,23 @@ derate (``make handoff-lp``, and ``make handoff-b`` for revision B):
 ======== ======== ========== =========== ========== ===================
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)  Revision B mean (ns)
 ======== ======== ========== =========== ========== ===================
-slow     core_clk 2.259      2.155       2.382      1.885
-slow     ctrl_clk 2.243      2.130       2.355      1.847
-typical  core_clk 1.413      1.343       1.485      1.174
-typical  ctrl_clk 1.414      1.343       1.484      1.163
-fast     core_clk 0.931      0.884       0.977      0.768
-fast     ctrl_clk 0.944      0.897       0.992      0.771
+slow     core_clk 2.006      1.906       2.106      1.869
+slow     ctrl_clk 1.937      1.842       2.036      1.894
+typical  core_clk 1.256      1.193       1.319      1.172
+typical  ctrl_clk 1.214      1.153       1.275      1.195
+fast     core_clk 0.828      0.786       0.869      0.781
+fast     ctrl_clk 0.803      0.763       0.844      0.802
 ======== ======== ========== =========== ========== ===================
 
-Clock to output over all outputs is 2.619 to 3.718 ns at the slow corner
-(revision B 2.229 to 3.773 ns), 1.651 to 2.260 ns at the typical one (1.399
-to 2.279 ns) and 1.104 to 1.436 ns at the fast one (0.926 to 1.429 ns).
+Clock to output over all outputs is 2.339 to 3.627 ns at the slow corner
+(revision B 2.318 to 3.791 ns), 1.467 to 2.211 ns at the typical one (1.457
+to 2.296 ns) and 0.974 to 1.410 ns at the fast one (0.973 to 1.455 ns).
 
 Port slack
 ~~~~~~~~~~
 
 The hand-off check of ``make handoff-lp`` passed every line. The hand-off
-files' port slack lies within 5, 4 and 3 ps of the layout's at the slow,
+files' port slack lies within 4, 3 and 3 ps of the layout's at the slow,
 typical and fast corners, against the tolerance of 20 ps. Worst slack of
 the routed layout with the project's constraints, at the slow corner in the
 functional mode, in ns:
@@ -459,26 +462,26 @@ functional mode, in ns:
 ============== ===== ========== =========
 Ports          Check Revision B Low-power
 ============== ===== ========== =========
-stack inputs   setup 0.947      1.676
-stack inputs   hold  0.614      0.434
-stack_ready    setup 3.608      3.413
-stack_ready    hold  0.766      0.983
-depth outputs  setup 2.964      2.782
-depth outputs  hold  0.403      0.544
-AXI inputs     setup 4.617      4.877
-AXI inputs     hold  0.358      0.358
-AXI outputs    setup 7.518      7.553
-AXI outputs    hold  0.451      0.444
-south inputs   setup 1.234      1.353
-south inputs   hold  0.446      0.255
-scan outputs   setup 1.922      2.226
-scan outputs   hold  0.973      0.925
+stack inputs   setup 2.191      1.928
+stack inputs   hold  0.358      0.479
+stack_ready    setup 2.995      3.435
+stack_ready    hold  1.276      0.931
+depth outputs  setup 2.858      2.832
+depth outputs  hold  0.619      0.408
+AXI inputs     setup 4.327      4.367
+AXI inputs     hold  0.345      0.378
+AXI outputs    setup 7.511      6.653
+AXI outputs    hold  0.457      0.454
+south inputs   setup 0.855      1.141
+south inputs   hold  0.361      0.597
+scan outputs   setup 1.790      2.110
+scan outputs   hold  1.184      1.017
 ============== ===== ========== =========
 
 Every group keeps positive slack in both modes at all three corners. The
-smallest is the hold slack of the south inputs at the fast corner, 0.095 ns
-against revision B's 0.113 ns, both with the budget's minimum input delay
-of 0 ns.
+smallest is the hold slack of the AXI4-Lite outputs in the shift mode at the
+fast corner, 0.090 ns against revision B's 0.144 ns, both with the budget's
+minimum output delay of 0 ns.
 
 Scan
 ~~~~
@@ -491,17 +494,18 @@ lp``). Every new clock gate has ``scan_en`` on its test enable, so with
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-On the testbench's workload run of 209,714 ns the revision draws 25.58 mW at
-the typical corner, against revision B's 33.41 mW and the specification's
-limit of 30.0 mW (``signoff run --only power`` on the layout above). Of it,
-the clock tree draws 4.71 mW (revision B 6.92 mW), the SRAMs 4.80 mW as
-before and leakage 0.013 mW. The run record ``lp-power`` breaks it down by
-class and unit.
+On the testbench's workload run of 209,714 ns the revision draws 25.68 mW
+at the typical corner in release 1.5's run, against the specification's
+limit of 30.0 mW. Of it, the clock tree draws 4.72 mW, the SRAMs 4.80 mW
+and leakage 0.013 mW. The run record ``lp-power`` breaks the layout of
+release 1.4 down by class and unit. In
+release 1.5's run revision B draws 33.38 mW on the same workload, of which
+the clock tree draws 7.10 mW and the SRAMs 4.81 mW.
 
 The supply pins and the grid are revision B's. ``make lp-ir`` gives a
-static drop of 0.22 % on ``VDD`` and 0.20 % on ``VSS`` at the typical
-corner with 10 % activity on every net (93.9 mW), against the base's 0.21 %
-and 0.14 % at 92 mW (section Supplies) and the limit of 3 % of each rail
+static drop of 0.14 % on ``VDD`` and 0.28 % on ``VSS`` at the typical
+corner with 10 % activity on every net (93.9 mW), against the base's 0.14 %
+and 0.20 % at 92 mW (section Supplies) and the limit of 3 % of each rail
 for this level. The chip's own drop down to the pins is budgeted on top, as
 for the other revisions.
 
@@ -519,12 +523,11 @@ cycle, with the same latency of 1,054 cycles. Its cells, macros, clock tree
 and wires are its own, so the chip must use its views. ``make
 handoff-sram1k`` writes them to ``build/handoff/sram1k`` from its layout
 (``build/sram1k/flow``), with the same files and checks as the other
-revisions, and the check passed every line with the port slack within 4, 3
-and 3 ps of the layout at the slow, typical and fast corners. The figures
-below come from the layout of ``make sram1k`` at commit 7116616 and its
-views. Both release runs of release 1.5 (commits e8e34b4 and 6899d51)
-rebuilt that layout byte for byte (final DEF SHA-256 ``69965869``), and
-the hand-off check passed every line in each.
+revisions, and the check passed every line with the port slack within 7, 7
+and 6 ps of the layout at the slow, typical and fast corners. The figures
+below come from its layout (final DEF SHA-256 ``94409207``) and views of the
+release run of release 1.5, ``make signoff`` on a clean checkout of commit
+e813f59 (run record ``runs/release-1.5.rst``).
 
 Macros and their test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -551,19 +554,19 @@ hand-off constraints with the 5 % derate:
 ======== ======== ========== =========== ========== ====================
 Corner   Clock    Mean (ns)  Early (ns)  Late (ns)  Low-power mean (ns)
 ======== ======== ========== =========== ========== ====================
-slow     core_clk 2.528      2.402       2.654      2.259
-slow     ctrl_clk 2.485      2.364       2.613      2.243
-typical  core_clk 1.579      1.500       1.658      1.413
-typical  ctrl_clk 1.561      1.485       1.641      1.414
-fast     core_clk 1.035      0.983       1.087      0.931
-fast     ctrl_clk 1.035      0.985       1.088      0.944
+slow     core_clk 2.210      2.100       2.321      2.006
+slow     ctrl_clk 2.175      2.066       2.284      1.937
+typical  core_clk 1.377      1.309       1.446      1.256
+typical  ctrl_clk 1.366      1.297       1.434      1.214
+fast     core_clk 0.900      0.855       0.945      0.828
+fast     ctrl_clk 0.903      0.858       0.949      0.803
 ======== ======== ========== =========== ========== ====================
 
-Clock to output over all outputs is 2.879 to 4.159 ns at the slow corner
-(low-power revision 2.619 to 3.718 ns), 1.803 to 2.518 ns at the typical
-one (1.651 to 2.260 ns) and 1.194 to 1.588 ns at the fast one (1.104 to
-1.436 ns). The port skew at the port registers is 0.080 ns (low-power
-revision 0.188 ns).
+Clock to output over all outputs is 2.567 to 3.976 ns at the slow corner
+(low-power revision 2.339 to 3.627 ns), 1.609 to 2.413 ns at the typical
+one (1.467 to 2.211 ns) and 1.066 to 1.522 ns at the fast one (0.974 to
+1.410 ns). In the sign-off of run record ``sram1k-signoff`` the port skew
+at the port registers was 0.080 ns (low-power revision 0.188 ns).
 
 Port slack
 ~~~~~~~~~~
@@ -574,20 +577,20 @@ slow corner in the functional mode, in ns:
 ============== ===== ========= =========
 Ports          Check Low-power Derivative
 ============== ===== ========= =========
-stack inputs   setup 1.676     2.016
-stack inputs   hold  0.434     0.428
-stack_ready    setup 3.413     2.848
-stack_ready    hold  0.983     1.307
-depth outputs  setup 2.782     3.053
-depth outputs  hold  0.544     0.488
-AXI inputs     setup 4.877     5.332
-AXI inputs     hold  0.358     0.391
-AXI outputs    setup 7.553     7.603
-AXI outputs    hold  0.444     0.440
-south inputs   setup 1.353     0.991
-south inputs   hold  0.255     0.641
-scan outputs   setup 2.226     2.875
-scan outputs   hold  0.925     0.596
+stack inputs   setup 1.928     1.684
+stack inputs   hold  0.479     0.492
+stack_ready    setup 3.435     2.727
+stack_ready    hold  0.931     1.427
+depth outputs  setup 2.832     3.062
+depth outputs  hold  0.408     0.440
+AXI inputs     setup 4.367     4.913
+AXI inputs     hold  0.378     0.365
+AXI outputs    setup 6.653     7.554
+AXI outputs    hold  0.454     0.437
+south inputs   setup 1.141     1.475
+south inputs   hold  0.597     0.428
+scan outputs   setup 2.110     2.718
+scan outputs   hold  1.017     0.744
 ============== ===== ========= =========
 
 Every group keeps positive slack in both modes at all three corners.
@@ -619,8 +622,8 @@ positions, 4.0 um wide at a pitch of 37.8 um. Two ``VDD`` straps, at x =
 989.16 and 1,803.12 um, have two more segments over the band macros, and a
 ``VSS`` segment of the low-power revision at x = 1,084.92 um is gone, so the
 abstract counts 84 ``VDD`` and 80 ``VSS`` shapes against 80 and 84. The
-sign-off command's static drop on its workload is 0.025 %
-on the worse rail, and ``make sram1k-ir`` gives 0.14 % on ``VDD`` and
-0.18 % on ``VSS`` at the typical corner with 10 % activity on every net,
-against the low-power revision's 0.22 % and 0.20 % and the limit of 3 %
-of each rail for this level.
+sign-off command's static drop on its workload was 0.025 % on the worse
+rail in the run of record ``sram1k-signoff``, and ``make sram1k-ir`` gives
+0.14 % on ``VDD`` and 0.14 % on ``VSS`` at the typical corner with 10 %
+activity on every net, against the low-power revision's 0.14 % and 0.28 %
+and the limit of 3 % of each rail for this level.

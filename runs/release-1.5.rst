@@ -1,8 +1,169 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit 6899d51. ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of that commit, in a folder beside the locked limits so that
+Release 1.5 is commit e813f59. It adds the derivative of the low-power
+revision on six 1,024 x 64 SRAMs, and in every configuration it clears
+the AXI4-Lite response valids at the first control edge that samples
+``ctrl_rst_n`` low (commit 07cef79). ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit e813f59, in a folder beside the locked
+limits so that the lock check ran, rebuilt synthesis and the layouts of
+the base, revision A, revision B, the 133 MHz grade, the compact
+derivative, its revision C, the low-power revision and the derivative,
+wrote and checked the hand-off views of all eight, and passed the
+project's own checks and equivalence proofs on each, with the
+control-reset testbench on the six source sets and the eight final
+netlists and both lock-step comparisons at 20,000,000 cycles. The sign-off
+command then ran on the seven released configurations and their release
+runs from one queue of three slots, each run with 5 of the 15 cores, and
+on the derivative's first and release runs after the queue with no run
+beside them. The whole run took 205 minutes (17:30 to 20:55): the
+builds, hand-off views, own checks and proofs 25 minutes, the queue 121
+minutes (17:55 to 19:56) and the derivative's two runs 59 minutes. Nothing
+else ran beside it. It ended with exit code 0, and every one of the sixteen runs passed but the derivative's first, which ended SIGNOFF OPEN on its mutants check (below).
+
+The first runs gave::
+
+    sld_decoder: SIGNOFF PASS sld_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    sld_decoder_eco_a: SIGNOFF PASS sld_decoder_eco_a: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_eco_b: SIGNOFF PASS sld_decoder_eco_b: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_133: SIGNOFF PASS sld_decoder_133: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact: SIGNOFF PASS sld_decoder_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    sld_decoder_compact_eco_c: SIGNOFF PASS sld_decoder_compact_eco_c: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_lp: SIGNOFF PASS sld_decoder_lp: 31 passed; not applicable: rebuilt, levels, record
+    sld_decoder_sram1k: SIGNOFF OPEN sld_decoder_sram1k (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+The release runs, each of every check with the release bars, then gave::
+
+    sld_decoder, release: SIGNOFF PASS sld_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sld_decoder_eco_a, release: SIGNOFF PASS sld_decoder_eco_a: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_eco_b, release: SIGNOFF PASS sld_decoder_eco_b: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_133, release: SIGNOFF PASS sld_decoder_133: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact, release: SIGNOFF PASS sld_decoder_compact: 31 passed; not applicable: rebuilt, levels, faults
+    sld_decoder_compact_eco_c, release: SIGNOFF PASS sld_decoder_compact_eco_c: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_lp, release: SIGNOFF PASS sld_decoder_lp: 32 passed; not applicable: rebuilt, levels
+    sld_decoder_sram1k, release: SIGNOFF PASS sld_decoder_sram1k: 32 passed; not applicable: rebuilt, levels
+
+Every configuration laid out again
+----------------------------------
+
+The valids change touches ``ctrl_regs``, which every configuration takes
+from the base sources, so each was laid out again as one new run from its
+sources, and ECO A, ECO B and ECO C ran again as scripts on the new
+routed databases. The netlists changed throughout, since synthesis maps the
+whole design anew (the base holds 32,411 placed cells against 32,481
+before), and two of the ECO scripts had to follow:
+
+* ECO B's new read select of ``s_axil_rdata[1]`` now takes ``ctrl_rst_n``,
+  whose only load in revision A is an inverter left by repair. The patch's
+  NAND and NOR sat on the port net, and the first try of this run, at
+  commit 9dedf7e, failed revision B's electrical check (``port_buffers``,
+  ``ctrl_rst_n``) and its frozen check, whose exceptions still named the
+  nine old swept gates. Commit e813f59 gives the patch a buffer of its own
+  on such a port and names the seven gates that the sweep now removes;
+  revision B adds 111 cells (limit 200) and moves none.
+* ECO C's spare script tapped gates of the derivative's netlist by cell
+  type and pin, and synthesis now gives three of them another form
+  (``k_valid`` as its complement, bit 1's clear strobe with the control
+  reset in its data select, and read value bit 2 inside the read enable's
+  AND-OR-invert). The script takes both forms, and its new flip-flops join
+  the nearest clock leaf with room: the first leaf with room that also held
+  a flip-flop of a shortest chain lay over 150 um from the status bit's
+  spare, and the typical-corner clock slew reached 152.5 ps against 150.
+  Revision C takes 14 spares (12 before) and routes 44 nets on Metal1 to
+  Metal4, 41 whole and three branched, with no cell added, moved, removed
+  or resized and Via4 and above unchanged.
+
+That first try, at commit 9dedf7e (16:06 to 17:29), was stopped after its
+first runs of the base, revision A, the grade, the compact derivative and
+revision C had given SIGNOFF PASS and revision B's had failed as above.
+
+Figures
+-------
+
+``make release-figures`` on the first runs:
+
+::
+
+    figure                              sld_decoder          sld_decoder_eco_a          sld_decoder_eco_b            sld_decoder_133        sld_decoder_compact  sld_decoder_compact_eco_c             sld_decoder_lp         sld_decoder_sram1k
+    verdict                                    PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       PASS                       OPEN
+    core clock period                       8.62 ns                    8.62 ns                    8.62 ns                    7.50 ns                    8.62 ns                    8.62 ns                    8.62 ns                    8.62 ns
+    setup slack, slow                     +0.599 ns                  +0.599 ns                  +0.599 ns                  +0.372 ns                  +0.791 ns                  +0.807 ns                  +0.855 ns                  +0.699 ns
+    hold slack                            +0.061 ns                  +0.062 ns                  +0.061 ns                  +0.093 ns                  +0.026 ns                  +0.027 ns                  +0.091 ns                  +0.077 ns
+    port skew                              0.099 ns                   0.099 ns                   0.099 ns                   0.070 ns                   0.170 ns                   0.171 ns                   0.159 ns                   0.069 ns
+    clock skew                             0.227 ns                   0.227 ns                   0.231 ns                   0.139 ns                   0.288 ns                   0.288 ns                   0.261 ns                   0.269 ns
+    clock latency                          1.943 ns                   1.943 ns                   1.948 ns                   1.995 ns                   1.954 ns                   1.954 ns                   2.069 ns                   2.264 ns
+    workload power                         33.32 mW                   33.34 mW                   33.38 mW                   38.89 mW                   33.34 mW                   33.35 mW                   25.68 mW                   28.73 mW
+      clock                                 7.09 mW                    7.09 mW                    7.10 mW                    8.51 mW                    6.92 mW                    6.92 mW                    4.72 mW                    5.07 mW
+      SRAMs                                 4.81 mW                    4.81 mW                    4.81 mW                    5.52 mW                    4.80 mW                    4.80 mW                    4.80 mW                    7.09 mW
+      leakage                              0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.012 mW                   0.013 mW                   0.013 mW
+    workload time                        209,714 ns                 209,714 ns                 209,714 ns                 182,466 ns                 209,714 ns                 209,714 ns                 209,714 ns                 209,714 ns
+    workload energy                      6,987.9 nJ                 6,991.4 nJ                 7,000.0 nJ                 7,096.6 nJ                 6,991.5 nJ                 6,994.7 nJ                 5,385.5 nJ                 6,024.9 nJ
+    static drop                             0.047 %                    0.047 %                    0.047 %                    0.049 %                    0.038 %                    0.038 %                    0.027 %                    0.023 %
+      VDD, VSS                       0.029, 0.047 %             0.029, 0.047 %             0.029, 0.047 %             0.049, 0.039 %             0.036, 0.038 %             0.036, 0.038 %             0.021, 0.027 %             0.022, 0.023 %
+    placed cells                             32,411                     32,489                     32,593                     33,194                     32,891                     32,891                     32,120                     31,541
+    cell area                           534,074 um2                535,083 um2                536,092 um2                538,410 um2                539,590 um2                539,590 um2                536,563 um2                561,736 um2
+    die area                          5,882,766 um2              5,882,766 um2              5,882,766 um2              5,882,766 um2              4,168,149 um2              4,168,149 um2              5,882,766 um2              5,882,766 um2
+    utilization, routed                      46.9 %                     46.9 %                     47.0 %                     47.0 %                     66.8 %                     66.8 %                     47.0 %                     43.6 %
+    wire length                        2,325,630 um               2,330,522 um               2,346,743 um               2,375,100 um               2,317,475 um               2,320,254 um               2,463,333 um               2,250,167 um
+    row period                                2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308                      2,308
+    latency                                   1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054                      1,054
+    latency spread                                0                          0                          0                          0                          0                          0                          0                          0
+    lines, branches                 100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %            100.0 %, 99.7 %
+    mutants, control                     90 %, 90 %                 90 %, 90 %                 90 %, 90 %                 90 %, 90 %                 90 %, 90 %                 90 %, 90 %                 87 %, 90 %                 83 %, 90 %
+    cells added, moved                            -                      78, 0                     111, 0                          -                          -                       0, 0                          -                          -
+
+Every configuration met its clock, hold, port budgets, drop, coverage,
+latency and row period. The router and the DRC decks found no violation,
+LVS was clean on all eight, and the fault check caught 6 of 6 faults in
+revision A, 8 of 8 in revision B, 13 of 13 in revision C, 8 of 8 in the
+low-power revision and 8 of 8 in the derivative. ECO A adds 78 cells and
+ECO B 111 (limit 200), neither moves one (limit 324 of the base's 32,411),
+and revision C adds, removes, moves and resizes none. Against release 1.4's
+layouts the base's setup slack fell from +0.899 to +0.599 ns and the
+compact derivative's hold slack from +0.086 to +0.026 ns (a stack input
+into its writer register at the fast corner); both still meet. The
+``--record`` first runs wrote the new figures to ``runs/signoff.csv``.
+
+The derivative's mutants check counted 25 of 30 against 26 in its first
+run, alone on the machine: the reachability proof of mutant 28 (the same
+redundant term of the select gate's enable that was mutant 29 before the
+valids change) stopped undecided, its log ending at 8.89 s. The check was
+open under the ``signoff/pending`` row, so that run ended SIGNOFF OPEN.
+Its release run, alone as well, proved the same mutant in 9.45 s, counted
+26 of 30 and gave SIGNOFF PASS with 32 checks passed, so every release run,
+each of every check with the release bars and nothing open, passed on the
+layouts that this one ``make signoff`` built. The proof's verdict thus
+varies about its budget even with nothing else on the machine.
+
+The SHA-256 sums of the final DEF and netlist of the released databases
+of this run are: base ``978b6060``, ``f88465cb``; revision A ``08ea27ab``,
+``b79e2057``; revision B ``63cbea42``, ``9388b411``; the 133 MHz grade
+``9d93d136``, ``375393c0``; the compact derivative ``8c995ab1``,
+``4b566654``; revision C ``2e4260bc``, ``b32e5159``; the low-power revision
+``23f179a3``, ``032b988c``; and the derivative ``94409207``, ``a2b1ac7b``.
+Revision B's equal those of ``make eco`` in the working checkout at commit
+e813f59, and the others those of the first try at commit 9dedf7e.
+
+Project checks
+--------------
+
+Every own check passed on the eight configurations: the scan shift through
+all chains, the four-state reset simulation on the RTL and final netlist,
+the testbench's row period and latency on every netlist, the layout
+targets, the floorplan checks with their bad copies (revision C's chain
+copy now reads its strobe flip-flop from the spare report), the clock
+activity checks with their bad copies, the equivalence proofs (each
+EQUIVALENT, strict, registers paired), the proofs of the derivative's ten
+unchanged units, the derivative's floorplan and grid checks, both
+lock-step comparisons at 20,000,000 cycles with seed 2, and the
+control-reset testbench on the six source sets and the eight final
+netlists, with its defective copy failing. Every hand-off check passed.
+
+Release run at commit 6899d51
+-----------------------------
+
+The second release run, ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 6899d51, before the valids change, in a folder beside the locked limits so that
 the lock check ran, rebuilt synthesis and the layouts of the base, revision
 A, revision B, the 133 MHz grade, the compact derivative, its revision C,
 the low-power revision and the derivative on 1,024 x 64 SRAMs, wrote and
@@ -83,7 +244,7 @@ queue was empty and the queue's job ran once without a configuration;
 that commit mends it.
 
 Why the proof depends on the load
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutants check gives each reachability proof a fixed time on the
 processor (12 s for this design's model), and mutant 29's proof needs about
@@ -113,7 +274,7 @@ each run now takes ``-j 5``; the failure in this run shows that 15 busy
 cores can still leave the proof short.
 
 The released configurations stand
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The seven configurations of release 1.4 keep their RTL, constraints,
 patches and testbench: ``git diff --stat 83b2ec1 6899d51 -- rtl/
@@ -142,7 +303,7 @@ runs (``runs/sram1k-signoff.rst``), and those of the earlier release run
 below.
 
 Figures
--------
+~~~~~~~
 
 ``make release-figures`` on the first runs:
 
@@ -186,7 +347,7 @@ derivative. The ``--record`` first runs left ``runs/signoff.csv`` as it
 was.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 Every own check passed on the eight configurations: the scan shift through
 all chains, the four-state reset simulation on the RTL and final netlist,
@@ -201,8 +362,8 @@ the low-power revision, low-power revision against revision B), each
 LOCKSTEP PASS at 20,000,000 cycles with seed 2. Every hand-off check
 passed (``port check: all passed`` for all eight).
 
-Earlier release run at commit e8e34b4
--------------------------------------
+Release run at commit e8e34b4
+-----------------------------
 
 The first ``make signoff SIGNOFF_FLAGS=--record``, on a clean checkout of
 commit e8e34b4, in a folder beside the locked limits so that the lock check ran,

@@ -78,6 +78,14 @@ release-1.5             final        +0.872 sf  0      +0.086 sf     0        0 
 release-1.5             final        +0.880 sf  0      +0.086 sf     0        0     541,580 sf  6899d51, revision C
 release-1.5             final        +0.799 sf  0      +0.098 sf     0        0     537,235 sf  6899d51, low-power
 release-1.5             final        +0.654 sf  0      +0.093 sf     2        0     565,195 sf  6899d51, 1,024 x 64
+release-1.5             final        +0.599 sf  0      +0.061 sf     -        0     534,074 sf  e813f59, base
+release-1.5             final        +0.599 sf  0      +0.062 sf     -        0     535,083 sf  e813f59, revision A
+release-1.5             final        +0.599 sf  0      +0.061 sf     -        0     536,092 sf  e813f59, revision B
+release-1.5             final        +0.372 sf  0      +0.093 sf     -        0     538,410 sf  e813f59, 133 MHz grade
+release-1.5             final        +0.791 sf  0      +0.026 sf     -        0     539,590 sf  e813f59, compact
+release-1.5             final        +0.807 sf  0      +0.027 sf     -        0     539,590 sf  e813f59, revision C
+release-1.5             final        +0.855 sf  0      +0.091 sf     -        0     536,563 sf  e813f59, low-power
+release-1.5             final        +0.699 sf  0      +0.077 sf     -        0     561,736 sf  e813f59, 1,024 x 64
 ======================= ============ ========== ====== ============= ======== ===== =========== ======================
 
 "so" marks a figure of ``signoff run`` with the checks slack, electrical,
@@ -90,6 +98,8 @@ and its cells are the derivative's, since no cell changes. The scan enable chain
 no row of its own. The low-power revision's second layout (reference slices held, commit
 083e0e6) was judged by its power alone and has no row; its record is
 ``lp-power``, with revision B's breakdown in ``power-revision-b``.
-The rows of ``release-1.5`` are those of its run at commit 6899d51; its
-first release run, at commit e8e34b4, gave the same figures on the same
-layouts.
+The first eight rows of ``release-1.5`` are those of its run at commit
+6899d51, whose first release run, at commit e8e34b4, gave the same figures
+on the same layouts, and the last eight those of its run at commit e813f59,
+after the AXI4-Lite valids change laid every configuration out again; their
+overflow was not noted.
